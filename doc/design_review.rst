@@ -1,0 +1,104 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst: review findings and the tests that cover them
+.. ----------------------------------------------------------------------------
+
+===================
+Design review table
+===================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. A second reading of the plan added three cases, and
+the specification was reviewed again after the pipeline change of row D1. Each
+row gives the failing case, its severity, the fix and the test or run that
+covers it. Test names are the testbench runs (``+test=NAME``) and the model's
+own checks.
+
+1. Findings on the plan
+=======================
+
+The findings of the first review are listed below.
+
+===== ========= ============================================================ ============================================================ ===============================================
+No.   Severity  Failing case                                                 Fix                                                          Test or run
+===== ========= ============================================================ ============================================================ ===============================================
+R1    Serious   The latency table added up to 53 cycles                      Edge table E0 to E52, the SRAM read as one stage             ``workload``: FIGURE latency_cycles = 52 on RTL
+                                                                                                                                          and both netlists
+R2    Serious   Core reset alone during an AHB access stalled the fabric,    ERROR for core-register accesses while the core is in        ``core_reset``: reset in every ``hclk`` cycle
+                and a fabric reset let the core write cleared data           reset; holding registers without reset; four-phase           of a write and of a read handshake
+                                                                             handshake (specification section 8.3)
+R3    Serious   A write in the first ``hclk`` cycle after ``hresetn`` was    No synchronizer on ``hresetn``; recovery and removal timed   ``fabric_reset``: writes in the first and
+                lost to a block-side synchronizer                            against ``hclk``                                             second cycle after release, read back;
+                                                                                                                                          ``core_reset``: access after the core reset
+R4    Serious   Leaky partial sums stuck at tau - 1 for dim pixels           Exact partial sums of the newest ((L-1) mod 4) + 1 and       Model check of the scales (``make model-check``)
+                                                                             ((L-1) mod 16) + 1 subframes, halving at 64, older part      at NSCALES 2, 3 and 4
+                                                                             clamped and tested from length 4
+R5    Serious   Threshold changes near a subframe boundary split a           Shadow, pending and active sets, switched per unit by the    ``commit`` (two legal outcomes), ``registers``
+                subframe between two sets; table writes landed while         tagged start of subframe; table writes refused unless idle   (table writes from disable to idle)
+                pairs used the tables
+R6    Serious   A marker error in the first subframe after enable let a      Restart until a complete subframe passes; reserved bits      ``markers`` from all-ones and all-zeros memory
+                BIST background reach the logarithms                         written zero; invalid words restart
+R7    Minor     BIST enables could toggle during scan shift                  Wrappers hold MEN, BIST_MEN and BIST_EN low in test mode     Scan shift simulation (after scan insertion)
+R8    Serious   The line-buffer read one word ahead left the window one or   Read two words ahead; window table at E43 in the             ``window``: distinct (S, L) per pixel and the
+                two columns late                                             specification section 5.2                                    impulse at (r-1, 2c+2)
+R9    Minor     The locked cell ceiling is twice the estimate                NSCALES set at the first synthesis to come nearest 32,000    Size table in the run record; ``size`` check
+                                                                             logic cells
+===== ========= ============================================================ ============================================================ ===============================================
+
+2. Cases from the second reading
+================================
+
+The three cases below were found by reading the plan. Each held for the plan
+and is fixed in the specification.
+
+===== ========= ============================================================ ============================================================ ===============================================
+No.   Severity  Failing case                                                 Fix                                                          Test or run
+===== ========= ============================================================ ============================================================ ===============================================
+S1    Serious   A shadow write soon after a commit reached the neighborhood  The commit copies the shadow set into a pending set that     ``commit``: shadow writes straight after the
+                unit before its switch, so one subframe used two sets        holds until the last unit has switched; a second commit      commit; ``registers``: commit while pending
+                                                                             meanwhile gets ERROR
+S2    Serious   A core reset during a handshake left the request standing,   Four-phase level handshake; the fabric lowers its request    ``core_reset``: ENABLE write cut by a core
+                so a write answered with ERROR was executed after the reset  on seeing the core reset; the minimum core reset length      reset in every ``hclk`` cycle, block stays
+                                                                             covers that                                                  disabled
+S3    Serious   Enable during BIST was undefined and could admit a BIST      ``CTRL`` writes get ERROR while BIST is active, decided in   ``bist``: enable write during BIST, and BIST
+                background as pixel history                                  the core; BIST entry is refused in the cycle of a ``CTRL``   request at every offset round an enable write
+                                                                             write
+===== ========= ============================================================ ============================================================ ===============================================
+
+3. Changes after the plan
+=========================
+
+The change below moved registers between units.
+
+===== ========= ============================================================ ============================================================ ===============================================
+No.   Severity  Failing case                                                 Fix                                                          Test or run
+===== ========= ============================================================ ============================================================ ===============================================
+D1    Serious   With the hand-off at E12, eight admission tests, the masked  Hand-off at E10, temporal test in five logic stages,         ``workload`` latency; ``gaps`` (bank distance
+                sums and a 12-bit division had four stages at 120 MHz        neighborhood in six; bank distance 9, so a read and a        9); placed timing in the run record
+                                                                             write-back of one cycle still use different banks
+===== ========= ============================================================ ============================================================ ===============================================
+
+4. Review of the specification
+==============================
+
+The specification, with change D1, was reviewed by a reviewer who had only the
+requirements and the specification. The faults found and their fixes are
+listed below.
+
+===== ========= ============================================================ ============================================================ ===============================================
+No.   Severity  Failing case                                                 Fix                                                          Test or run
+===== ========= ============================================================ ============================================================ ===============================================
+V1    Serious   An enable write in the cycle after BIST entry was executed,  BIST counts as active in every state but Off; idle needs     ``bist``: enable write at every offset round
+                because BIST counted as active only two cycles later         BIST off; every entry runs the whole sequence                the BIST request
+V2    Serious   With no reset value for ``ENABLE`` or the restart flag, a    ``ENABLE`` resets to 0 and the restart flag to 1             ``registers``: reset values; ``markers``
+                power-up word could reach the arithmetic as history
+V3    Serious   With both resets released together, an access could get      The fabric's view of the core reset is set asynchronously    ``fabric_reset``: both resets together;
+                ERROR and still be executed by the core later                by ``rst_core_n``, not cleared by ``hresetn``, and released  ``core_reset``: accesses after release
+                                                                             two ``hclk`` edges after the core's synchronizer
+V4    Minor     Written table values could push the LLR past 18 bits, so a   19-bit signed LLR, bound stated for any table contents       Model and RTL agree on ``thresholds`` with
+                scale that must fail passed                                                                                               extreme table values
+V5    Minor     The restart tag of a pair 0 accepted at an early ``sof``     A pair accepted in the cycle of an error restarts            ``markers``: early ``sof`` after fewer than
+                was undefined, and a stale word could be read                                                                             nine pairs
+V6    Minor     A core reset just after an acknowledge had no stated         OKAY with the held response when the acknowledge was seen    ``core_reset``: reset in every ``hclk`` cycle
+                outcome; two same-cycle cases were unstated                  first; commit in the clearing cycle and table write with     of a read handshake
+                                                                             the last pair in E52 both refused
+===== ========= ============================================================ ============================================================ ===============================================
