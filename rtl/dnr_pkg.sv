@@ -5,7 +5,7 @@
 package dnr_pkg;
 
   // sizing
-  parameter int NSCALES = 3;
+  parameter int NSCALES = 2;
 
   // table logarithm
   localparam int LN2 = 710;
