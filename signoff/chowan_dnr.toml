@@ -1,0 +1,69 @@
+# ----------------------------------------------------------------------------
+# chowan_dnr.toml: sign-off configuration of the chowan_dnr level
+# ----------------------------------------------------------------------------
+
+include = "signoff/chowan_dnr.limits.toml"
+design  = "design.json"
+name    = "chowan_dnr-$variant"
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/flow/synth.v"
+odb   = "build/flow/final.odb"
+gds   = "build/flow/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/chowan_dnr.sdc"]
+vars = { CORE_PERIOD = "8.695" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/chowan_dnr_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Cells and insertions
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_in*"]
+reason = "scan inputs are read only after stitching"
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+modes  = ["func"]
+reason = "asynchronous core reset into the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizer in shift"
