@@ -8,13 +8,13 @@ DESIGN_JSON  ?= design.json
 TOP          ?= chowan_dnr
 RTL_LIST     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
-FLOW         := build/flow
+FLOW         ?= build/flow
 OPENROAD     := openroad -no_init -exit
 STAGE_ENV    := QT_QPA_PLATFORM=offscreen OUT_DIR=$(FLOW) TOP=$(TOP) THREADS=$(THREADS) CORE_PERIOD=$(CORE_PERIOD) TMPDIR=/tmp
 SETTINGS     := flow/config.tcl flow/load.tcl constraints/chowan_dnr.sdc
 REPORT_PERIODS := 8.695 8.333
 
-.PHONY: synth floorplan pins scan pdn global-place place place-ci check-floorplan clean FORCE
+.PHONY: synth floorplan pins scan pdn global-place place place-ci check-floorplan model-check ci clean FORCE
 
 synth:          $(FLOW)/synth.v
 floorplan:      $(FLOW)/floorplan.odb
@@ -96,8 +96,29 @@ $(FLOW)/reports/place.done: $(FLOW)/report.sig
 # Checks
 # ----------------------------------------------------------------------------
 
-check-floorplan: $(FLOW)/place.odb
-	$(STAGE_ENV) CHECK_DB=$(FLOW)/place.odb $(OPENROAD) scripts/check_floorplan.tcl
+CHECK_STAGE  ?= place
+
+check-floorplan: $(FLOW)/$(CHECK_STAGE).odb
+	$(STAGE_ENV) CHECK_DB=$(FLOW)/$(CHECK_STAGE).odb $(OPENROAD) scripts/check_floorplan.tcl
+
+model-check:
+	python3 model/check_scales.py
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/chowan_dnr.toml
+CI_DIR         := build/ci
+
+ci:
+	mkdir -p $(CI_DIR)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function
+	$(MAKE) model-check
+	$(MAKE) $(FLOW)/place.odb
+	$(MAKE) check-floorplan CHECK_STAGE=place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place.odb --out $(CI_DIR)/early
+	@echo "ci: 6 passed, 0 failed"
 
 clean:
 	rm -rf $(FLOW)

@@ -28,6 +28,47 @@ name = "shift"
 sdc  = ["constraints/chowan_dnr_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets of the project's own
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "bist_*"                   # north edge, clk_core
+modes     = ["func"]
+input_ns  = [0.0, 3.4]
+output_ns = [0.0, 4.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "hresetn"                  # released synchronously by the fabric
+modes     = ["func"]
+input_ns  = [0.0, 9.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "scan_*"                   # south edge, clk_core, functional mode
+modes     = ["func"]
+input_ns  = [0.0, 3.4]
+output_ns = [0.0, 4.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "*"                        # clocks, resets and test controls
+modes     = ["func"]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "*"                        # scan shift at 25 MHz
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
