@@ -26,6 +26,40 @@ if {$place_repair_timing} {
   estimate_parasitics -placement
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
   detailed_placement
+
+  # repair_timing strings long chains of single-fanout rebuffer cells on some
+  # side paths and then cannot recover them. Chains of three or more are
+  # removed and the timing is repaired again once.
+  set chain_cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_1"} {
+      continue
+    }
+    set neighbors 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm isSupply]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst ne $inst && [string match rebuffer* [$other_inst getName]] \
+              && [[$other_inst getMaster] getName] eq "sg13g2_buf_1"} {
+          incr neighbors
+        }
+      }
+    }
+    if {$neighbors >= 2} {
+      lappend chain_cells [$inst getName]
+    }
+  }
+  puts "rebuffer chain cells removed: [llength $chain_cells]"
+  if {[llength $chain_cells]} {
+    remove_buffers {*}$chain_cells
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+    detailed_placement
+  }
 }
 optimize_mirroring
 

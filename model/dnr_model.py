@@ -312,6 +312,7 @@ class ChowanDnrModel:
         self.nscales = nscales
         self.edge = 0
         self.kind_counts = [[0] * len(KIND_NAMES) for _ in (0, 1)]
+        self.full_shortens = [{SHORT: 0, MEDIUM: 0} for _ in (0, 1)]
         self.narrow_bits = None
         self.narrow_differences = 0
         self.llr_low = 0
@@ -644,9 +645,11 @@ class ChowanDnrModel:
             self.llr_high = max(self.llr_high, *llrs)
             if self.llr_low < LLR_MIN or self.llr_high > LLR_MAX:
                 raise ModelError("LLR outside %d to %d" % (LLR_MIN, LLR_MAX))
-            lane_new, _, kind = temporal_update(lane_word, count, record.restart,
-                                                self.active_temporal, self.tables, self.nscales)
+            lane_new, action, kind = temporal_update(lane_word, count, record.restart,
+                                                     self.active_temporal, self.tables, self.nscales)
             self.kind_counts[lane][kind] += 1
+            if action in (SHORT, MEDIUM) and unpack_state(lane_word)[1] == 63:
+                self.full_shortens[lane][action] += 1
             if self.narrow_bits is not None:
                 narrow, _, _ = temporal_update(lane_word, count, record.restart, self.active_temporal,
                                                self.tables, self.nscales, self.narrow_bits)

@@ -79,7 +79,11 @@ driving 0.12 pF with a 1.62 ns slew:
    1    0.00    0.10    0.15    8.50 ^ _086840_/Y (sg13g2_xnor2_1)
                                  -0.40   slack (VIOLATED)
 
-The placed slack is within 5% of the period (-0.43 ns), which the trial
+The same database timed at 8.333 ns, the period of the ECO variant, gives a
+worst slack of -0.766 ns and a total of -37.3 ns over ten reported paths. It
+was repaired at 8.695 ns only.
+
+The placed slack at 8.695 ns is within 5% of the period (-0.43 ns), which the trial
 netlist needed. The chains are the next fix (run P2).
 
 Not run

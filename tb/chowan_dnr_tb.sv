@@ -21,6 +21,7 @@ module chowan_dnr_tb;
   localparam int          MAX_REPORTS       = 30;
   localparam int          RECORD_DEPTH      = 2 * PAIRS + 128;
   localparam int          POLL_LIMIT        = 40;
+  localparam int          RELEASE_ACTIVE    = 6;
 
   // register map
   localparam logic [11:0] ADDR_ID           = 12'h000;
@@ -2552,6 +2553,69 @@ module chowan_dnr_tb;
     disable_block("after core reset during BIST");
   endtask
 
+  // BIST held requested with a read command across the release of rst_core_n.
+  // Counted from the last edge before the release, the synchronizer releases
+  // the core at edge 2, the input register takes bist_en at 3, and Entry 1 and
+  // Entry 2 follow at 4 and 5. From Active at 6, bist_dout shows the word read
+  // last until the read commanded in Active returns three edges later.
+  task automatic core_reset_bist_release(input real phase_ns);
+    int          cycles;
+    int          first_data;
+    longint      release_edge;
+    logic [63:0] earlier;
+    logic [63:0] expected;
+    logic [63:0] due;
+
+    bist_enter("BIST before a timed release");
+    bist_write(5, 1'b0, 77, 2'b11, 2'b11);
+    bist_write(5, 1'b0, 78, 2'b01, 2'b11);
+    bist_read(5, 1'b0, 78);
+    bist_flush();
+    bist_leave("BIST before a timed release");
+    earlier  = bist_memory[5][78];
+    expected = bist_memory[5][77];
+
+    core_align();
+    bist_zero_required = 1'b0;
+    bist_en            = 1'b1;
+    bist_command(5, 1'b0, 1'b1, 1'b0, 1'b1, 77, 2'b00, 2'b00);
+    core_reset_assert();
+    cycles = int'($ceil(core_reset_ns / period_ns)) + 1;
+    core_wait(cycles);
+    #(phase_ns);
+    release_edge = core_edge;
+    rst_core_n   = 1'b1;
+
+    first_data = 0;
+    for (int cycle = 1; cycle <= RELEASE_ACTIVE + 7; cycle++) begin
+      core_tick();
+      check(core_edge == release_edge + cycle, "clk_core edge count lost across the release");
+      if (bist_dout != 64'h0 && first_data == 0) begin
+        first_data = cycle;
+      end
+      if (cycle < RELEASE_ACTIVE) begin
+        due = 64'h0;
+      end else if (cycle < RELEASE_ACTIVE + 3) begin
+        due = earlier;
+      end else begin
+        due = expected;
+      end
+      check(bist_dout == due,
+            $sformatf("release %0.2f ns after an edge: bist_dout 0x%016h at edge %0d after it, expected 0x%016h",
+                      1.0 + phase_ns, bist_dout, cycle, due));
+    end
+    note($sformatf("core reset release %0.2f ns after an edge: bist_dout first nonzero at edge %0d after it",
+                   1.0 + phase_ns, first_data));
+
+    bist_command(0, 1'b0, 1'b0, 1'b0, 1'b0, 0, 2'b00, 2'b00);
+    bist_en = 1'b0;
+    core_wait(6);
+    bist_zero_required = 1'b1;
+    hstatus_poll(1'b0, "timed release with BIST");
+    status_poll(STATUS_BIST, 1'b0, "timed release with BIST");
+    core_align();
+  endtask
+
   task automatic run_core_reset();
     int write_cycles;
     int read_cycles;
@@ -2572,6 +2636,9 @@ module chowan_dnr_tb;
       core_reset_first_access(kind);
     end
     core_reset_bist();
+    core_reset_bist_release(0.0);
+    core_reset_bist_release(0.45 * period_ns);
+    core_reset_bist_release(period_ns - 2.5);
     run_complete = 1'b1;
   endtask
 
