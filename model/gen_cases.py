@@ -574,11 +574,11 @@ def build_commit(nscales):
 # ----------------------------------------------------------------------------
 
 LONG_SUBFRAMES = 70
-LONG_CHECKED   = (0, 1, 2, 16, 17, 33, 40, 48, 63, 64, 65, 66, 67, 69)
+LONG_CHECKED   = (0, 1, 2, 16, 17, 33, 40, 48, 63, 64, 65, 69)
 STAGGER_ROWS   = 16
-STAGGER_PHASES = 4
-FULL_PHASE     = 2
-STEP_SUBFRAME  = 64 + FULL_PHASE
+STAGGER_PHASES = 8
+STEP_SUBFRAME  = LONG_SUBFRAMES - 1
+FULL_PHASE     = STEP_SUBFRAME - 64
 
 
 def triangle(position, low, high, period):
@@ -655,11 +655,13 @@ def full_window_steps(nscales):
 
 
 def staggered_counts(number, steps):
-    """Steady counts whose windows restart at subframe 0 to 3 by pair column, then one step.
+    """Steady counts whose windows restart at subframe 0 to 7 by pair column, then one step.
 
     A pair column of phase j starts far from its level, so its window restarts at
     subframe j and reaches L = 64 at subframe 64 + j. At STEP_SUBFRAME the
-    pair columns of FULL_PHASE are at L = 64 and the others at 63, 35 and 34.
+    pair columns of FULL_PHASE are at L = 64 and the others at 62, 63 or 33 to
+    37. The step falls in the last subframe, so the banks keep the shortened
+    words for the bench's state audit.
     """
     rows = np.arange(STAGGER_ROWS)[:, None] + np.zeros((1, COLUMNS), dtype=np.int64)
     columns = np.arange(COLUMNS)[None, :] + np.zeros((STAGGER_ROWS, 1), dtype=np.int64)
@@ -668,7 +670,12 @@ def staggered_counts(number, steps):
         return steps[rows % 2, level]
     phase = (columns // 2) % STAGGER_PHASES
     before = np.where(level < 8, 15, 0)
-    return np.where(number < phase, before, level)
+    # One count of one lower, 20 subframes into the window of every other
+    # pair of rows, leaves S = 64 level - 1 at L = 64, so both bits that
+    # decide rounding on a halving are set when these windows shorten.
+    dip = (number == phase + 20) & ((rows // 2) % 2 == 1) & (level > 0)
+    counts = np.where(dip, level - 1, level)
+    return np.where(number < phase, before, counts)
 
 
 def long_counts(generator, nscales):

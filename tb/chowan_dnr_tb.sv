@@ -2940,6 +2940,96 @@ module chowan_dnr_tb;
   endtask
 
   // ==========================================================================
+  // Run: long
+  // ==========================================================================
+
+  // the relations that every stored state obeys (Chowan-DNR specification, 3.1 and 4.4)
+  function automatic string state_fault(input logic [31:0] state);
+    int total;
+    int length;
+    int partial4;
+    int partial16;
+    int length4;
+    int length16;
+
+    total     = int'(state[9:0]);
+    length    = int'(state[15:10]) + 1;
+    partial4  = int'(state[21:16]);
+    partial16 = int'(state[29:22]);
+    length4   = int'(state[11:10]) + 1;
+    length16  = int'(state[13:10]) + 1;
+    if (state[31:30] != 2'b00) begin
+      return "reserved bits set";
+    end
+    if (total > 15 * length || partial4 > 15 * length4 || partial16 > 15 * length16) begin
+      return "invalid word";
+    end
+    if (partial4 > partial16 || partial16 > total) begin
+      return "partial sums not nested";
+    end
+    if (partial16 - partial4 > 15 * (length16 - length4) || total - partial16 > 15 * (length - length16)) begin
+      return "partial sums too far apart";
+    end
+    if (length16 == length && partial16 != total) begin
+      return "P16 differs from S where n16 = L";
+    end
+    if (length4 == length16 && partial4 != partial16) begin
+      return "P4 differs from P16 where n4 = n16";
+    end
+    return "";
+  endfunction
+
+  // reads every bank word through BIST once the block is disabled and drained
+  task automatic state_audit(input string what);
+    logic [31:0] state;
+    string       fault;
+    int          pair_index;
+    int          faults;
+    int          nonzero;
+
+    disable_block(what);
+    core_wait(LATENCY + 8);
+    bist_enter(what);
+    faults  = 0;
+    nonzero = 0;
+    for (int step = 0; step < PAIRS + 3; step++) begin
+      if (step < PAIRS) begin
+        bist_command(step % 8, 1'b0, 1'b1, 1'b0, 1'b1, step / 8, 2'b00, 2'b00);
+      end else begin
+        bist_command(0, 1'b0, 1'b0, 1'b0, 1'b0, 0, 2'b00, 2'b00);
+      end
+      core_tick();
+
+      // the read commanded three edges earlier
+      if (step >= 3) begin
+        pair_index = step - 3;
+        for (int lane = 0; lane < 2; lane++) begin
+          state = bist_dout[32 * lane +: 32];
+          fault = state_fault(state);
+          check(fault == "", fault == "" ? "" :
+                $sformatf("%s: pair %0d lane %0d state 0x%08h: %s (S %0d, L %0d, P4 %0d, P16 %0d)", what,
+                          pair_index, lane, state, fault, state[9:0], int'(state[15:10]) + 1, state[21:16],
+                          state[29:22]));
+          faults  = faults + int'(fault != "");
+          nonzero = nonzero + int'(state != 32'h0);
+        end
+      end
+    end
+    bist_flush();
+    bist_leave(what);
+    note($sformatf("%s: %0d states read through BIST, %0d nonzero, %0d break a relation", what, 2 * PAIRS,
+                   nonzero, faults));
+    check(nonzero >= PAIRS, $sformatf("%s: only %0d of %0d states read are nonzero", what, nonzero, 2 * PAIRS));
+  endtask
+
+  task automatic run_long();
+    run_case("long", 1'b0, 1'b0);
+    if (run_complete) begin
+      state_audit("state audit after long");
+    end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -3001,7 +3091,7 @@ module chowan_dnr_tb;
       "core_reset":   run_core_reset();
       "fabric_reset": run_fabric_reset();
       "edges":        run_edges();
-      "long":         run_case("long", 1'b0, 1'b0);
+      "long":         run_long();
       default:        fail($sformatf("unknown test '%s'", test_name));
     endcase
 
