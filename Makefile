@@ -14,7 +14,7 @@ STAGE_ENV    := QT_QPA_PLATFORM=offscreen OUT_DIR=$(FLOW) TOP=$(TOP) THREADS=$(T
 SETTINGS     := flow/config.tcl flow/load.tcl constraints/chowan_dnr.sdc
 REPORT_PERIODS := 8.695 8.333
 
-.PHONY: synth floorplan pins scan pdn global-place place place-ci check-floorplan model-check ci clean FORCE
+.PHONY: synth floorplan pins scan pdn global-place place place-ci check-floorplan congestion model-check ci clean FORCE
 
 synth:          $(FLOW)/synth.v
 floorplan:      $(FLOW)/floorplan.odb
@@ -88,8 +88,8 @@ $(FLOW)/place.odb: $(FLOW)/place.sig
 
 # The placed database is timed once at each period of the two variants.
 $(FLOW)/reports/place.done: $(FLOW)/report.sig
-	$(STAGE_ENV) CORE_PERIOD=8.695 CONGESTION=1 $(OPENROAD) flow/report_place.tcl > $(FLOW)/logs/report_8.695.log 2>&1
-	$(STAGE_ENV) CORE_PERIOD=8.333 CONGESTION=0 $(OPENROAD) flow/report_place.tcl > $(FLOW)/logs/report_8.333.log 2>&1
+	$(STAGE_ENV) CORE_PERIOD=8.695 PICTURE=1 CONGESTION=0 $(OPENROAD) flow/report_place.tcl > $(FLOW)/logs/report_8.695.log 2>&1
+	$(STAGE_ENV) CORE_PERIOD=8.333 PICTURE=0 CONGESTION=0 $(OPENROAD) flow/report_place.tcl > $(FLOW)/logs/report_8.333.log 2>&1
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -100,6 +100,9 @@ CHECK_STAGE  ?= place
 
 check-floorplan: $(FLOW)/$(CHECK_STAGE).odb
 	$(STAGE_ENV) CHECK_DB=$(FLOW)/$(CHECK_STAGE).odb $(OPENROAD) scripts/check_floorplan.tcl
+
+congestion: $(FLOW)/place.odb
+	$(STAGE_ENV) CORE_PERIOD=8.695 PICTURE=0 CONGESTION=1 $(OPENROAD) flow/report_place.tcl > $(FLOW)/logs/congestion.log 2>&1
 
 model-check:
 	python3 model/check_scales.py

@@ -29,7 +29,8 @@ if {$place_repair_timing} {
 
   # repair_timing strings long chains of single-fanout rebuffer cells on some
   # side paths and then cannot recover them. Chains of three or more are
-  # removed and the timing is repaired again once.
+  # removed and the timing is repaired again once, by sizing, pin swaps and
+  # cloning only, so that no new chain is built.
   set chain_cells {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match rebuffer* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_1"} {
@@ -38,7 +39,7 @@ if {$place_repair_timing} {
     set neighbors 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$iterm isSupply]} {
+      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
         continue
       }
       foreach other [$net getITerms] {
@@ -57,7 +58,7 @@ if {$place_repair_timing} {
   if {[llength $chain_cells]} {
     remove_buffers {*}$chain_cells
     estimate_parasitics -placement
-    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffering
     detailed_placement
   }
 }

@@ -36,11 +36,14 @@ close $report
 # Congestion and picture
 # ----------------------------------------------------------------------------
 
+if {$::env(PICTURE)} {
+  save_image -resolution 2 $report_dir/place.png
+}
+
+# A global route of the placed design took over 50 minutes with overflow, so
+# it runs only when asked for (make congestion).
 if {$::env(CONGESTION)} {
-  tee -file $report_dir/place_congestion.txt -quiet {
-    global_route -allow_congestion -congestion_report_file $report_dir/place_congestion.rpt
-  }
-  if {[info commands save_image] ne ""} {
-    save_image -resolution 2 $report_dir/place.png
+  tee -file $report_dir/place_congestion.txt {
+    global_route -allow_congestion -verbose -congestion_report_file $report_dir/place_congestion.rpt
   }
 }
