@@ -15,16 +15,17 @@ banks and two 256x32 line buffers.
 The design is not signed off. The RTL, testbench, reference model, constraints
 and the flow through detailed placement are in place. Clock tree, routing, GDS,
 the full sign-off run and the 120 MHz ECO rounds are open. Figures below come
-from commit 87f10f9 (runs named in `runs/index.rst`).
+from commits 87f10f9 (RTL, bench) and 26ee712 (placement), with the runs named in
+`runs/index.rst`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Throughput | 2 pixels per cycle | 2.0 (RTL) | signoff bench, workload |
 | Latency | 52 cycles | 52 (RTL) | signoff bench, workload |
-| Bench, coverage, mutants | all pass | pass; 4 survivors listed below | signoff bench, coverage, mutants |
+| Bench, coverage, mutants | all pass | pass; survivors listed below | signoff bench, coverage, mutants |
 | Size | about 32,000 cells | 45,341 logic cells at NSCALES 2 | S1 |
-| Core clock, base | 115 MHz (8.695 ns) | WNS -0.404 ns placed, slow corner | P1 |
-| Core clock, ECO | 120 MHz (8.333 ns) | WNS -0.766 ns placed (same database) | P1 |
+| Core clock, base | 115 MHz (8.695 ns) | WNS -0.283 ns placed, slow corner | P2 |
+| Core clock, ECO | 120 MHz (8.333 ns) | WNS -0.645 ns placed (same database) | P2 |
 | Outline | about 2:1, 53% start | 2,758 x 1,380 um core, 53.00% | P1 |
 | Static IR drop | 2.5% per rail | not run | |
 | Sign-off at each target | SIGNOFF PASS | not run | |
@@ -70,11 +71,17 @@ results and is not part of the repository.
 - Clock tree, routing, antenna repair, fill and GDS are not written yet.
 - The full sign-off run, power and IR drop, DRC and LVS, gate-level
   simulation, equivalence and crossings have not been run.
-- Placed timing misses by 0.404 ns at 8.695 ns; the worst paths carry chains of
-  rebuffer cells (run P1).
+- Placed timing misses by 0.283 ns at 8.695 ns; the worst path has weak gates
+  driving long table-lookup nets (run P2).
+- The global route of the placed design runs with overflow for tens of minutes
+  (run P1); routability is not shown yet.
+- CI takes about 40 minutes, above the 20 it aims at, because the bench is built
+  twice (bench and mutants) at about 12 minutes each.
 - The size is 42% above the 32,000-cell estimate at the smallest scale count.
-- Mutant survivors: `u_seq.enable_last` stuck at 1, `u_core_reset.stage1` stuck
-  at 1, the halving condition in `dnr_ttest` with `!action_short` stuck at 1,
-  and `u_seq.seq_valid` without reset. The last one is cleared by the clock
-  during any reset of the specified minimum length.
+- Mutant survivors: after the first mutant run, the `gaps`, `core_reset` and
+  `long` runs were extended for three survivors (re-enable restart, reset
+  synchronizer release edge, shortening at L = 64), each seen to fail with its
+  mutant applied by hand. The mutant run has not been repeated on them yet.
+  `u_seq.seq_valid` without reset survives and cannot be shown: the clock
+  clears it during any reset of the specified minimum length.
 - The scan shift simulation and the four-state simulation are not written yet.
