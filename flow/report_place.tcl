@@ -43,7 +43,6 @@ if {$::env(PICTURE)} {
 # A global route of the placed design took over 50 minutes with overflow, so
 # it runs only when asked for (make congestion).
 if {$::env(CONGESTION)} {
-  tee -file $report_dir/place_congestion.txt {
-    global_route -allow_congestion -verbose -congestion_report_file $report_dir/place_congestion.rpt
-  }
+  tee -file $report_dir/place_congestion.txt \
+    [list global_route -allow_congestion -verbose -congestion_report_file $report_dir/place_congestion.rpt]
 }

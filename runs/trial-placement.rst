@@ -89,6 +89,27 @@ netlist needed. The chains are the next fix (run P2).
 Not run
 =======
 
-Clock tree, routing and sign-off timing were not run. The congestion map of
-this run was not captured, because the global route for it had not finished
-when the run was recorded.
+Clock tree, routing and sign-off timing were not run. A global route of this
+placement (``make congestion``) ran all 50 of its extra iterations to remove
+overflow, which shows overflow remains, and took about 25 minutes:
+
+.. code-block:: text
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [INFO GRT-0102] Start extra iteration 50/50
+   [INFO GRT-0112] Final usage 3D: 3129523
+   [ERROR ODB-0269] Unable to open $report_dir/place_congestion.rpt to write markers
+
+The congestion table and map were lost, because the report stage passed the
+file name unexpanded to the router. That is fixed, and the amount of overflow
+is still to be measured. The flow's layer adjustments (0.65 on Metal2, 0.5 on
+Metal3, 0.15 above) and the macro blockages leave Metal2 with 33% of its
+tracks and Metal3 with 48%, so those adjustments are the first setting to
+question in the next run:
+
+.. code-block:: text
+
+   Metal2     Vertical       624450        206351          66.95%
+   Metal3     Horizontal     808118        386404          52.18%
+   Metal4     Vertical       632856        507115          19.87%
+   Metal5     Horizontal     802713        658288          17.99%
