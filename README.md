@@ -22,7 +22,7 @@ from commits 87f10f9 (RTL, bench) and 26ee712 (placement), with the runs named i
 |---|---|---|---|
 | Throughput | 2 pixels per cycle | 2.0 (RTL) | signoff bench, workload |
 | Latency | 52 cycles | 52 (RTL) | signoff bench, workload |
-| Bench, coverage, mutants | all pass | pass; survivors listed below | signoff bench, coverage, mutants |
+| Bench, coverage, mutants | all pass | pass; one survivor, listed below | signoff bench (26ee712), coverage (87f10f9), mutants (26ee712) |
 | Size | about 32,000 cells | 45,341 logic cells at NSCALES 2 | S1 |
 | Core clock, base | 115 MHz (8.695 ns) | WNS -0.283 ns placed, slow corner | P2 |
 | Core clock, ECO | 120 MHz (8.333 ns) | WNS -0.645 ns placed (same database) | P2 |
@@ -78,10 +78,9 @@ results and is not part of the repository.
 - CI takes about 40 minutes, above the 20 it aims at, because the bench is built
   twice (bench and mutants) at about 12 minutes each.
 - The size is 42% above the 32,000-cell estimate at the smallest scale count.
-- Mutant survivors: after the first mutant run, the `gaps`, `core_reset` and
-  `long` runs were extended for three survivors (re-enable restart, reset
-  synchronizer release edge, shortening at L = 64), each seen to fail with its
-  mutant applied by hand. The mutant run has not been repeated on them yet.
-  `u_seq.seq_valid` without reset survives and cannot be shown: the clock
-  clears it during any reset of the specified minimum length.
+- One mutant survives: `u_seq.seq_valid` without reset. It cannot be shown at
+  the ports, because the clock clears the flop during any core reset of the
+  specified minimum length. The three other survivors of the first mutant run
+  are caught by the extended `gaps`, `core_reset` and `long` runs (mutant run
+  in CI on commit 26ee712).
 - The scan shift simulation and the four-state simulation are not written yet.
