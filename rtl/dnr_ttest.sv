@@ -24,7 +24,7 @@ module dnr_ttest
 );
 
   // ==========================================================================
-  // Scales and constant helpers
+  // Scales and constant functions
   // ==========================================================================
 
   localparam int KIND_SHORT  = 0;

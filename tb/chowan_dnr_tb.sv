@@ -305,7 +305,7 @@ module chowan_dnr_tb;
   endtask
 
   // ==========================================================================
-  // Pixel stream helpers and sequencer expectation
+  // Pixel stream tasks and sequencer expectation
   // ==========================================================================
 
   bit          monitor_on      = 1'b0;
@@ -538,7 +538,7 @@ module chowan_dnr_tb;
   end
 
   // ==========================================================================
-  // BIST port helpers and monitor
+  // BIST port tasks and monitor
   // ==========================================================================
 
   logic [63:0] bist_memory [10][512];
