@@ -203,7 +203,18 @@ if {![dict size $supply_layers]} {
 # ----------------------------------------------------------------------------
 
 # Chains are traced from scan_in through scan data pins, across repair
-# buffers, to scan_out.
+# buffers and hold delay cells, to scan_out.
+proc transparent {master} {
+  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dly* $master]}]
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL"} {
+    incr scan_flops
+  }
+}
+set chain_ends {}
 
 set lengths {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -227,7 +238,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
           set next [$iterm getInst]
           break
         }
-        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [$master getName]]} {
+        if {[$iterm isInputSignal] && [transparent [$master getName]]} {
           lappend nets [[[$iterm getInst] findITerm X] getNet]
         }
       }
@@ -241,9 +252,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   set out_net [$out getNet]
   foreach iterm [$out_net getITerms] {
-    if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+    if {[$iterm isOutputSignal] && [transparent [[[$iterm getInst] getMaster] getName]]} {
       set out_net [[[$iterm getInst] findITerm A] getNet]
     }
+  }
+  if {$length} {
+    lappend chain_ends [lindex [dict keys $visited] end]
   }
   if {$net ne $out_net && $net ne [$out getNet]} {
     item chain/$chain 0 "not stitched from scan_in to scan_out ($length flops traced)"
@@ -254,6 +268,66 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 if {[llength $lengths] == $scan_chains} {
   set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
   item scan_chains [expr {$spread <= 4}] "lengths $lengths, spread $spread (at most 4)"
+  set chained [tcl::mathop::+ {*}$lengths]
+  item scan_coverage [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on a chain"
+}
+
+# A chain must not end on the first stage of a synchronizer, whose output
+# may be metastable in capture.
+set sync_ends 0
+foreach name $chain_ends {
+  set inst [$block findInst $name]
+  set q [$inst findITerm Q]
+  if {![regexp {^(.*u_sync_[^.]*)\.} $name -> prefix] || $q eq "NULL" || [$q getNet] eq "NULL"} {
+    continue
+  }
+  foreach load [[$q getNet] getITerms] {
+    if {[[$load getMTerm] getName] eq "D" && [string first $prefix. [[$load getInst] getName]] == 0} {
+      incr sync_ends
+      puts "  chain ends on synchronizer first stage $name"
+    }
+  }
+}
+item chain_ends [expr {[llength $chain_ends] == $scan_chains && $sync_ends == 0}] \
+  "[llength $chain_ends] chain ends, $sync_ends on a synchronizer first stage"
+
+# ----------------------------------------------------------------------------
+# Routed wires
+# ----------------------------------------------------------------------------
+
+# Signal and clock wires must stay on Metal1 to Metal5. With CHECK_ROUTED set
+# a database without routed wires fails; before routing the check is left
+# out with a note.
+set routed_nets 0
+set high_wires  0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  incr routed_nets
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > 5} {
+      incr high_wires
+    }
+  }
+}
+if {$routed_nets} {
+  item routed_layers [expr {$high_wires == 0}] "$high_wires wire segments above Metal5 on $routed_nets routed nets"
+} elseif {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)} {
+  item routed_layers error "the database has no routed signal wires"
+} else {
+  puts "NOTE routed_layers: the database has no routed signal wires, so routed layers were not checked"
 }
 
 if {$failures} {

@@ -2,30 +2,16 @@
 # chowan_dnr.toml: sign-off configuration of the chowan_dnr level
 # ----------------------------------------------------------------------------
 
-include = "signoff/chowan_dnr.limits.toml"
+# The variant file gives the files, the modes and, for eco, the frozen
+# start. The power file holds the modeled supply feed points.
+include = ["signoff/chowan_dnr.limits.toml",
+           "signoff/chowan_dnr_$variant.toml",
+           "signoff/chowan_dnr_power.toml"]
 design  = "design.json"
 name    = "chowan_dnr-$variant"
 
 [vars]
 variant = "base"
-
-[files]
-synth = "build/flow/synth.v"
-odb   = "build/flow/final.odb"
-gds   = "build/flow/final.gds"
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/chowan_dnr.sdc"]
-vars = { CORE_PERIOD = "8.695" }
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/chowan_dnr_shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Port budgets of the project's own
@@ -108,3 +94,25 @@ scheme = "other"
 from   = ["rst_core_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizer in shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ack", "req"]
+reason = "four-phase handshake, request into the core and acknowledge into the fabric through two-stage synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.stage2"]
+reason = "the core reset state reaches the fabric only through the synchronizer that it sets asynchronously"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["hold_addr", "hold_wdata", "hold_write"]
+reason = "request held without change from before the request rises until the acknowledge is seen, sampled by the core after its request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["resp_error", "resp_rdata"]
+to     = ["ahb_hrdata", "ahb_hreadyout", "ahb_hresp"]
+reason = "response held by the core from before the acknowledge rises until the request falls, used by the fabric only after its acknowledge synchronizer"
+

@@ -1,0 +1,35 @@
+# ----------------------------------------------------------------------------
+# chowan_dnr_eco.toml: ECO variant at 120 MHz
+# ----------------------------------------------------------------------------
+
+# The ECO rounds start from the routed base database and may only resize,
+# buffer, clone and swap like pins.
+
+[files]
+synth = "build/flow/synth.v"
+odb   = "build/eco/final.odb"
+gds   = "build/eco/final.gds"
+
+[frozen]
+start  = "build/flow/final.odb"
+keep   = ["logic", "pins", "outline"]
+reason = "the clock raise is done by timing ECO rounds on the frozen base"
+
+# ----------------------------------------------------------------------------
+# Clock and modes
+# ----------------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "clk_core"            # 120 MHz
+modes          = ["func"]
+period_ns      = 8.333
+uncertainty_ns = [0.05, 0.25]
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/chowan_dnr.sdc"]
+vars = { CORE_PERIOD = "8.333" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/chowan_dnr_shift.sdc"]
