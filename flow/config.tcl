@@ -94,7 +94,8 @@ set bridge_limit      80.0
 # Placement
 # ----------------------------------------------------------------------------
 
-set place_density     0.60
+set place_density     0.45
+set bank_register_rows 4
 set timing_driven     0
 set routability_driven 1
 set layer_adjustment  {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

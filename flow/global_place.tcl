@@ -4,6 +4,7 @@
 
 source flow/load.tcl
 source flow/scan_chains.tcl
+source flow/bank_registers.tcl
 
 read_checkpoint $out_dir/$::env(PLACE_INPUT)
 read_constraints $sdc_func $report_dir/global_place_sdc.log
@@ -15,6 +16,28 @@ foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# ----------------------------------------------------------------------------
+# Bank registers
+# ----------------------------------------------------------------------------
+
+# Each bank's address, enable and write-data registers and its read capture
+# registers are placed in the rows in front of its pins before the rest.
+# Left to the placer, some of them land on the far side of an island, and
+# their nets then cross the island, where Metal2 and Metal4 are blocked.
+set banks {}
+for {set index 0} {$index < 8} {incr index} {
+  set macro [$block findInst "u_wss.g_bank\\\[$index\\\].u_bank.u_macro"]
+  if {$macro eq "NULL"} {
+    fail "bank $index macro not found"
+  }
+  lappend banks $macro
+}
+set bank_cells [place_bank_registers $block $banks $bank_register_rows]
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
 # Timing-driven placement is left off while scan flops are in the netlist,
 # as the kit's closing notes advise for IHP.
 set place_args [list -density $place_density]
@@ -25,6 +48,9 @@ if {$timing_driven} {
   lappend place_args -timing_driven
 }
 global_placement {*}$place_args
+foreach inst $bank_cells {
+  $inst setPlacementStatus PLACED
+}
 
 # ----------------------------------------------------------------------------
 # Scan stitching
