@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# Makefile: Chowan-DNR flow from RTL through placement
+# Makefile: Chowan-DNR flow from RTL to GDS and sign-off
 # ----------------------------------------------------------------------------
 
 THREADS      ?= 4
@@ -9,12 +9,26 @@ TOP          ?= chowan_dnr
 RTL_LIST     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 FLOW         ?= build/flow
+DRT_THREADS  ?= 8
+PYTHON_EXE   ?= python3
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TECH_LEF     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF     := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+CELL_GDS     := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+KIT_LYT      := $(PLATFORM_DIR)/sg13g2.lyt
+SRAM_MACROS  := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_LEF     := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+SRAM_GDS     := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 OPENROAD     := openroad -no_init -exit
 STAGE_ENV    := QT_QPA_PLATFORM=offscreen OUT_DIR=$(FLOW) TOP=$(TOP) THREADS=$(THREADS) CORE_PERIOD=$(CORE_PERIOD) TMPDIR=/tmp
 SETTINGS     := flow/config.tcl flow/load.tcl constraints/chowan_dnr.sdc
+LATE_SETTINGS := $(SETTINGS) flow/config_route.tcl flow/repair.tcl
 REPORT_PERIODS := 8.695 8.333
 
-.PHONY: synth floorplan pins scan pdn global-place place place-ci check-floorplan congestion model-check ci clean FORCE
+.PHONY: synth floorplan pins scan pdn global-place place place-ci cts groute droute final gds views \
+        check-floorplan check-targets gate-sims congestion model-check signoff ci clean FORCE
 
 synth:          $(FLOW)/synth.v
 floorplan:      $(FLOW)/floorplan.odb
@@ -24,6 +38,12 @@ pdn:            $(FLOW)/pdn.odb
 global-place:   $(FLOW)/global_place.odb
 place-ci:       $(FLOW)/global_place.odb
 place:          $(FLOW)/place.odb $(FLOW)/reports/place.done
+cts:            $(FLOW)/cts.odb
+groute:         $(FLOW)/groute.odb
+droute:         $(FLOW)/droute.odb
+final:          $(FLOW)/final.odb
+gds:            $(FLOW)/final.gds
+views:          $(FLOW)/views/$(TOP)_slow.lib $(FLOW)/views/$(TOP)_fast.lib $(FLOW)/final.gds
 
 # ----------------------------------------------------------------------------
 # Content signatures
@@ -58,6 +78,24 @@ $(FLOW)/global_place.sig: $(FLOW)/pdn.odb FORCE
 $(FLOW)/place.sig: $(FLOW)/global_place.odb FORCE
 	$(call signature,$(FLOW)/global_place.odb flow/detail_place.tcl $(SETTINGS),$(CORE_PERIOD) $(THREADS))
 
+$(FLOW)/cts.sig: $(FLOW)/place.odb FORCE
+	$(call signature,$(FLOW)/place.odb flow/cts.tcl flow/macro_clock.tcl $(LATE_SETTINGS),$(CORE_PERIOD) $(THREADS))
+
+$(FLOW)/groute.sig: $(FLOW)/cts.odb FORCE
+	$(call signature,$(FLOW)/cts.odb flow/groute.tcl $(LATE_SETTINGS),$(CORE_PERIOD) $(THREADS))
+
+$(FLOW)/droute.sig: $(FLOW)/groute.odb FORCE
+	$(call signature,$(FLOW)/groute.odb flow/droute.tcl $(LATE_SETTINGS),$(DRT_THREADS))
+
+$(FLOW)/final.sig: $(FLOW)/droute.odb FORCE
+	$(call signature,$(FLOW)/droute.odb flow/final.tcl $(LATE_SETTINGS),$(THREADS))
+
+$(FLOW)/gds.sig: $(FLOW)/final.odb FORCE
+	$(call signature,$(FLOW)/final.def $(SRAM_GDS) $(KIT_LYT),$(TOP))
+
+$(FLOW)/views.sig: $(FLOW)/final.odb FORCE
+	$(call signature,$(FLOW)/final.odb flow/views.tcl $(SETTINGS),$(THREADS))
+
 $(FLOW)/report.sig: $(FLOW)/place.odb FORCE
 	$(call signature,$(FLOW)/place.odb flow/report_place.tcl $(SETTINGS),$(REPORT_PERIODS) $(THREADS))
 
@@ -86,6 +124,34 @@ $(FLOW)/global_place.odb: $(FLOW)/global_place.sig
 $(FLOW)/place.odb: $(FLOW)/place.sig
 	$(STAGE_ENV) $(OPENROAD) flow/detail_place.tcl > $(FLOW)/logs/place.log 2>&1
 
+$(FLOW)/cts.odb: $(FLOW)/cts.sig
+	$(STAGE_ENV) $(OPENROAD) flow/cts.tcl > $(FLOW)/logs/cts.log 2>&1
+
+$(FLOW)/groute.odb: $(FLOW)/groute.sig
+	$(STAGE_ENV) $(OPENROAD) flow/groute.tcl > $(FLOW)/logs/groute.log 2>&1
+
+$(FLOW)/droute.odb: $(FLOW)/droute.sig
+	$(STAGE_ENV) THREADS=$(DRT_THREADS) $(OPENROAD) flow/droute.tcl > $(FLOW)/logs/droute.log 2>&1
+
+$(FLOW)/final.odb: $(FLOW)/final.sig
+	$(STAGE_ENV) $(OPENROAD) flow/final.tcl > $(FLOW)/logs/final.log 2>&1
+
+# The GDS is streamed by the flow platform's KLayout merge script, with a
+# run-time copy of the kit's layer technology that names the LEFs by absolute
+# path, so that vias and cells resolve from any folder.
+$(FLOW)/final.gds: $(FLOW)/gds.sig
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_LYT) \
+	  --output $(FLOW)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
+	  --reference-dir $(abspath $(FLOW)) --map-files $(PLATFORM_DIR)/sg13g2.map > $(FLOW)/logs/gds.log 2>&1
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(TOP) -rd in_def=$(FLOW)/final.def \
+	  -rd in_files="$(CELL_GDS) $(SRAM_GDS)" -rd seal_file="" -rd out_file=$(FLOW)/final.gds \
+	  -rd tech_file=$(FLOW)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW)/logs/gds.log 2>&1
+
+# Hand-off views, one corner a session
+$(FLOW)/views/$(TOP)_%.lib: $(FLOW)/views.sig
+	$(STAGE_ENV) VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(FLOW)/logs/views_$*.log 2>&1
+
 # The placed database is timed once at each period of the two variants.
 $(FLOW)/reports/place.done: $(FLOW)/report.sig
 	$(STAGE_ENV) CORE_PERIOD=8.695 PICTURE=1 CONGESTION=0 $(OPENROAD) flow/report_place.tcl > $(FLOW)/logs/report_8.695.log 2>&1
@@ -100,6 +166,23 @@ CHECK_STAGE  ?= place
 
 check-floorplan: $(FLOW)/$(CHECK_STAGE).odb
 	$(STAGE_ENV) CHECK_DB=$(FLOW)/$(CHECK_STAGE).odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# The final database is held to the same targets, with routed layers.
+check-targets: $(FLOW)/final.odb
+	$(STAGE_ENV) CHECK_DB=$(FLOW)/final.odb CHECK_ROUTED=1 $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(FLOW)/reports/check_targets.txt 2>&1 || { cat $(FLOW)/reports/check_targets.txt; exit 1; }
+	cat $(FLOW)/reports/check_targets.txt
+
+# Scan shift through every chain and the four-state reset check, on the
+# final netlist.
+gate-sims: $(FLOW)/final.odb
+	GATE_SIM_DIR=build/gatesim scripts/gate_sim.sh scan $(FLOW)/final.v
+	GATE_SIM_DIR=build/gatesim scripts/gate_sim.sh reset $(FLOW)/final.v
+
+# The supply feed points follow the power grid; the generated file is
+# committed, and sign-off reads it.
+power-sources: $(FLOW)/pdn.odb
+	POWER_DB=$(FLOW)/pdn.odb POWER_TOML=signoff/chowan_dnr_power.toml $(OPENROAD) scripts/power_sources.tcl
 
 congestion: $(FLOW)/place.odb
 	$(STAGE_ENV) CORE_PERIOD=8.695 PICTURE=0 CONGESTION=1 $(OPENROAD) flow/report_place.tcl > $(FLOW)/logs/congestion.log 2>&1
@@ -122,6 +205,22 @@ ci:
 	$(MAKE) check-floorplan CHECK_STAGE=place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place.odb --out $(CI_DIR)/early
 	@echo "ci: 6 passed, 0 failed"
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every level from a clean checkout to GDS, then the sign-off command and the
+# project's own scripts. The sign-off verdict is printed; the target fails
+# when the command fails or any own script fails.
+SIGNOFF_DIR := build/signoff-run
+
+signoff: $(FLOW)/final.gds views
+	status=0; \
+	$(MAKE) check-targets || status=1; \
+	$(MAKE) gate-sims || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(FLOW)

@@ -1,0 +1,49 @@
+# ----------------------------------------------------------------------------
+# config_route.tcl: clock tree, routing and finishing settings
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer      sg13g2_buf_16
+set cts_cluster_size     8
+set cts_cluster_diameter 60
+set cts_buffer_distance  100
+set max_clock_fanout     8
+set macro_clock_lead     0.5
+set macro_branch_buffer  sg13g2_buf_8
+set branch_delay         0.20
+set branch_delay_per_um  0.0001
+
+# ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+
+set tie_separation       2.0
+
+# ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+
+set repair_max_slew      1.0
+set hold_margin          0.05
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+set grt_layer_adjustment {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3}
+set grt_congestion_iterations 30
+set antenna_diode        sg13g2_antennanp
+set antenna_iterations   5
+set antenna_ratio_margin 30
+
+# ----------------------------------------------------------------------------
+# Detailed routing and fill
+# ----------------------------------------------------------------------------
+
+set drt_end_iteration    64
+set antenna_drt_rounds   2
+set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

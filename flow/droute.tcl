@@ -1,0 +1,52 @@
+# ----------------------------------------------------------------------------
+# droute.tcl: detailed routing
+# ----------------------------------------------------------------------------
+
+source flow/load.tcl
+source flow/config_route.tcl
+
+read_checkpoint $out_dir/groute.odb
+
+set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_min_layer-$route_max_layer
+
+set drt_args [list \
+  -bottom_routing_layer $route_min_layer \
+  -top_routing_layer    $route_max_layer \
+  -droute_end_iter      $drt_end_iteration \
+  -output_drc           $report_dir/droute_drc.rpt \
+  -or_seed              1 \
+  -verbose              1]
+# The router's last count of violations is read from its own output.
+proc route_once {drt_args} {
+  tee -variable text [list detailed_route {*}$drt_args]
+  set counts [regexp -all -inline {Number of violations = (\d+)} $text]
+  if {![llength $counts]} {
+    fail "the router printed no count of violations"
+  }
+  return [lindex $counts end]
+}
+
+set markers [route_once $drt_args]
+
+# Antennas that the routed wires still break get diodes and a second route.
+set rounds 0
+while {[check_antennas] && $rounds < $antenna_drt_rounds} {
+  repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+  set markers [route_once $drt_args]
+  incr rounds
+}
+puts "detailed route violations: $markers"
+
+tee -file $report_dir/droute_antenna.txt {check_antennas -verbose}
+
+set report [open $report_dir/droute_summary.txt w]
+puts $report [format "%-22s %8d" "router violations" $markers]
+close $report
+
+write_checkpoint $out_dir/droute.odb
+if {![design_is_routed]} {
+  fail "the design has unrouted nets"
+}
+if {$markers > 0} {
+  fail "detailed route left $markers violations, see $report_dir/droute_drc.rpt"
+}

@@ -1,0 +1,98 @@
+# ----------------------------------------------------------------------------
+# groute.tcl: global routing, repair on routed parasitics, antennas
+# ----------------------------------------------------------------------------
+
+source flow/load.tcl
+source flow/config_route.tcl
+
+read_checkpoint $out_dir/cts.odb
+
+set ::scan_enable_free 1
+set ::clock_tree_built 1
+read_constraints $sdc_func $report_dir/groute_sdc.log
+
+set_dont_use [get_lib_cells [lmap cell $dont_use {string cat */ $cell}]]
+set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_min_layer-$route_max_layer
+foreach {layer adjustment} $grt_layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# The route is written out even with overflow, so that the congestion map
+# can be read, and the stage then fails.
+pin_access
+tee -file $report_dir/groute.txt [list global_route \
+  -congestion_iterations $grt_congestion_iterations \
+  -congestion_report_file $report_dir/groute_congestion.rpt \
+  -allow_congestion -verbose]
+
+proc overflow_of {log} {
+  set stream [open $log r]
+  set text [read $stream]
+  close $stream
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $text -> h v total]} {
+    fail "no overflow total in $log"
+  }
+  return $total
+}
+
+set overflow [overflow_of $report_dir/groute.txt]
+puts "global route overflow: $overflow"
+save_image -resolution 2 $report_dir/groute.png
+if {$overflow > 0} {
+  write_checkpoint $out_dir/groute_failed.odb
+  fail "global route overflow $overflow, see $report_dir/groute_congestion.rpt"
+}
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -max_buffer_percent 5
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+tee -file $report_dir/groute_antenna.txt {check_antennas -verbose}
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Plain fill only, because the kit's decap cells break rule M1.b. Placed
+# before detailed routing, the fill is routed around.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+tee -file $report_dir/groute_timing.txt -quiet {report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap fanout}}
+tee -file $report_dir/groute_timing.txt -quiet -append {report_checks -corner fast -path_delay min -group_path_count 5 -fields {slew cap fanout}}
+set report [open $report_dir/groute_summary.txt w]
+puts $report [format "%-22s %8d" "overflow" $overflow]
+puts $report [format "%-22s %8.3f ns" "setup wns" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $report [format "%-22s %8.3f ns" "setup tns" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $report [format "%-22s %8.3f ns" "hold wns" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+close $report
+
+write_checkpoint $out_dir/groute.odb
