@@ -237,8 +237,10 @@ is on one of eight chains from ``scan_in[k]`` to ``scan_out[k]``, clocked by
 ``clk_core`` at up to 25 MHz. While ``test_mode`` is high the fabric-domain
 registers are clocked from ``clk_core``, the core reset synchronizer is
 bypassed, and the macros' ``MEN``, ``BIST_MEN`` and ``BIST_EN`` are held low.
-In functional mode ``test_mode`` and ``scan_en`` must be low, and
-``scan_out`` is zero.
+In functional mode ``test_mode`` and ``scan_en`` must be low. Each
+``scan_out[k]`` then shows the last register of its chain, which carries no
+reset for some chains, so its value has no meaning and may be unknown after
+reset.
 
 7. Shared resources
 ===================

@@ -516,3 +516,81 @@ as the macro datasheet requires, and the macro wrappers hold ``MEN``,
 The number of temporal scales moves the size most. ``NSCALES`` is set within 2
 to 4 after the first synthesis to come nearest 32,000 logic cells, buffers and
 ties aside. The choice and each count tried are recorded in the run table.
+
+11. Floorplan
+=============
+
+The core area is the synthesized standard-cell area plus the macro area,
+divided by the starting utilization of 53%, at a height of half the width.
+With 623,332 um2 of cells after ABC's buffers are removed and 1,393,352 um2 of
+macros, that gives a core of 2,758.08 x 1,379.70 um and, with a 10 um margin,
+a die of 2,778.24 x 1,402.38 um. The macros form a frame of two rows against
+the north and south core edges and two islands of back-to-back banks at
+mid-height, as the table gives (lower-left corners in um).
+
+=========== ======== =========== =========== ============================
+Macro       Orient   x           y           Pins face
+=========== ======== =========== =========== ============================
+B0          R0       103.20      1,199.70    south, the north band
+B1          R0       1,037.76    1,199.70    south, the north band
+LB0         R0       1,972.32    1,254.07    south, the neighborhood
+B4          MX       454.56      706.19      north, the north band
+B6          MX       1,539.36    706.19      north, the north band
+B5          R0       454.56      504.85      south, the south band
+B7          R0       1,539.36    504.85      south, the south band
+B2          MX       103.20      11.34       north, the south band
+B3          MX       1,037.76    11.34       north, the south band
+LB1         MX       1,972.32    11.34       north, the neighborhood
+=========== ======== =========== =========== ============================
+
+The gaps of 150 um between the macros of each row carry the north and south
+pins into the core. A 20 um halo round every macro and a hard blockage over
+the 10 um seam of each island keep cells out. Routing tracks are laid at
+0.48 um in x and 0.42 um in y on Metal1 to Metal5, on the cells' own grid.
+
+Each bank's address, enable and write-data registers and its 64 read capture
+registers are placed before the rest of the design, in the four rows nearest
+its pin edge outside the halo, each register as near the macro pin that it
+drives or samples as the previous one allows. Left to the placer, some of them
+land on the far side of an island, and their nets then cross the island,
+where Metal2 and Metal4 are blocked (runs G1 to G3). Global placement then runs
+at a target density of 45%, since the standard cells fill about 38% of the
+area that the macros and halos leave free and a higher target packs the logic
+into the west half of the core. Every constant gets a tie cell beside its
+load, and every switching port a buffer beside its pin.
+
+12. Power grid
+==============
+
+The grid has Metal1 rails under every cell row and TopMetal1 straps of 5 um
+running north-south at a pitch of 75.6 um, joined to the rails by via stacks.
+The TopMetal1 straps are the block's supply pins. Each SRAM gets a grid of
+its own: Metal5 straps of 2.2 um every 20 um east-west across the macro, on
+its upright Metal4 supply pins (``VDD``, ``VDDARRAY`` and ``VSS``), and
+TopMetal1 straps on the core grid's pitch and phase. ``VDDARRAY`` is joined to
+``VDD``. Because the core grid stops at each macro halo and the SRAM grids end
+at their last via, the flow joins each TopMetal1 strap across the gap where it
+is at most 80 um, so that every SRAM grid is fed from the core grid. No shape
+uses TopMetal2. The feed model for the static IR drop is given in the
+integration notes (Chowan-DNR integration notes, section 2).
+
+13. Clock tree
+==============
+
+The trees of ``clk_core`` and ``hclk`` are built after detailed placement with
+buffers of drive 4, 8 and 16, leaf clusters of at most 8 sinks within 60 um
+and trunk buffers every 100 um, because the kit's fanout limit of 8 binds
+clock nets too. Branches behind the clock gates are balanced with the free
+branches. The fabric registers hang below the test clock multiplexer, which
+the tree passes through on its ``hclk`` leg.
+
+The SRAM clock pins are taken off the clock net before the tree is built, so
+that the tree balances the registers alone. Each macro then gets a branch
+buffer beside its clock pins, fed from the tree net whose arrival at the slow
+corner lies closest to 0.5 ns ahead of the mean register arrival. A second
+pass corrects each choice by the branch delay that it measured. The lead that
+results for each macro is recorded with the run.
+
+After the tree, the constraints are read again with the tree built, so that
+the port budgets count from the propagated mean register arrival, and setup
+and hold are repaired at both corners.
