@@ -9,7 +9,7 @@ TOP          ?= chowan_dnr
 RTL_LIST     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 FLOW         ?= build/flow
-DRT_THREADS  ?= 8
+DRT_THREADS  ?= 12
 PYTHON_EXE   ?= python3
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -199,7 +199,7 @@ CI_DIR         := build/ci
 
 ci:
 	mkdir -p $(CI_DIR)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 	$(MAKE) model-check
 	$(MAKE) $(FLOW)/place.odb
 	$(MAKE) check-floorplan CHECK_STAGE=place

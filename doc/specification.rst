@@ -594,3 +594,13 @@ results for each macro is recorded with the run.
 After the tree, the constraints are read again with the tree built, so that
 the port budgets count from the propagated mean register arrival, and setup
 and hold are repaired at both corners.
+
+14. Design freeze
+=================
+
+The RTL is frozen at commit aa36270. The RTL files have not changed since, and
+the runs of the first full pass (clock tree, routing and sign-off) called for
+no RTL change: every fault that they found lay in the flow and was fixed
+there. An RTL change from now on needs a reason from a report, a review
+finding or a failing test, and is recorded in the review table with the
+commit that makes it.

@@ -37,7 +37,7 @@ close $report
 # ----------------------------------------------------------------------------
 
 if {$::env(PICTURE)} {
-  save_image -resolution 2 $report_dir/place.png
+  save_image -resolution 4 $report_dir/place.png
 }
 
 # A global route of the placed design took over 50 minutes with overflow, so

@@ -89,6 +89,25 @@ G3    density 0.45, bank registers       50         11               7,296,242
 The router took 4 min 14 s on G3 against 6 min 19 s on G1, and the wire
 length is 11% below G1's.
 
+4. Run P3
+=========
+
+Run P3 is the whole placement stage with both changes (commit 7f536d4), with
+repair at the slow corner. Repair removed 97 rebuffer chain cells. The placed
+timing improved on P2, since the bank nets are now short:
+
+============ ================ ================ ================ ================
+Run          WNS 8.695 ns     TNS 8.695 ns     WNS 8.333 ns     TNS 8.333 ns
+============ ================ ================ ================ ================
+P2           -0.283           -0.546           -0.645           -34.6
+P3           -0.043           -0.072           -0.405           -32.8
+============ ================ ================ ================ ================
+
+The target check passes on P3 (outline 1.999:1, 53.00% at the start, 56.55%
+placed, no cell in a halo, 228 pins on their edges, chains of 604 and 605
+flops with all 4,839 scan flops on a chain), and so does the early sign-off
+run (constraints, exceptions, SDC).
+
 Not run
 =======
 

@@ -7,7 +7,9 @@ Run table
 ===========
 
 Each run that decided something is listed below, with its record. Timing is at
-the slow corner with placement parasitics unless a record says otherwise.
+the slow corner with placement parasitics unless a record says otherwise, and
+hold at the fast corner. Area is the placed cell and macro area. The picture
+``place-p3.png`` is the placement report stage's picture of run P3.
 
 ===== ========= ================ ========== ========== ====== ========== ===== ============= ======================
 Run   Commit    Stage reached    WNS (ns)   TNS (ns)   Hold   Overflow   DRC   Area (um2)    Record
@@ -15,4 +17,11 @@ Run   Commit    Stage reached    WNS (ns)   TNS (ns)   Hold   Overflow   DRC   A
 S1    6f85252   synthesis        --         --         --     --         --    623,309 logic ``trial-synthesis.rst``
 P1    87f10f9   detailed place   -0.404     -1.259     --     remains    --    see record    ``trial-placement.rst``
 P2    26ee712   detailed place   -0.283     -0.546     --     not run    --    see record    ``rebuffer-chains.rst``
+G1    26ee712   global route     --         --         --     13,187     --    --            ``congestion.rst``
+G2    7f536d4   global route     --         --         --     9,156      --    --            ``congestion.rst``
+G3    7f536d4   global route     --         --         --     50         --    --            ``congestion.rst``
+P3    7f536d4   detailed place   -0.043     -0.072     --     --         --    2,152,018     ``congestion.rst``
+C1    6d82b20   clock tree       -0.092     -0.416     0.036  --         --    2,320,888     ``clock-tree.rst``
+V1    6d82b20   gate simulation  --         --         --     --         --    --            ``gate-sims.rst``
+R1    6d82b20   global route     --         --         --     remains    --    2,320,888     ``global-route.rst``
 ===== ========= ================ ========== ========== ====== ========== ===== ============= ======================

@@ -9,6 +9,7 @@ include = ["signoff/chowan_dnr.limits.toml",
            "signoff/chowan_dnr_power.toml"]
 design  = "design.json"
 name    = "chowan_dnr-$variant"
+patience = 4                           # flat 80,000 instances and ten macros
 
 [vars]
 variant = "base"
