@@ -102,3 +102,25 @@ V6    Minor     A core reset just after an acknowledge had no stated         OKA
                 outcome; two same-cycle cases were unstated                  first; commit in the clearing cycle and table write with     of a read handshake
                                                                              the last pair in E52 both refused
 ===== ========= ============================================================ ============================================================ ===============================================
+
+5. Findings of the implementation runs
+======================================
+
+The runs of the flow and the gate-level simulations found the faults below.
+None called for an RTL change.
+
+===== ========= ============================================================ ============================================================ ===============================================
+No.   Severity  Failing case                                                 Fix                                                          Test or run
+===== ========= ============================================================ ============================================================ ===============================================
+F1    Serious   Bank registers placed on the far side of an island made      Each bank's input and capture registers are placed in the    Runs G1 to G3: overflow 13,187 to 50
+                their nets cross the macro, where Metal2 and Metal4 are      four rows in front of its pins before global placement
+                blocked, and global routing overflowed
+F2    Serious   One tie-high cell drove the reset pins of 4,167 flops,       One tie cell for each load, placed beside it                 Run C1; sign-off electrical (not yet run)
+                past the fanout limit of 8
+F3    Serious   The tie-low net kept the name ``scan_out[0]`` after          Nets named after a port that they no longer connect to are   Run V1: chain 0 failed on the written netlist
+                stitching, and a written netlist shorted it to chain 0's     renamed in the clock-tree stage                              and passed once the net was renamed
+                output
+F4    Minor     The interface promised ``scan_out`` at zero in functional    The interface states that ``scan_out`` shows the last        Run V1: ``scan_out`` reported, unknown after
+                mode, but each port shows the last flop of its chain,        register of its chain and has no meaning in functional       reset
+                which may have no reset                                      mode
+===== ========= ============================================================ ============================================================ ===============================================

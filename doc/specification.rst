@@ -580,9 +580,11 @@ integration notes (Chowan-DNR integration notes, section 2).
 The trees of ``clk_core`` and ``hclk`` are built after detailed placement with
 buffers of drive 4, 8 and 16, leaf clusters of at most 8 sinks within 60 um
 and trunk buffers every 100 um, because the kit's fanout limit of 8 binds
-clock nets too. Branches behind the clock gates are balanced with the free
-branches. The fabric registers hang below the test clock multiplexer, which
-the tree passes through on its ``hclk`` leg.
+clock nets too. The fabric registers hang below the test clock multiplexer,
+which the tree passes through on its ``hclk`` leg. The tree builder does not
+balance the branches behind the clock gates with the main tree; the first
+tree (run C1) has register arrivals up to 1.06 ns apart between them, which
+hold repair covers and which is still to be closed.
 
 The SRAM clock pins are taken off the clock net before the tree is built, so
 that the tree balances the registers alone. Each macro then gets a branch
@@ -598,9 +600,10 @@ and hold are repaired at both corners.
 14. Design freeze
 =================
 
-The RTL is frozen at commit aa36270. The RTL files have not changed since, and
-the runs of the first full pass (clock tree, routing and sign-off) called for
-no RTL change: every fault that they found lay in the flow and was fixed
-there. An RTL change from now on needs a reason from a report, a review
+The RTL is frozen at commit aa36270. The RTL files have not changed since,
+and the runs since then (placement, clock tree, global route and the
+gate-level simulations) called for no RTL change: every fault that they found
+lay in the flow and was fixed there. At the freeze the bench covers 99.3% of
+the lines and 98.0% of the branches and catches every mutant but one. An RTL change from now on needs a reason from a report, a review
 finding or a failing test, and is recorded in the review table with the
 commit that makes it.
