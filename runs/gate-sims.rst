@@ -102,8 +102,10 @@ the simulation shows X whenever the last flop holds 1:
 
 The renamed copies were written after ``$net rename`` of the net to
 ``scan_out[0]_tie`` in a copy of the database. Every tool that reads the
-Verilog netlist sees the short. The tie net should be renamed in the flow
-when its port is moved, before ``final.v`` is written.
+Verilog netlist sees the short. The clock-tree stage now renames every net
+that is named after a port it no longer connects to (run C1 printed
+``renamed net scan_out[0], which no longer connects to its port``), so the
+later netlists no longer carry the short.
 
 Broken chain
 ------------
@@ -190,13 +192,13 @@ cycles after the release would have missed both.
 scan_out in functional mode
 ---------------------------
 
-The Chowan-DNR interface, section 6, says that ``scan_out`` is zero in
+The Chowan-DNR interface, section 6, said that ``scan_out`` is zero in
 functional mode. No reset makes it so. The stitched ports are driven straight
 from the last flop of each chain, which are data registers without reset, and
-chain 0 also carries the tie-net short. ``scan_out`` was therefore left out of
-the verdict and is reported only. It was X in all 426 samples. Either the
-statement in the interface document or the netlist (a gate on ``scan_out``)
-has to change.
+chain 0 also carried the tie-net short. ``scan_out`` was therefore left out of
+the verdict and is reported only. It was X in all 426 samples. The interface
+now states that ``scan_out`` shows the last register of its chain and has no
+meaning in functional mode (review finding F4).
 
 Flop output delay
 =================

@@ -94,9 +94,9 @@ script across a hierarchy is needed.
 - The scan shift and four-state simulations pass on netlists written from the
   placed database (run V1), not yet on a final netlist.
 - The clock-tree stage takes about 25 minutes, 20 of them in `repair_design`.
-- CI takes about 55 minutes, above the 20 it aims at: the bench is built for
-  the bench, coverage and mutant checks (about 25 minutes), and the placement
-  stage's timing repair takes about 18 minutes.
+- CI takes about 44 minutes (a clean clone of ea69dc5), above the 20 it aims
+  at: the bench, coverage and mutant checks take about 25 minutes and the
+  flow through detailed placement about 17.
 - The size is 42% above the 32,000-cell estimate at the smallest scale count.
 - One mutant survives: `u_seq.seq_valid` without reset. It cannot be shown at
   the ports, because the clock clears the flop during any core reset of the
