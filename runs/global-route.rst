@@ -29,8 +29,49 @@ Each extra iteration took about two minutes. A second route of the same
 database with the horizontal layers' adjustment lowered to 0.2 (Metal3 and
 Metal5, where G3's overflow lay) was started beside it.
 
-Neither route had finished when this record was committed, so their final
-congestion tables and maps are not part of it.
+Neither route had finished when this record was committed: the first was in
+its fourth round, with 37 nets' rules taken off, and the second in its second
+round. Their final congestion tables are not part of this record.
+
+A third route of the same database had every non-default rule taken off
+before it started and one extra iteration, to read where the demand lies
+before rip-up. Its table and map (``scripts/congestion_map.py``, 50 um tiles,
+north up; the marker file holds the first 20,000 markers) show that most of
+the overflow again lies over the banks, in tiles of zero capacity:
+
+.. code-block:: text
+
+   Metal2          418989        204496           48.81%             2 /  6 / 3994
+   Metal3          529324        290524           54.89%             9 /  1 / 12184
+   Metal4          421183        188954           44.86%             1 /  8 / 35373
+   Metal5          524883        197783           37.68%             9 /  1 / 10559
+   Total          1894379        881757           46.55%            21 / 16 / 62110
+
+   markers 20000, overflow 49215, of which 38716 in tiles of zero capacity
+            o###############oo..o#################
+            o###############ooooo#################
+            ################ooooo#################
+
+The nets with the most overflow are buffered nets of the bank input logic,
+each of which reaches one gate in front of each of several banks, in the
+north and the south band alike:
+
+.. code-block:: text
+
+   net2863 5: _111242_/A1 (o21ai_1) @744,476  _110895_/A1 @747,926  _109874_/A1 @1326,1171
+              _109461_/A1 @396,1168  load_slew2863/X (buf_8) @744,253
+
+The placement had the same nets and routed with an overflow of 50 (run G3).
+The clock-tree stage added, among other cells, 1,235 ``wire`` and 237
+``load_slew`` buffers from ``repair_design`` under the flow-only slew limit of
+1.0 ns (instance counts of the placed and the clock-tree databases), 861
+``fanout`` buffers, mostly on ``scan_en``, and the hold cells. The buffers of
+a long net sit on its straight-line tree, so a buffer in one band that drives
+gates in the other pulls the net across an island. That is the likeliest
+cause, and it is not yet tested. The next runs are a clock-tree stage without
+the flow-only slew limit, with the bank input logic's nets buffered after a
+global route rather than before it, judged at global route before detailed
+routing is started.
 
 Not run
 =======
