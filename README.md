@@ -17,9 +17,9 @@ runs from RTL through the clock tree with timing repaired at both corners;
 global routing of that database still had overflow after 30 extra iterations
 (run R1). Detailed routing, the GDS and the full sign-off run on a routed
 database have not been done yet; `signoff/pending` lists every check that is
-open and why. Figures
-below come from the runs named in `runs/index.rst`, on commits aa36270 (RTL),
-303c447 (bench, coverage and mutants) and 6d82b20 (placement and clock tree).
+open and why. Figures below come from the runs named in `runs/index.rst`, on
+commits aa36270 (RTL), 303c447 (bench, coverage and mutants), 7f536d4
+(placement) and 6d82b20 (clock tree and global route).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -83,8 +83,11 @@ script across a hierarchy is needed.
 
 - Global routing of the clock-tree database keeps overflow after 30 extra
   iterations (run R1); the placed database without the tree routed with an
-  overflow of 50 (run G3). Detailed routing, GDS, views and the full sign-off
-  run wait for a route without overflow.
+  overflow of 50 (run G3). Most of the overflow lies over the banks, on nets
+  of the bank input logic that the clock-tree stage's repair buffers pull
+  across the islands (the likely cause, still to be tested). Detailed
+  routing, GDS, views and the full sign-off run wait for a route without
+  overflow.
 - Setup misses by 0.092 ns at 8.695 ns after the clock tree, with placement
   parasitics (run C1). The 120 MHz ECO rounds have not started.
 - The clock gates' branches are not balanced with the main tree: up to
