@@ -64,14 +64,27 @@ north and the south band alike:
 The placement had the same nets and routed with an overflow of 50 (run G3).
 The clock-tree stage added, among other cells, 1,235 ``wire`` and 237
 ``load_slew`` buffers from ``repair_design`` under the flow-only slew limit of
-1.0 ns (instance counts of the placed and the clock-tree databases), 861
-``fanout`` buffers, mostly on ``scan_en``, and the hold cells. The buffers of
-a long net sit on its straight-line tree, so a buffer in one band that drives
-gates in the other pulls the net across an island. That is the likeliest
-cause, and it is not yet tested. The next runs are a clock-tree stage without
-the flow-only slew limit, with the bank input logic's nets buffered after a
-global route rather than before it, judged at global route before detailed
-routing is started.
+1.0 ns (instance counts of the placed and the clock-tree databases). Two more
+routes with one extra iteration and no non-default rules tested whether those
+buffers pull the nets across the islands. They do not:
+
+=============================================== ========== ==============
+Database                                        Demand     Overflow
+=============================================== ========== ==============
+Placed (run P3)                                 822,743    50,103
+After the tree (run C1)                         881,757    62,110
+After the tree, the 1,473 repair buffers taken  877,546    61,750
+out again
+=============================================== ========== ==============
+
+The figures after one iteration judge the start of the route only: the placed
+database that starts at 50,103 ends at 50 after ten iterations (run G3). The
+tree adds about 7% of demand and a quarter more starting overflow, and that is
+enough to keep the router from converging. The added demand has not yet been
+split between the 1,641 clock nets, the hold cells, the tie cells and the port
+buffers. The next runs measure that split at one iteration each, and then try
+a tree without the non-default rules on its trunk and with fewer hold cells,
+judged at global route before detailed routing is started.
 
 Not run
 =======
