@@ -68,19 +68,18 @@ The clock-tree stage added, among other cells, 1,235 ``wire`` and 237
 routes with one extra iteration and no non-default rules tested whether those
 buffers pull the nets across the islands. They do not:
 
-=============================================== ========== ==============
-Database                                        Demand     Overflow
-=============================================== ========== ==============
-Placed (run P3)                                 822,743    50,103
-After the tree (run C1)                         881,757    62,110
-After the tree, the 1,473 repair buffers taken  877,546    61,750
-out again
-=============================================== ========== ==============
+============================================== ========== ==============
+Database                                       Demand     Overflow
+============================================== ========== ==============
+Placed (run P3)                                822,743    50,103
+After the tree (run C1)                        881,757    62,110
+After the tree, 1,473 repair buffers removed   877,546    61,750
+============================================== ========== ==============
 
 The figures after one iteration judge the start of the route only: the placed
 database that starts at 50,103 ends at 50 after ten iterations (run G3). The
-tree adds about 7% of demand and a quarter more starting overflow, and that is
-enough to keep the router from converging. The added demand has not yet been
+tree adds about 7% of demand and a quarter more starting overflow, and the
+router has not converged on it. The added demand has not yet been
 split between the 1,641 clock nets, the hold cells, the tie cells and the port
 buffers. The next runs measure that split at one iteration each, and then try
 a tree without the non-default rules on its trunk and with fewer hold cells,
