@@ -208,16 +208,16 @@ The macro pins follow the sequence in the table, one row a cycle, so that
 ``MEN`` and ``BIST_MEN`` are low for a cycle on each side of every change of
 ``BIST_EN``.
 
-=========== ========== ====================== ================================
-State       BIST_EN    BIST_MEN               Functional MEN
-=========== ========== ====================== ================================
-Off         0          0                      as the pipeline drives it
-Entry 1     0          0                      0
-Entry 2     1          0                      0
-Active      1          ``bist_men`` if selected 0
-Exit 1      1          0                      0
-Exit 2      0          0                      0
-=========== ========== ====================== ================================
+=========== ========== ========================== ================================
+State       BIST_EN    BIST_MEN                   Functional MEN
+=========== ========== ========================== ================================
+Off         0          0                          as the pipeline drives it
+Entry 1     0          0                          0
+Entry 2     1          0                          0
+Active      1          ``bist_men`` if selected   0
+Exit 1      1          0                          0
+Exit 2      0          0                          0
+=========== ========== ========================== ================================
 
 5.2 Commands
 ------------

@@ -334,7 +334,7 @@ test passes when::
     16 |A - B| <= T (A + B + C)
 
 where T is the active ``NBR_THR`` (0 to 15). Divided by L_n L_c this is
-16 |r_n - r_c| <= T (r_n + r_c + 1), a tolerance that is proportional to the
+``16 |r_n - r_c| <= T (r_n + r_c + 1)``, a tolerance that is proportional to the
 rates with a floor of T/16 counts at low light. Any exact integer form of the
 test is allowed, for example two signed sums
 (16 - T) A - (16 + T) B - T C <= 0 and (16 - T) B - (16 + T) A - T C <= 0

@@ -2,9 +2,9 @@
 .. rebuffer-chains.rst: placement repair without rebuffer chains
 .. ----------------------------------------------------------------------------
 
-==============================================
+================================================
 Run P2: placement repair without rebuffer chains
-==============================================
+================================================
 
 Run P1 left five endpoints failing at 8.695 ns, all in the temporal test's
 log stage of lane 0, and its worst path carried about 30 single-fanout
