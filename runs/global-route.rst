@@ -29,9 +29,9 @@ Each extra iteration took about two minutes. A second route of the same
 database with the horizontal layers' adjustment lowered to 0.2 (Metal3 and
 Metal5, where G3's overflow lay) was started beside it.
 
-Neither route had finished when this record was committed: the first was in
-its fourth round, with 37 nets' rules taken off, and the second in its second
-round. Their final congestion tables are not part of this record.
+Neither route converged, and both were stopped: the first after about 2 hours
+45 minutes in its fourth round, with the rules of 37 nets taken off, and the
+second in its second round, with 22. No final congestion table was written.
 
 A third route of the same database had every non-default rule taken off
 before it started and one extra iteration, to read where the demand lies
