@@ -199,11 +199,11 @@ CI_DIR         := build/ci
 
 ci:
 	mkdir -p $(CI_DIR)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 	$(MAKE) model-check
 	$(MAKE) $(FLOW)/place.odb
 	$(MAKE) check-floorplan CHECK_STAGE=place
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place.odb --out $(CI_DIR)/early
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW) --early $(FLOW)/place.odb --out $(CI_DIR)/early
 	@echo "ci: 6 passed, 0 failed"
 
 # ----------------------------------------------------------------------------
@@ -219,7 +219,7 @@ signoff: $(FLOW)/final.gds views
 	status=0; \
 	$(MAKE) check-targets || status=1; \
 	$(MAKE) gate-sims || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW) --out $(SIGNOFF_DIR) || status=1; \
 	exit $$status
 
 clean:

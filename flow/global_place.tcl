@@ -61,8 +61,9 @@ set chains [stitch_scan_chains $block $scan_chains]
 set report [open $report_dir/scan_chains.txt w]
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set order [lindex $chains $chain]
-  puts $report [format "chain %d %6d flops  first %s  last %s" $chain [llength $order] \
-    [[lindex $order 0] getName] [[lindex $order end] getName]]
+  lassign [scan_chain_length $block $order] length longest
+  puts $report [format "chain %d %6d flops  length %8.0f um  longest hop %6.0f um  first %s  last %s" \
+    $chain [llength $order] $length $longest [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
 close $report
 

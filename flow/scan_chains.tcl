@@ -27,7 +27,30 @@ proc sync_first_stages {block} {
 
 # Flops are cut into equal groups by x, and each group is ordered up its west
 # half and down its east half in 20 um bands, so a chain starts and ends near
-# the south edge, where its ports are.
+# the south edge, where its ports are, and crosses each island only once on
+# the way up and once on the way down.
+# Manhattan length of a chain's hops from each flop to the next, in um, and
+# its longest hop.
+proc scan_chain_length {block order} {
+  set dbu    [$block getDbUnitsPerMicron]
+  set total  0
+  set longest 0
+  set previous ""
+  foreach inst $order {
+    lassign [$inst getLocation] x y
+    if {$previous ne ""} {
+      lassign $previous px py
+      set hop [expr {abs($x - $px) + abs($y - $py)}]
+      set total [expr {$total + $hop}]
+      if {$hop > $longest} {
+        set longest $hop
+      }
+    }
+    set previous [list $x $y]
+  }
+  return [list [expr {$total / $dbu}] [expr {$longest / $dbu}]]
+}
+
 proc stitch_scan_chains {block chain_count} {
   set dbu   [$block getDbUnitsPerMicron]
   set band  [expr {20 * $dbu}]
@@ -60,7 +83,9 @@ proc stitch_scan_chains {block chain_count} {
       lappend east [list $row [expr {$row % 2 ? $x : -$x}] $inst]
     }
     set order {}
-    foreach item [lsort -integer -index 1 [lsort -integer -index 0 $west]] {
+    # lsort is stable: the inner sort sets the order within a band and the
+    # outer sort the order of the bands.
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $west]] {
       lappend order [lindex $item 2]
     }
     foreach item [lsort -integer -decreasing -index 0 [lsort -integer -index 1 $east]] {

@@ -13,6 +13,9 @@ patience = 4                           # flat 80,000 instances and ten macros
 
 [vars]
 variant = "base"
+# The flow's output folder (make FLOW=...), so that a run in another
+# folder is judged with -D flow=FOLDER.
+flow    = "build/flow"
 
 # ----------------------------------------------------------------------------
 # Port budgets of the project's own

@@ -6,12 +6,12 @@
 # buffer, clone and swap like pins.
 
 [files]
-synth = "build/flow/synth.v"
+synth = "$flow/synth.v"
 odb   = "build/eco/final.odb"
 gds   = "build/eco/final.gds"
 
 [frozen]
-start  = "build/flow/final.odb"
+start  = "$flow/final.odb"
 keep   = ["logic", "pins", "outline"]
 reason = "the clock raise is done by timing ECO rounds on the frozen base"
 
