@@ -123,4 +123,8 @@ F3    Serious   The tie-low net kept the name ``scan_out[0]`` after          Net
 F4    Minor     The interface promised ``scan_out`` at zero in functional    The interface states that ``scan_out`` shows the last        Run V1: ``scan_out`` reported, unknown after
                 mode, but each port shows the last flop of its chain,        register of its chain and has no meaning in functional       reset
                 which may have no reset                                      mode
+F5    Serious   Scan stitching sorted each chain's west half by x before     The west half is sorted by band first and by x within a      Placed scan wiring 908,881 um to 116,356 um,
+                band, so neighbors in a chain lay in different bands: 790    band, as the east half already was                           band-crossing hops 790 to 8 (commit 4f9dd8e);
+                scan hops crossed the islands, and the clock-tree database                                                                global route: run R2
+                did not route (run R1)
 ===== ========= ============================================================ ============================================================ ===============================================

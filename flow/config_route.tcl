@@ -34,7 +34,11 @@ set hold_margin          0.05
 # Global routing
 # ----------------------------------------------------------------------------
 
-set grt_layer_adjustment {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3}
+# The capacity held back for the detailed router is kept at 0.3 on Metal2,
+# where the cell pins are reached, and lowered on the layers above, which
+# carry few pins: with 0.3 on every layer the clock-tree database kept
+# overflow in the gaps between the islands (runs R1 and R2).
+set grt_layer_adjustment {Metal2 0.3 Metal3 0.25 Metal4 0.15 Metal5 0.15}
 set grt_congestion_iterations 30
 set antenna_diode        sg13g2_antennanp
 set antenna_iterations   5

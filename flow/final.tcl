@@ -13,6 +13,9 @@ read_constraints $sdc_func $report_dir/final_sdc.log
 global_connect
 check_placement -verbose
 
+# Layout picture of the routed block, 2 um a pixel.
+save_image -resolution 2 $report_dir/final.png
+
 write_db      $out_dir/final.odb
 write_def     $out_dir/final.def
 write_verilog -remove_cells [lmap cell $fill_cells {string cat $cell}] $out_dir/final.v
