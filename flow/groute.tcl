@@ -51,18 +51,36 @@ if {$overflow > 0} {
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
+# The incremental routes after each repair re-route only the nets that the
+# repair touched, with few iterations, and may leave some overflow that the
+# first route did not have. They are allowed to, and their overflow is read
+# and reported; the stage fails if more than the limit below remains, since
+# the detailed router clears isolated overflow but not a crowded region.
+set incremental_overflow_limit 500
+
+proc end_incremental_route {log} {
+  tee -file $log [list global_route -end_incremental -allow_congestion -verbose]
+  return [overflow_of $log]
+}
+
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+set overflow_repair [end_incremental_route $report_dir/groute_repair_design.txt]
+puts "global route overflow after repair_design: $overflow_repair"
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -max_buffer_percent 5
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+set overflow_repair [end_incremental_route $report_dir/groute_repair_timing.txt]
+puts "global route overflow after repair_timing: $overflow_repair"
+if {$overflow_repair > $incremental_overflow_limit} {
+  write_checkpoint $out_dir/groute_failed.odb
+  fail "global route overflow $overflow_repair after repair, above $incremental_overflow_limit"
+}
 
 # ----------------------------------------------------------------------------
 # Antennas
@@ -90,6 +108,7 @@ tee -file $report_dir/groute_timing.txt -quiet {report_checks -corner slow -path
 tee -file $report_dir/groute_timing.txt -quiet -append {report_checks -corner fast -path_delay min -group_path_count 5 -fields {slew cap fanout}}
 set report [open $report_dir/groute_summary.txt w]
 puts $report [format "%-22s %8d" "overflow" $overflow]
+puts $report [format "%-22s %8d" "overflow after repair" $overflow_repair]
 puts $report [format "%-22s %8.3f ns" "setup wns" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $report [format "%-22s %8.3f ns" "setup tns" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $report [format "%-22s %8.3f ns" "hold wns" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
