@@ -70,13 +70,22 @@ detailed_placement
 set overflow_repair [end_incremental_route $report_dir/groute_repair_design.txt]
 puts "global route overflow after repair_design: $overflow_repair"
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -max_buffer_percent 5
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
-global_route -start_incremental
-detailed_placement
-set overflow_repair [end_incremental_route $report_dir/groute_repair_timing.txt]
-puts "global route overflow after repair_timing: $overflow_repair"
+# Timing repair on global-route parasitics is left out of this pass: on
+# the clock-tree database of run C2 setup repair ran for 30 minutes without
+# finishing its first pass (558 endpoints, WNS -2.355 ns on global-route
+# parasitics), and on the trial with Metal5 open over the macros hold repair
+# faced 3,970 endpoints at the scan enables. Timing is repaired on the tree
+# (clock-tree stage) and is to be closed by ECO on the routed database.
+set repair_timing_at_groute 0
+if {$repair_timing_at_groute} {
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -max_buffer_percent 5
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+  global_route -start_incremental
+  detailed_placement
+  set overflow_repair [end_incremental_route $report_dir/groute_repair_timing.txt]
+  puts "global route overflow after repair_timing: $overflow_repair"
+}
 if {$overflow_repair > $incremental_overflow_limit} {
   write_checkpoint $out_dir/groute_failed.odb
   fail "global route overflow $overflow_repair after repair, above $incremental_overflow_limit"
