@@ -92,6 +92,23 @@ if {$overflow_repair > $incremental_overflow_limit} {
 }
 
 # ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# Read before the antenna diodes and the fill, after which the router's
+# routes no longer serve estimate_parasitics (EST-0005 in run R3).
+estimate_parasitics -global_routing
+tee -file $report_dir/groute_timing.txt -quiet {report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap fanout}}
+tee -file $report_dir/groute_timing.txt -quiet -append {report_checks -corner fast -path_delay min -group_path_count 5 -fields {slew cap fanout}}
+set report [open $report_dir/groute_summary.txt w]
+puts $report [format "%-22s %8d" "overflow" $overflow]
+puts $report [format "%-22s %8d" "overflow after repair" $overflow_repair]
+puts $report [format "%-22s %8.3f ns" "setup wns" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $report [format "%-22s %8.3f ns" "setup tns" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $report [format "%-22s %8.3f ns" "hold wns" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+close $report
+
+# ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
 
@@ -107,20 +124,5 @@ tee -file $report_dir/groute_antenna.txt {check_antennas -verbose}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-
-estimate_parasitics -global_routing
-tee -file $report_dir/groute_timing.txt -quiet {report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap fanout}}
-tee -file $report_dir/groute_timing.txt -quiet -append {report_checks -corner fast -path_delay min -group_path_count 5 -fields {slew cap fanout}}
-set report [open $report_dir/groute_summary.txt w]
-puts $report [format "%-22s %8d" "overflow" $overflow]
-puts $report [format "%-22s %8d" "overflow after repair" $overflow_repair]
-puts $report [format "%-22s %8.3f ns" "setup wns" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-puts $report [format "%-22s %8.3f ns" "setup tns" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-puts $report [format "%-22s %8.3f ns" "hold wns" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-close $report
 
 write_checkpoint $out_dir/groute.odb

@@ -90,3 +90,106 @@ Not run
 
 Detailed routing, antenna repair after routing, fill, the GDS and the full
 sign-off run were not reached in this run.
+
+Run R2: scan stitching fixed
+============================
+
+Reading the nets that cross between the north and the south band on the
+database of run R1 found 1,271 such nets, of which 744 reached the far band
+only through one scan input (``SCD``). The stitching script sorted the west
+half of each chain with x as the first key, so that neighbors in a chain lay
+in different 20 um bands, up to the full height of the core apart (review
+finding F5). With the sort fixed (commit 4f9dd8e), the same global placement
+gives:
+
+=================================== ================ ================
+Figure                              Before (P3)      After (P4)
+=================================== ================ ================
+Scan wiring, flop to flop           908,881 um       116,356 um
+Scan hops between the bands         790              8
+Nets between the bands (tree built) 1,271            475
+Placed WNS / TNS at 8.695 ns        -0.043 / -0.072  -0.026 / -0.048
+Placed WNS / TNS at 8.333 ns        -0.405 / -32.8   -0.388 / -39.8
+=================================== ================ ================
+
+The scan wiring is measured on the placed database (P3) and on the globally
+placed one (P4), the band crossings on the clock-tree databases. The tree of
+run C2 (the same stage as C1 on the placement of P4) ended at setup WNS
+-0.057 ns and TNS -0.176 ns (slow, placement parasitics) and hold +0.050 ns
+(fast).
+
+Demand and overflow after one iteration, adjustment 0.3 on every layer:
+
+============================================== ========== ==============
+Database                                       Demand     Overflow
+============================================== ========== ==============
+Placed (run P4)                                700,422    21,483
+After the tree (run C2)                        757,495    33,296
+After the tree, non-default rules removed      758,433    31,367
+============================================== ========== ==============
+
+The demand of the tree database fell by 14% against R1 (881,757), and its
+starting overflow by 46%. The non-default rules of the 209 trunk nets account
+for about 6% of the overflow. The full route with 0.3 on every layer (run R2)
+still had overflow after 30 extra iterations, began a second round in which
+the router took the rules off nine clock nets, and was stopped after 45
+minutes. The overflow left lies over the islands and in the gaps between
+them: nets from the west gap to the centre gap run straight across an island,
+and nets from a band to a gap run down across it.
+
+A route of the same database with the adjustment lowered on the upper layers,
+which carry few pins (Metal2 0.3, Metal3 0.25, Metal4 0.15, Metal5 0.15),
+converged: no overflow, demand 846,909 of 2,161,327 (39.2%), 7,514,431 um of
+wire, 17 minutes, with the rule taken off one clock net. The flow now uses
+these adjustments (commit 506d786). That preview then stopped at the
+incremental route after ``repair_design`` (94 buffers) with GRT-0116, since
+incremental routes did not allow congestion; they now do, and their overflow
+is read and bounded at 500 (commit 085fd44).
+
+The global router treats Metal5 over every SRAM as blocked
+==========================================================
+
+Over the macros the router's horizontal capacity was zero on Metal3 and on
+Metal5 alike, although the SRAM abstracts obstruct Metal1 to Metal4 only and
+the SRAM layouts hold no Metal5 or Via4 shape (read with KLayout). A one-macro
+test design (one 512x64 SRAM, no power grid, one net) isolates it: Metal5
+resources are 184,616 with the kit's abstract, 235,620 (the die's full
+capacity) with its Metal4 obstructions left out, and still 184,616 with one
+extra Metal5 obstruction of 0.5 um. The router thus closes the layer above an
+abstract's Metal4 obstructions over the whole macro, so that for it no net can
+cross a macro east-west, while the floorplan relies on exactly that. Replacing
+the abstract's Metal4 obstructions by a routing blockage on Metal4 over the
+whole macro (a run-time copy of the abstract, the kit's files unchanged)
+keeps Metal4 blocked (resources 160,773 against 160,692) and frees Metal5
+(235,620).
+
+Run R3 and trial T1
+===================
+
+Trial T1 ran that floorplan (the change kept outside the flow, in a separate
+checkout of commit 4f9dd8e with the adjustments of commit 506d786) through
+placement, the tree and global route. Against the route of the same stages on
+the kit's abstracts (run R3, below):
+
+=================================== ================== ==================
+Figure                              R3 (kit abstracts)  T1 (Metal5 open)
+=================================== ================== ==================
+Metal5 resources                    658,288            943,862
+Demand, of all resources            846,909 (39.2%)    850,897 (34.8%)
+Extra iterations to no overflow     51                 25
+Global-route runtime                17 min 16 s        6 min 55 s
+Setup WNS / TNS after the tree      -0.057 / -0.176    -0.703 / -4.547
+Hold WNS after the tree             +0.050             -0.106
+=================================== ================== ==================
+
+The placement of T1 differs from P4, since the placer's routability mode reads
+the router's capacity, and its tree closed worse; one trial does not say
+whether that follows from the floorplan. Setup repair on global-route
+parasitics took T1 from WNS -2.596 ns to -0.742 ns (28 endpoints left); hold
+repair then found 3,970 endpoints failing, the worst -2.309 ns at a scan enable
+(``SCE``), and the trial was stopped there. Run R3 stopped its own setup repair
+on global-route parasitics (558 endpoints, WNS -2.355 ns) after 30 minutes
+without a finished pass, and was started again without timing repair at
+global route (commit 287d9a6), so that the first pass reaches the GDS. The power grid built on such a floorplan is identical
+(the same count of shapes and vias on every layer). That floorplan is being
+tried as an experiment; the routed base of this record does not use it.

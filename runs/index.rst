@@ -24,4 +24,7 @@ P3    7f536d4   detailed place   -0.043     -0.072     --     --         --    2
 C1    6d82b20   clock tree       -0.092     -0.416     0.036  --         --    2,320,888     ``clock-tree.rst``
 V1    6d82b20   gate simulation  --         --         --     --         --    --            ``gate-sims.rst``
 R1    6d82b20   global route     --         --         --     remains    --    2,320,888     ``global-route.rst``
+P4    4f9dd8e   detailed place   -0.026     -0.048     --     --         --    see record    ``global-route.rst``
+C2    4f9dd8e   clock tree       -0.057     -0.176     0.050  --         --    see record    ``global-route.rst``
+R2    4f9dd8e   global route     --         --         --     remains    --    --            ``global-route.rst``
 ===== ========= ================ ========== ========== ====== ========== ===== ============= ======================
