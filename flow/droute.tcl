@@ -9,9 +9,9 @@ read_checkpoint $out_dir/groute.odb
 
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_min_layer-$route_max_layer
 
+# The routing layers come from set_routing_layers above; the router's own
+# layer options are deprecated (DRT-0509).
 set drt_args [list \
-  -bottom_routing_layer $route_min_layer \
-  -top_routing_layer    $route_max_layer \
   -droute_end_iter      $drt_end_iteration \
   -output_drc           $report_dir/droute_drc.rpt \
   -or_seed              1 \
