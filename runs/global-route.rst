@@ -193,3 +193,39 @@ without a finished pass, and was started again without timing repair at
 global route (commit 287d9a6), so that the first pass reaches the GDS. The power grid built on such a floorplan is identical
 (the same count of shapes and vias on every layer). That floorplan is being
 tried as an experiment; the routed base of this record does not use it.
+
+Run R3 results
+==============
+
+The global-route stage of commit 7954361 on the tree of run C2 (the same
+database as the preview above, rebuilt by make):
+
+====================================== ==========================================
+Figure                                 R3
+====================================== ==========================================
+Overflow, first route                  0 (51 extra iterations, rule taken off one clock net)
+Demand                                 846,909 of 2,161,327 (39.2%)
+Wire length                            7,514,431 um (7,505,006 um after repair)
+Global-route runtime                   20 min 26 s (stage about 35 min with pin access)
+repair_design                          94 buffers, 6 resized; overflow 2 after the incremental route
+Setup WNS / TNS, slow, 8.695 ns        -2.355 ns / -279.7 ns (global-route parasitics, not repaired)
+Hold WNS, fast                         -1.238 ns (global-route parasitics, not repaired)
+Antenna diodes                         231 + 24 + 5; 0 net and 0 pin violations after
+Fill cells                             116,763
+====================================== ==========================================
+
+The worst setup paths at global route start at ``scan_en`` (budget 3.4 ns,
+-0.60 ns at ``hold_addr`` and the AHB registers); the worst removal paths run
+from ``u_core_reset.stage2`` through the reset fanout to the ``bist_dout``
+registers, whose clock arrives at 3.46 ns at the fast corner against 1.91 ns
+at the reset synchronizer (-0.10 ns). These are estimates from the router's
+guides; the extracted figures come with the final stage.
+
+Not run
+=======
+
+The detailed-route stage first stopped at once on a deprecated router option
+(DRT-0509, fixed in commit b105f1c); it was started again and had
+not finished when this pass landed. The final stage, the GDS, the views, the
+target check with routed layers, the gate-level simulations on a final
+netlist and the full sign-off run were therefore not run.

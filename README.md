@@ -13,13 +13,14 @@ banks and two 256x32 line buffers.
 ## Status
 
 The design is not signed off. The RTL is frozen at commit aa36270. The flow
-runs from RTL through the clock tree with timing repaired at both corners;
-global routing of that database still had overflow after 30 extra iterations
-(run R1). Detailed routing, the GDS and the full sign-off run on a routed
-database have not been done yet; `signoff/pending` lists every check that is
-open and why. Figures below come from the runs named in `runs/index.rst`, on
-commits aa36270 (RTL), 303c447 (bench, coverage and mutants), 7f536d4
-(placement) and 6d82b20 (clock tree and global route).
+runs from RTL through global routing without overflow (run R3, commit
+7954361); detailed routing of that database was started when this pass landed
+and had not finished, so the GDS, the final netlist and the full sign-off run
+on a routed database do not exist yet. `signoff/pending` lists every check
+that is open and why. Figures below come from the runs named in
+`runs/index.rst`, on commits aa36270 (RTL), 303c447 (bench, coverage and
+mutants), 4f9dd8e (placement and clock tree, runs P4 and C2) and 7954361
+(global route, run R3).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -28,12 +29,12 @@ commits aa36270 (RTL), 303c447 (bench, coverage and mutants), 7f536d4
 | Coverage | 90% of lines and branches | 99.3% lines, 98.0% branches | sign-off coverage, 303c447 |
 | Mutants | 85% all, 70% control | 100%, 95%; one survivor, listed below | sign-off mutants, 303c447 |
 | Size | about 32,000 cells | 45,341 logic cells at NSCALES 2 | S1 |
-| Core clock, base | 115 MHz (8.695 ns) | WNS -0.092 ns after the tree, placement parasitics | C1 |
-| Core clock, ECO | 120 MHz (8.333 ns) | not run after the tree; -0.405 ns placed | P3 |
-| Hold | 0 ns at the fast corner | +0.036 ns after the tree, placement parasitics | C1 |
-| Macro clock lead | 0.4 to 0.6 ns | 0.411 to 0.569 ns | C1 |
+| Core clock, base | 115 MHz (8.695 ns) | WNS -0.057 ns after the tree (C2); -2.355 ns on global-route parasitics, not repaired there (R3) | C2, R3 |
+| Core clock, ECO | 120 MHz (8.333 ns) | not run after the tree; -0.388 ns placed | P4 |
+| Hold | 0 ns at the fast corner | +0.050 ns after the tree (C2); -1.238 ns on global-route parasitics (R3) | C2, R3 |
+| Macro clock lead | 0.4 to 0.6 ns | 0.411 to 0.569 ns | C2 |
 | Outline | about 2:1, 53% start | 2,758.08 x 1,379.70 um core, 53.00% | P3 |
-| Routing | no overflow, no DRC | overflow remains after 30 extra iterations of global route | R1 |
+| Routing | no overflow, no DRC | global route: no overflow (R3); detailed route not finished | R3 |
 | Static IR drop | 2.5% per rail | not run | |
 | Sign-off at each target | SIGNOFF PASS | not run on a routed database | |
 
@@ -81,15 +82,20 @@ script across a hierarchy is needed.
 
 ## Open items
 
-- Global routing of the clock-tree database keeps overflow after 30 extra
-  iterations (run R1); the placed database without the tree routed with an
-  overflow of 50 (run G3). Most of the overflow lies over the banks, on nets
-  of the bank input logic. The tree adds about 7% of routing demand, which
-  keeps the router from converging; the repair buffers are not the cause. Detailed
-  routing, GDS, views and the full sign-off run wait for a route without
-  overflow.
-- Setup misses by 0.092 ns at 8.695 ns after the clock tree, with placement
-  parasitics (run C1). The 120 MHz ECO rounds have not started.
+- Detailed routing of run R3 was started when this pass landed and had not
+  finished; the GDS, views, final netlist and the full sign-off run in every
+  mode wait for it. Global routing converged once the scan stitching was fixed
+  (790 scan hops across the islands down to 8, review finding F5) and the
+  upper layers' adjustment was lowered (run R3, `runs/global-route.rst`).
+- The global router treats Metal5 over every SRAM as blocked, because the
+  abstracts obstruct Metal4; a floorplan that swaps those obstructions for a
+  Metal4 blockage (trial T1) halved the global-route time. It is not yet in
+  the flow.
+- Timing repair on global-route parasitics is left out of the first pass:
+  setup -2.355 ns and hold -1.238 ns there (run R3), to be closed on the
+  routed database by ECO.
+- Setup misses by 0.057 ns at 8.695 ns after the clock tree, with placement
+  parasitics (run C2). The 120 MHz ECO rounds have not started.
 - The clock gates' branches are not balanced with the main tree: up to
   1.06 ns between register arrivals at the fast corner (run C1).
 - `hclk` drives the test clock multiplexer without a port buffer of its own
@@ -97,7 +103,7 @@ script across a hierarchy is needed.
 - The scan shift and four-state simulations pass on netlists written from the
   placed database (run V1), not yet on a final netlist.
 - The clock-tree stage takes about 25 minutes, 20 of them in `repair_design`.
-- CI takes about 44 minutes (a clean clone of ea69dc5), above the 20 it aims
+- CI takes about 40 minutes (a clean clone of 4f9dd8e), above the 20 it aims
   at: the bench, coverage and mutant checks take about 25 minutes and the
   flow through detailed placement about 17.
 - The size is 42% above the 32,000-cell estimate at the smallest scale count.
