@@ -54,9 +54,10 @@ if {$overflow > 0} {
 # The incremental routes after each repair re-route only the nets that the
 # repair touched, with few iterations, and may leave some overflow that the
 # first route did not have. They are allowed to, and their overflow is read
-# and reported; the stage fails if more than the limit below remains, since
-# the detailed router clears isolated overflow but not a crowded region.
-set incremental_overflow_limit 500
+# and reported. The detailed router refuses guides with any overflow
+# (DRT-0352 in run R3, after an overflow of 2 here), so the stage fails on
+# any overflow that remains.
+set incremental_overflow_limit 0
 
 proc end_incremental_route {log} {
   tee -file $log [list global_route -end_incremental -allow_congestion -verbose]

@@ -225,7 +225,12 @@ Not run
 =======
 
 The detailed-route stage first stopped at once on a deprecated router option
-(DRT-0509, fixed in commit b105f1c); it was started again and had
-not finished when this pass landed. The final stage, the GDS, the views, the
-target check with routed layers, the gate-level simulations on a final
-netlist and the full sign-off run were therefore not run.
+(DRT-0509, fixed in commit b105f1c). Started again, it finished pin access
+(2 min 41 s on 12 threads) and then stopped with DRT-0352, "Input route
+guides are congested": the detailed router refuses guides with any overflow,
+and the incremental route after ``repair_design`` had left an overflow of 2.
+The global-route stage now fails on any overflow left after repair, so that
+the next run stops there; the overflow itself is not yet cleared. The final
+stage, the GDS, the views, the target check with routed layers, the
+gate-level simulations on a final netlist and the full sign-off run were
+therefore not run.

@@ -27,5 +27,5 @@ R1    6d82b20   global route     --         --         --     remains    --    2
 P4    4f9dd8e   detailed place   -0.026     -0.048     --     --         --    see record    ``global-route.rst``
 C2    4f9dd8e   clock tree       -0.057     -0.176     0.050  --         --    see record    ``global-route.rst``
 R2    4f9dd8e   global route     --         --         --     remains    --    --            ``global-route.rst``
-R3    7954361   global route     -2.355     -279.7     -1.238 0          --    see record    ``global-route.rst``
+R3    7954361   global route     -2.355     -279.7     -1.238 0, 2 left --    see record    ``global-route.rst``
 ===== ========= ================ ========== ========== ====== ========== ===== ============= ======================

@@ -14,8 +14,9 @@ banks and two 256x32 line buffers.
 
 The design is not signed off. The RTL is frozen at commit aa36270. The flow
 runs from RTL through global routing without overflow (run R3, commit
-7954361); detailed routing of that database was started when this pass landed
-and had not finished, so the GDS, the final netlist and the full sign-off run
+7954361); detailed routing of that database stopped after pin access because
+its guides kept an overflow of 2 from the incremental route after repair
+(DRT-0352), so the GDS, the final netlist and the full sign-off run
 on a routed database do not exist yet. `signoff/pending` lists every check
 that is open and why. Figures below come from the runs named in
 `runs/index.rst`, on commits aa36270 (RTL), 303c447 (bench, coverage and
@@ -34,7 +35,7 @@ mutants), 4f9dd8e (placement and clock tree, runs P4 and C2) and 7954361
 | Hold | 0 ns at the fast corner | +0.050 ns after the tree (C2); -1.238 ns on global-route parasitics (R3) | C2, R3 |
 | Macro clock lead | 0.4 to 0.6 ns | 0.411 to 0.569 ns | C2 |
 | Outline | about 2:1, 53% start | 2,758.08 x 1,379.70 um core, 53.00% | P3 |
-| Routing | no overflow, no DRC | global route: no overflow (R3); detailed route not finished | R3 |
+| Routing | no overflow, no DRC | global route: no overflow, 2 left after repair; detailed route stopped on congested guides | R3 |
 | Static IR drop | 2.5% per rail | not run | |
 | Sign-off at each target | SIGNOFF PASS | not run on a routed database | |
 
@@ -82,8 +83,10 @@ script across a hierarchy is needed.
 
 ## Open items
 
-- Detailed routing of run R3 was started when this pass landed and had not
-  finished; the GDS, views, final netlist and the full sign-off run in every
+- Detailed routing of run R3 stopped after pin access with DRT-0352: the
+  incremental route after `repair_design` left an overflow of 2, and the
+  detailed router refuses congested guides. The global-route stage now fails
+  on any such overflow; clearing it is the next step. The GDS, views, final netlist and the full sign-off run in every
   mode wait for it. Global routing converged once the scan stitching was fixed
   (790 scan hops across the islands down to 8, review finding F5) and the
   upper layers' adjustment was lowered (run R3, `runs/global-route.rst`).
