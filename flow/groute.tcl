@@ -52,16 +52,43 @@ if {$overflow > 0} {
 # ----------------------------------------------------------------------------
 
 # The incremental routes after each repair re-route only the nets that the
-# repair touched, with few iterations, and may leave some overflow that the
-# first route did not have. They are allowed to, and their overflow is read
-# and reported. The detailed router refuses guides with any overflow
-# (DRT-0352 in run R3, after an overflow of 2 here), so the stage fails on
-# any overflow that remains.
+# repair touched. Run with -allow_congestion (run R3), such a route left an
+# overflow of 2 and congestion marks on the guides of 2,297 nets, which the
+# detailed router refuses (DRT-0352). Without -allow_congestion the router
+# itself re-routes the nets that cross congested edges until none is left,
+# or stops with an error; in that case the whole design is routed again
+# from the start, as in the first route. The stage fails on any overflow
+# that remains, and on any guide still marked congested (see the end).
 set incremental_overflow_limit 0
 
 proc end_incremental_route {log} {
-  tee -file $log [list global_route -end_incremental -allow_congestion -verbose]
-  return [overflow_of $log]
+  global grt_congestion_iterations report_dir
+  grt::set_allow_congestion 0
+  if {![catch {tee -file $log [list global_route -end_incremental -verbose]} message]} {
+    return [overflow_of $log]
+  }
+  puts "incremental route stopped: $message; routing the whole design again"
+  set rerun [file rootname $log]_full.txt
+  tee -file $rerun [list global_route \
+    -congestion_iterations $grt_congestion_iterations \
+    -congestion_report_file [file rootname $log]_congestion.rpt \
+    -allow_congestion -verbose]
+  return [overflow_of $rerun]
+}
+
+# Nets whose guides the router saved with a congestion mark; the detailed
+# router stops on any of them.
+proc congested_guide_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {[$guide isCongested]} {
+        incr count
+        break
+      }
+    }
+  }
+  return $count
 }
 
 estimate_parasitics -global_routing
@@ -126,4 +153,11 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+set congested [congested_guide_nets]
+set report [open $report_dir/groute_summary.txt a]
+puts $report [format "%-22s %8d" "congested guide nets" $congested]
+close $report
 write_checkpoint $out_dir/groute.odb
+if {$congested > 0} {
+  fail "$congested nets have guides marked congested, which the detailed router refuses (DRT-0352)"
+}
