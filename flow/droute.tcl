@@ -27,20 +27,31 @@ proc route_once {drt_args} {
 }
 
 set markers [route_once $drt_args]
+# The first route is kept, so that a later failure does not lose it (run R4
+# lost 77 minutes of routing to a failed diode placement).
+write_checkpoint $out_dir/droute_first.odb
+puts "detailed route violations, first route: $markers"
 
-# Antennas that the routed wires still break get diodes and a second route.
+# Antennas that the routed wires still break get diodes and another route.
+# The fill is taken out first, since diodes cannot be placed between fill
+# cells (DPL-0036 in run R4), and put back after the last route.
 set rounds 0
 while {[check_antennas] && $rounds < $antenna_drt_rounds} {
+  remove_fillers
   repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
   set markers [route_once $drt_args]
+  filler_placement $fill_cells
+  global_connect
   incr rounds
 }
+check_placement -verbose
 puts "detailed route violations: $markers"
 
 tee -file $report_dir/droute_antenna.txt {check_antennas -verbose}
 
 set report [open $report_dir/droute_summary.txt w]
 puts $report [format "%-22s %8d" "router violations" $markers]
+puts $report [format "%-22s %8d" "antenna rounds" $rounds]
 close $report
 
 write_checkpoint $out_dir/droute.odb
