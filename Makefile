@@ -21,6 +21,9 @@ KIT_LYT      := $(PLATFORM_DIR)/sg13g2.lyt
 SRAM_MACROS  := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 SRAM_LEF     := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 SRAM_GDS     := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+# Cells of the SRAM abstracts that the kit's SRAM layouts hold empty; the
+# merge script fails on any other empty cell.
+SRAM_EMPTY   := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 OPENROAD     := openroad -no_init -exit
 STAGE_ENV    := QT_QPA_PLATFORM=offscreen OUT_DIR=$(FLOW) TOP=$(TOP) THREADS=$(THREADS) CORE_PERIOD=$(CORE_PERIOD) TMPDIR=/tmp
 SETTINGS     := flow/config.tcl flow/load.tcl constraints/chowan_dnr.sdc
@@ -143,7 +146,7 @@ $(FLOW)/final.gds: $(FLOW)/gds.sig
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_LYT) \
 	  --output $(FLOW)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
 	  --reference-dir $(abspath $(FLOW)) --map-files $(PLATFORM_DIR)/sg13g2.map > $(FLOW)/logs/gds.log 2>&1
-	QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(TOP) -rd in_def=$(FLOW)/final.def \
+	GDS_ALLOW_EMPTY='$(SRAM_EMPTY)' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(TOP) -rd in_def=$(FLOW)/final.def \
 	  -rd in_files="$(CELL_GDS) $(SRAM_GDS)" -rd seal_file="" -rd out_file=$(FLOW)/final.gds \
 	  -rd tech_file=$(FLOW)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW)/logs/gds.log 2>&1

@@ -28,4 +28,5 @@ P4    4f9dd8e   detailed place   -0.026     -0.048     --     --         --    s
 C2    4f9dd8e   clock tree       -0.057     -0.176     0.050  --         --    see record    ``global-route.rst``
 R2    4f9dd8e   global route     --         --         --     remains    --    --            ``global-route.rst``
 R3    7954361   global route     -2.355     -279.7     -1.238 0, 2 left --    see record    ``global-route.rst``
+R4    0351e79   sign-off         -6.933     see rec.   -0.368 0          --    3,896,148 die ``detailed-route.rst``
 ===== ========= ================ ========== ========== ====== ========== ===== ============= ======================

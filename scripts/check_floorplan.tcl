@@ -51,8 +51,12 @@ if {$start eq "NULL" || $start eq ""} {
 }
 
 set cell_area 0.0
+# Fill cells are left out, since the routed database holds them (run R4).
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set placed_pct [expr {100.0 * $cell_area / ($core_width * $core_height)}]
@@ -250,10 +254,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     incr length
     set net [[$next findITerm Q] getNet]
   }
+  # Back from the port through every buffer that drives it: the routed
+  # database has repair buffers in front of the port buffer (run R4).
   set out_net [$out getNet]
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm isOutputSignal] && [transparent [[[$iterm getInst] getMaster] getName]]} {
-      set out_net [[[$iterm getInst] findITerm A] getNet]
+  set walked  {}
+  while {![dict exists $walked [$out_net getName]]} {
+    dict set walked [$out_net getName] 1
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isOutputSignal] && [transparent [[[$iterm getInst] getMaster] getName]]} {
+        set out_net [[[$iterm getInst] findITerm A] getNet]
+        break
+      }
     }
   }
   if {$length} {

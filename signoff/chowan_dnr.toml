@@ -74,8 +74,21 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[allow]]
 what   = "unread_input"
-names  = ["scan_in*"]
-reason = "scan inputs are read only after stitching"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]"]
+reason = "Interface, AHB slave: ahb_haddr[1:0] are ignored, transfers are words"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "Interface, AHB slave: a transfer starts on ahb_htrans[1]; NONSEQ and SEQ are answered alike"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]",
+          "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]",
+          "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]",
+          "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the write holding register stores ahb_hwdata[15:0] only; the upper half is not read by the RTL"
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

@@ -8,20 +8,26 @@ weighted by window length, and presents the Anscombe-transformed pair exactly
 52 cycles later. The block is one flat level with eight 512x64 window-state
 banks and two 256x32 line buffers.
 
-![Placement with the bank registers in front of their pins](runs/place-p3.png)
+![Routed layout of run R4](runs/final-r4.png)
 
 ## Status
 
 The design is not signed off. The RTL is frozen at commit aa36270. The flow
-runs from RTL through global routing without overflow (run R3, commit
-7954361); detailed routing of that database stopped after pin access because
-its guides kept an overflow of 2 from the incremental route after repair
-(DRT-0352), so the GDS, the final netlist and the full sign-off run
-on a routed database do not exist yet. `signoff/pending` lists every check
-that is open and why. Figures below come from the runs named in
+runs from RTL to a detail-routed database without router violations (run R4,
+commits ac9e27c and 0351e79, `runs/detailed-route.rst`): the global route
+ends without overflow, and the first detailed route ends with 0 violations,
+after which antenna diodes are added in two rounds of repair and re-route.
+Timing is far from closed on routed parasitics (setup WNS -3.897 ns at global
+route), and no timing repair has run on the routed database yet. The final
+stage and the GDS exist, and the full sign-off run on the routed base is
+recorded in `runs/detailed-route.rst` as far as it had reported when this was
+written (DRC, LVS, IR drop, power, gate simulation and the run record had
+not). The target check, the scan shift simulation and the four-state reset
+simulation pass on the final database and netlist of R4. `signoff/pending` lists every
+check that is open and why. Figures below come from the runs named in
 `runs/index.rst`, on commits aa36270 (RTL), 303c447 (bench, coverage and
-mutants), 4f9dd8e (placement and clock tree, runs P4 and C2) and 7954361
-(global route, run R3).
+mutants), 4f9dd8e (placement and clock tree, runs P4 and C2) and ac9e27c and
+0351e79 (global and detailed route, run R4).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -30,14 +36,14 @@ mutants), 4f9dd8e (placement and clock tree, runs P4 and C2) and 7954361
 | Coverage | 90% of lines and branches | 99.3% lines, 98.0% branches | sign-off coverage, 303c447 |
 | Mutants | 85% all, 70% control | 100%, 95%; one survivor, listed below | sign-off mutants, 303c447 |
 | Size | about 32,000 cells | 45,341 logic cells at NSCALES 2 | S1 |
-| Core clock, base | 115 MHz (8.695 ns) | WNS -0.057 ns after the tree (C2); -2.355 ns on global-route parasitics, not repaired there (R3) | C2, R3 |
+| Core clock, base | 115 MHz (8.695 ns) | WNS -6.933 ns in sign-off on the routed base, no routed repair yet (R4); -0.057 ns after the tree (C2) | R4, C2 |
 | Core clock, ECO | 120 MHz (8.333 ns) | not run after the tree; -0.388 ns placed | P4 |
-| Hold | 0 ns at the fast corner | +0.050 ns after the tree (C2); -1.238 ns on global-route parasitics (R3) | C2, R3 |
+| Hold | 0 ns at every corner | -0.368 ns slow, -0.203 ns fast in func; -2.296 ns in shift (R4 sign-off) | R4 |
 | Macro clock lead | 0.4 to 0.6 ns | 0.411 to 0.569 ns | C2 |
 | Outline | about 2:1, 53% start | 2,758.08 x 1,379.70 um core, 53.00% | P3 |
-| Routing | no overflow, no DRC | global route: no overflow, 2 left after repair; detailed route stopped on congested guides | R3 |
+| Routing | no overflow, no DRC | global route: no overflow; detailed route: 0 router violations, 6.13 m of wire; 1 antenna net | R4 |
 | Static IR drop | 2.5% per rail | not run | |
-| Sign-off at each target | SIGNOFF PASS | not run on a routed database | |
+| Sign-off at each target | SIGNOFF PASS | base: setup -6.933 ns, hold -0.368 ns, 112 slew and 17 capacitance misses, 1 antenna net; DRC, LVS and IR not yet reported | R4 |
 
 ## Layout of the repository
 
@@ -83,31 +89,33 @@ script across a hierarchy is needed.
 
 ## Open items
 
-- Detailed routing of run R3 stopped after pin access with DRT-0352: the
-  incremental route after `repair_design` left an overflow of 2, and the
-  detailed router refuses congested guides. The global-route stage now fails
-  on any such overflow; clearing it is the next step. The GDS, views, final netlist and the full sign-off run in every
-  mode wait for it. Global routing converged once the scan stitching was fixed
-  (790 scan hops across the islands down to 8, review finding F5) and the
-  upper layers' adjustment was lowered (run R3, `runs/global-route.rst`).
+- Timing on the routed base is not closed: setup WNS -3.897 ns, TNS
+  -263.1 ns and hold -0.939 ns on global-route parasitics (run R4). The worst
+  paths run through long nets between the bank islands that the repair at
+  global route never saw, because the design was routed again after it; an
+  ECO stage on the routed database (extracted parasitics, repair, re-route of
+  the touched nets) is drafted but not yet run or part of the flow.
+- The macro clock stage names its branch nets and buffers from the macros
+  with the brackets' escapes left in, which the SPEF reader rejects; the
+  final stage takes those backslashes out of the names (run R4). The clock
+  stage itself is not yet changed, since that reruns the tree and the routes.
+- Post-route antenna repair needs two rounds of diodes and a re-route of the
+  whole design each (run R4: 80 nets, then 5); more margin at global route
+  would save them.
 - The global router treats Metal5 over every SRAM as blocked, because the
   abstracts obstruct Metal4; a floorplan that swaps those obstructions for a
   Metal4 blockage (trial T1) halved the global-route time. It is not yet in
   the flow.
-- Timing repair on global-route parasitics is left out of the first pass:
-  setup -2.355 ns and hold -1.238 ns there (run R3), to be closed on the
-  routed database by ECO.
 - Setup misses by 0.057 ns at 8.695 ns after the clock tree, with placement
   parasitics (run C2). The 120 MHz ECO rounds have not started.
 - The clock gates' branches are not balanced with the main tree: up to
   1.06 ns between register arrivals at the fast corner (run C1).
 - `hclk` drives the test clock multiplexer without a port buffer of its own
   (run C1), which the sign-off electrical check may reject.
-- The scan shift and four-state simulations pass on netlists written from the
-  placed database (run V1), not yet on a final netlist.
 - The clock-tree stage takes about 25 minutes, 20 of them in `repair_design`.
-- CI takes about 40 minutes (a clean clone of 4f9dd8e), above the 20 it aims
-  at: the bench, coverage and mutant checks take about 25 minutes and the
+- CI takes about 40 minutes (a clean clone of 4f9dd8e; a clean clone of
+  0351e79 passed in 72 minutes beside a 14-thread detailed route), above the
+  20 it aims at: the bench, coverage and mutant checks take about 25 minutes and the
   flow through detailed placement about 17.
 - The size is 42% above the 32,000-cell estimate at the smallest scale count.
 - One mutant survives: `u_seq.seq_valid` without reset. It cannot be shown at
