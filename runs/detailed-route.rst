@@ -135,7 +135,7 @@ Read, setup (clock to DOUT to reg)  ``g_bank[0]`` to ``bank_dout[9]``    +1.21  
 Input, setup (reg to macro pin)     ``u_bist.state[1]`` to ``g_bank[4]`` +1.18       --
 Input, setup, fast corner           ``bist_addr_q[5]`` to ``g_bank[2]``  --          +4.94
 Read, hold                          ``u_line0`` to ``line_dout_a[2]``    +3.76       +0.96
-Input, hold                         ``g_bank[0].addr[5]`` to ``g_bank[0]`` -0.42     -0.06
+Input, hold                         ``g_bank[0].addr[5]`` to macro       -0.42       -0.06
 =================================== ==================================== =========== ===========
 
 The read paths keep 1.21 ns at the slow corner, so they do not yet bound the
