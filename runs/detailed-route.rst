@@ -190,6 +190,16 @@ equiv           OPEN     6 of 2,888 macro inputs differ: A_CLK and A_BIST_CLK of
                          0, 1 and 6
 =============== ======== ==================================================================
 
+The equivalence miss is a real fault of the macro clock stage (review
+finding F6): it chose, as the tap for each macro's branch buffer, the clock
+buffer whose arrival came closest to its target, from every buffer that the
+clock reaches, and for banks 0, 1 and 6 those were buffers behind the clock
+gates of configuration registers (``clknet_0_u_cfg.g_cx[8].entry_clk``,
+``clknet_1_1_0_u_cfg.g_log[47].entry_clk`` and
+``clknet_0_u_cfg.g_log[28].entry_clk``, read from the final database). Those
+banks are clocked only while the gate is open. The own gate-level
+simulations do not exercise the banks and did not see it.
+
 "PASS" above for placement, crossings, grid, parasitics and corners means
 that every item of the check passed and the check failed only on its pending
 row, which was then removed. The worst paths of both modes at every corner

@@ -89,6 +89,11 @@ script across a hierarchy is needed.
 
 ## Open items
 
+- The routed base has a functional fault (review finding F6): the macro clock
+  stage took tree taps behind clock gates, so banks 0, 1 and 6 are clocked by
+  gated clocks of configuration registers. Sign-off equivalence found it on
+  run R4. The fix (taps from the ungated tree only) rebuilds the tree and
+  both routes; it is not yet made.
 - Timing on the routed base is not closed: setup WNS -3.897 ns, TNS
   -263.1 ns and hold -0.939 ns on global-route parasitics (run R4). The worst
   paths run through long nets between the bank islands that the repair at
