@@ -48,6 +48,34 @@ proc clock_pin_arrival {pin_name clock corner} {
   return [dict get $times $clock $corner]
 }
 
+# Whether a clock buffer lies behind a clock gate: its input is traced back
+# through the drivers to the root. Only taps of the ungated tree may feed a
+# macro; run R4 hung three banks on gated configuration clocks (review
+# finding F6), because every buffer that the clock reached was a candidate.
+proc behind_clock_gate {inst} {
+  for {set step 0} {$step < 200} {incr step} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[string match *lgcp* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set inst $driver
+  }
+  fail "clock path of [$inst getName] not traced to its root in 200 steps"
+}
+
 # Tree nets that can take one more load, with their driver's arrival:
 # {net arrival x y}, x and y at the driver in database units.
 proc tree_taps {block clock corner} {
@@ -63,6 +91,9 @@ proc tree_taps {block clock corner} {
     }
     set net [$output getNet]
     if {[llength [$net getITerms]] - 1 >= $max_clock_fanout} {
+      continue
+    }
+    if {[behind_clock_gate $inst]} {
       continue
     }
     set arrival [clock_pin_arrival "[$inst getName]/X" $clock $corner]
@@ -132,7 +163,7 @@ proc attach_macro_clocks {block detached clock corner lead report_file} {
         set buffer [dict get $buffers $inst_name]
         [$buffer findITerm A] disconnect
       } else {
-        set name   [string map {. _ [ _ ] _} $inst_name]_clkbranch
+        set name   [string map {\\ "" . _ [ _ ] _} $inst_name]_clkbranch
         set buffer [odb::dbInst_create $block $master $name]
         set branch [odb::dbNet_create $block ${name}_net]
         $branch setSigType CLOCK
@@ -172,8 +203,9 @@ proc attach_macro_clocks {block detached clock corner lead report_file} {
         puts $report [format "%-40s %-11s unclocked" $inst_name $mterm]
         fail "$inst_name/$mterm has no propagated clock"
       }
-      puts $report [format "%-40s %-11s arrival %.3f ns  lead %.3f ns" $inst_name $mterm \
-        [expr {$arrival * 1e9}] [expr {($mean - $arrival) * 1e9}]]
+      set tap [[[dict get $buffers $inst_name] findITerm A] getNet]
+      puts $report [format "%-40s %-11s arrival %.3f ns  lead %.3f ns  tap %s" $inst_name $mterm \
+        [expr {$arrival * 1e9}] [expr {($mean - $arrival) * 1e9}] [$tap getName]]
     }
   }
   close $report
