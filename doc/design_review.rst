@@ -127,12 +127,12 @@ F5    Serious   Scan stitching sorted each chain's west half by x before     The
                 band, so neighbors in a chain lay in different bands: 790    band, as the east half already was                           band-crossing hops 790 to 8 (commit 4f9dd8e);
                 scan hops crossed the islands, and the clock-tree database                                                                global route: run R2
                 did not route (run R1)
-F6    Serious   The macro clock stage takes any clock buffer whose output    Not yet fixed: the stage is to take taps only from the       Sign-off equivalence on run R4: A_CLK and
-                the clock reaches as a tap, including buffers behind clock   ungated tree, tracing each buffer back to the root without   A_BIST_CLK of banks 0, 1 and 6 differ from the
-                gates: banks 0, 1 and 6 are clocked from the gated clocks    a clock gate; the tree and both routes must then be rebuilt  synthesized netlist
-                of configuration registers (``u_cfg.g_cx[8]``,
+F6    Serious   The macro clock stage takes any clock buffer whose output    Taps only from the ungated tree: each candidate buffer is    Sign-off equivalence on run R4: A_CLK and
+                the clock reaches as a tap, including buffers behind clock   traced back to its root and left out behind a clock gate;    A_BIST_CLK of banks 0, 1 and 6 differ from the
+                gates: banks 0, 1 and 6 are clocked from the gated clocks    the tree and both routes are still to be rebuilt with it     synthesized netlist; clock-tree run C3: all ten
+                of configuration registers (``u_cfg.g_cx[8]``,                                                                            macros on ungated taps
                 ``g_log[47]``, ``g_log[28]``)
-F7    Minor     The macro clock stage names its branch nets and buffers      The final stage takes the backslashes out of net and         Run R4: STA-1670 in the final stage, then
-                from the macros with the brackets' escapes left in, which    instance names; the clock stage's own naming is not yet      extraction and timing read
-                the SPEF reader rejects                                      changed
+F7    Minor     The macro clock stage names its branch nets and buffers      The clock stage maps the escapes away; the final stage       Run R4: STA-1670 in the final stage, then
+                from the macros with the brackets' escapes left in, which    takes stray backslashes out of net and instance names, for   extraction and timing read; run C3: names
+                the SPEF reader rejects                                      databases built before                                       without backslashes
 ===== ========= ============================================================ ============================================================ ===============================================

@@ -188,6 +188,20 @@ slack           OPEN     setup -6.933 ns slow, -0.801 ns typical, +2.321 ns fast
                          removal -2.333 ns (slow)
 equiv           OPEN     6 of 2,888 macro inputs differ: A_CLK and A_BIST_CLK of banks
                          0, 1 and 6
+constrained     PASS     19 of 19
+exceptions      PASS     3 of 3
+sdc             PASS     21 of 21
+clocks          OPEN     port skew 0.806 ns (func, slow) and 2.393 ns (shift); clock slew
+                         966 ps against 150 at ``bist_dout[58]`` (typical)
+lvs             PASS     its items passed; the pending row is removed
+routing         PASS     its items passed; the pending row is removed
+macros          PASS     its items passed; the pending row is removed
+bench           PASS     16 of 16
+coverage        PASS     3 of 3
+mutants         PASS     2 of 2
+rtl             OPEN     the 6 macro clock inputs of equiv; 124 registers undecided (an
+                         error, counted as a miss); ``hresetn`` declared synchronous but
+                         used as an asynchronous reset
 =============== ======== ==================================================================
 
 The equivalence miss is a real fault of the macro clock stage (review
@@ -200,13 +214,14 @@ gates of configuration registers (``clknet_0_u_cfg.g_cx[8].entry_clk``,
 banks are clocked only while the gate is open. The own gate-level
 simulations do not exercise the banks and did not see it.
 
-"PASS" above for placement, crossings, grid, parasitics and corners means
+"PASS" above for placement, crossings, grid, parasitics, corners, LVS,
+routing and macros means
 that every item of the check passed and the check failed only on its pending
 row, which was then removed. The worst paths of both modes at every corner
 are in ``r4-worst-paths.txt``; the layout picture of the final stage is
-``final-r4.png``. The remaining groups (gate-level simulation, RTL, macros,
-routing, power, IR drop, DRC, LVS, clocks, record) had not reported when this
-record was written; ``signoff/pending`` says so for each.
+``final-r4.png``. The remaining groups (gate-level simulation, power, IR drop,
+DRC, goals, levels, faults and the record) had not reported when this record
+was written; ``signoff/pending`` says so for each.
 
 The setup misses at the slow corner (471 of 11,851 endpoints) come from long
 nets between the west and east bank islands and from the unbalanced clock
@@ -224,3 +239,17 @@ starting utilization and 2:1 the core is 2,758.08 x 1,379.70 um and the die
 2,778.24 x 1,402.38 um = 3,896,148 um2. The routed base keeps that outline
 (the target check above); the die_area_um2 figure as the sign-off run reads
 it is not yet recorded, since its goals group had not reported.
+
+Run C3: clock tree with the macro taps fixed
+============================================
+
+The clock-tree stage with the fix of finding F6 (``flow/macro_clock.tcl`` of
+commit a1cdbfb), run by hand with four threads on the
+placed database of run P4 in its own folder: every macro's branch buffer now
+hangs on a net of the ungated tree (``clknet_leaf_22_clk_core``,
+``clknet_leaf_4_clk_core`` and ``clknet_3_*_clk_core_regs`` nets, read from
+its database), and the branch names carry no backslash. The macro leads are
+0.411 to 0.589 ns (banks 0, 1, 4 and 6 took new taps: 0.589, 0.426, 0.497 and
+0.531 ns). After the tree and its repair, on placement parasitics: setup WNS
+-0.068 ns, TNS -0.322 ns at 8.695 ns, hold +0.050 ns (run C2: -0.057,
+-0.176, +0.050). The global and detailed routes have not been rebuilt on it.

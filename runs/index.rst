@@ -29,4 +29,5 @@ C2    4f9dd8e   clock tree       -0.057     -0.176     0.050  --         --    s
 R2    4f9dd8e   global route     --         --         --     remains    --    --            ``global-route.rst``
 R3    7954361   global route     -2.355     -279.7     -1.238 0, 2 left --    see record    ``global-route.rst``
 R4    0351e79   sign-off         -6.933     see rec.   -0.368 0          --    3,896,148 die ``detailed-route.rst``
+C3    a1cdbfb   clock tree       -0.068     -0.322     0.050  --         --    see record    ``detailed-route.rst``
 ===== ========= ================ ========== ========== ====== ========== ===== ============= ======================

@@ -21,8 +21,9 @@ Timing is far from closed on routed parasitics (setup WNS -3.897 ns at global
 route), and no timing repair has run on the routed database yet. The final
 stage and the GDS exist, and the full sign-off run on the routed base is
 recorded in `runs/detailed-route.rst` as far as it had reported when this was
-written (DRC, LVS, IR drop, power, gate simulation and the run record had
-not). The target check, the scan shift simulation and the four-state reset
+written (LVS, routing, macros, constraints, bench, coverage and mutants
+pass; DRC, IR drop, power, gate simulation, goals and the run record had not
+reported). The target check, the scan shift simulation and the four-state reset
 simulation pass on the final database and netlist of R4. `signoff/pending` lists every
 check that is open and why. Figures below come from the runs named in
 `runs/index.rst`, on commits aa36270 (RTL), 303c447 (bench, coverage and
@@ -43,7 +44,7 @@ mutants), 4f9dd8e (placement and clock tree, runs P4 and C2) and ac9e27c and
 | Outline | about 2:1, 53% start | 2,758.08 x 1,379.70 um core, 53.00% | P3 |
 | Routing | no overflow, no DRC | global route: no overflow; detailed route: 0 router violations, 6.13 m of wire; 1 antenna net | R4 |
 | Static IR drop | 2.5% per rail | not run | |
-| Sign-off at each target | SIGNOFF PASS | base: setup -6.933 ns, hold -0.368 ns, 112 slew and 17 capacitance misses, 1 antenna net; DRC, LVS and IR not yet reported | R4 |
+| Sign-off at each target | SIGNOFF PASS | base: setup -6.933 ns, hold -0.368 ns, 112 slew and 17 capacitance misses, 1 antenna net, macro clocks on gated taps (F6); LVS passes; DRC and IR not yet reported | R4 |
 
 ## Layout of the repository
 
@@ -89,21 +90,18 @@ script across a hierarchy is needed.
 
 ## Open items
 
-- The routed base has a functional fault (review finding F6): the macro clock
-  stage took tree taps behind clock gates, so banks 0, 1 and 6 are clocked by
-  gated clocks of configuration registers. Sign-off equivalence found it on
-  run R4. The fix (taps from the ungated tree only) rebuilds the tree and
-  both routes; it is not yet made.
+- The routed base of run R4 has a functional fault (review finding F6): the
+  macro clock stage took tree taps behind clock gates, so banks 0, 1 and 6
+  are clocked by gated clocks of configuration registers. Sign-off
+  equivalence found it. The stage now takes taps from the ungated tree only
+  (run C3 checked the tree stage alone); the global and detailed routes have
+  not yet been rebuilt on it, so R4's figures stand for the old tree.
 - Timing on the routed base is not closed: setup WNS -3.897 ns, TNS
   -263.1 ns and hold -0.939 ns on global-route parasitics (run R4). The worst
   paths run through long nets between the bank islands that the repair at
   global route never saw, because the design was routed again after it; an
   ECO stage on the routed database (extracted parasitics, repair, re-route of
   the touched nets) is drafted but not yet run or part of the flow.
-- The macro clock stage names its branch nets and buffers from the macros
-  with the brackets' escapes left in, which the SPEF reader rejects; the
-  final stage takes those backslashes out of the names (run R4). The clock
-  stage itself is not yet changed, since that reruns the tree and the routes.
 - Post-route antenna repair needs two rounds of diodes and a re-route of the
   whole design each (run R4: 80 nets, then 5); more margin at global route
   would save them.
