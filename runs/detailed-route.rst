@@ -202,6 +202,10 @@ mutants         PASS     2 of 2
 rtl             OPEN     the 6 macro clock inputs of equiv; 124 registers undecided (an
                          error, counted as a miss); ``hresetn`` declared synchronous but
                          used as an asynchronous reset
+power, ir       OPEN     no activity: the workload on the final netlist stops at 191 ns on
+                         the bench's check that ``scan_out`` is zero in functional mode
+gatesim         OPEN     12 of 24; every test on the final netlist stops on that check,
+                         which the interface no longer promises (review finding F4)
 =============== ======== ==================================================================
 
 The equivalence miss is a real fault of the macro clock stage (review
@@ -219,8 +223,8 @@ routing and macros means
 that every item of the check passed and the check failed only on its pending
 row, which was then removed. The worst paths of both modes at every corner
 are in ``r4-worst-paths.txt``; the layout picture of the final stage is
-``final-r4.png``. The remaining groups (gate-level simulation, power, IR drop,
-DRC, goals, levels, faults and the record) had not reported when this record
+``final-r4.png``. The remaining groups (DRC, goals, levels, faults and the
+record) had not reported when this record
 was written; ``signoff/pending`` says so for each.
 
 The setup misses at the slow corner (471 of 11,851 endpoints) come from long

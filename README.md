@@ -22,7 +22,9 @@ route), and no timing repair has run on the routed database yet. The final
 stage and the GDS exist, and the full sign-off run on the routed base is
 recorded in `runs/detailed-route.rst` as far as it had reported when this was
 written (LVS, routing, macros, constraints, bench, coverage and mutants
-pass; DRC, IR drop, power, gate simulation, goals and the run record had not
+pass; the gate-level bench stops on its own check that `scan_out` is zero
+in functional mode, which the interface dropped with review finding F4, so
+power and IR drop have no activity; DRC, goals and the run record had not
 reported). The target check, the scan shift simulation and the four-state reset
 simulation pass on the final database and netlist of R4. `signoff/pending` lists every
 check that is open and why. Figures below come from the runs named in
