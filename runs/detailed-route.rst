@@ -163,8 +163,9 @@ Sign-off on the routed base
 
 ``signoff run signoff/chowan_dnr.toml -D flow=build/flow_c`` on the final
 database and GDS of R4 (started at commit 0351e79 plus the final-stage,
-Makefile and target-check changes of the commit that lands this record). The
-groups that had reported when this record was written:
+Makefile and target-check changes of commit 940192b). It ended SIGNOFF FAIL
+after 71 minutes: 10 groups passed, the groups below marked "PASS" failed
+only on their pending rows (removed since), and the rest are open:
 
 =============== ======== ==================================================================
 Check           Verdict  Figure
@@ -206,6 +207,10 @@ power, ir       OPEN     no activity: the workload on the final netlist stops at
                          the bench's check that ``scan_out`` is zero in functional mode
 gatesim         OPEN     12 of 24; every test on the final netlist stops on that check,
                          which the interface no longer promises (review finding F4)
+drc             PASS     its items passed (the macros' insides are the kit's black boxes;
+                         density not checked, as the run notes); the pending row is removed
+goals           PASS     3 of 3; die_area_um2 3,896,100 as the run prints it (3.8961e+06)
+record          OPEN     no row in ``runs/signoff.csv``: the run was made without --record
 =============== ======== ==================================================================
 
 The equivalence miss is a real fault of the macro clock stage (review
@@ -219,13 +224,11 @@ banks are clocked only while the gate is open. The own gate-level
 simulations do not exercise the banks and did not see it.
 
 "PASS" above for placement, crossings, grid, parasitics, corners, LVS,
-routing and macros means
-that every item of the check passed and the check failed only on its pending
-row, which was then removed. The worst paths of both modes at every corner
-are in ``r4-worst-paths.txt``; the layout picture of the final stage is
-``final-r4.png``. The remaining groups (DRC, goals, levels, faults and the
-record) had not reported when this record
-was written; ``signoff/pending`` says so for each.
+routing, macros and DRC means that every item of the check passed and the
+check failed only on its pending row, which was then removed. The worst
+paths of both modes at every corner are in ``r4-worst-paths.txt``; the layout
+picture of the final stage is ``final-r4.png``. Levels and faults were not
+applicable (no hardened block, no listed fault).
 
 The setup misses at the slow corner (471 of 11,851 endpoints) come from long
 nets between the west and east bank islands and from the unbalanced clock
@@ -241,8 +244,9 @@ Outline for the lock
 Synthesized logic 623,309 um2 (run S1) and macros 1,393,352 um2; at 53%
 starting utilization and 2:1 the core is 2,758.08 x 1,379.70 um and the die
 2,778.24 x 1,402.38 um = 3,896,148 um2. The routed base keeps that outline
-(the target check above); the die_area_um2 figure as the sign-off run reads
-it is not yet recorded, since its goals group had not reported.
+(the target check above), and the sign-off run reads die_area_um2 =
+3.8961e+06 (core 3.8053e+06 um2, cells 9.1829e+05 um2 with the tree, repair,
+diodes and fill, wire 6.1293e+06 um).
 
 Run C3: clock tree with the macro taps fixed
 ============================================

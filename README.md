@@ -13,24 +13,24 @@ banks and two 256x32 line buffers.
 ## Status
 
 The design is not signed off. The RTL is frozen at commit aa36270. The flow
-runs from RTL to a detail-routed database without router violations (run R4,
-commits ac9e27c and 0351e79, `runs/detailed-route.rst`): the global route
-ends without overflow, and the first detailed route ends with 0 violations,
-after which antenna diodes are added in two rounds of repair and re-route.
-Timing is far from closed on routed parasitics (setup WNS -3.897 ns at global
-route), and no timing repair has run on the routed database yet. The final
-stage and the GDS exist, and the full sign-off run on the routed base is
-recorded in `runs/detailed-route.rst` as far as it had reported when this was
-written (LVS, routing, macros, constraints, bench, coverage and mutants
-pass; the gate-level bench stops on its own check that `scan_out` is zero
-in functional mode, which the interface dropped with review finding F4, so
-power and IR drop have no activity; DRC, goals and the run record had not
-reported). The target check, the scan shift simulation and the four-state reset
-simulation pass on the final database and netlist of R4. `signoff/pending` lists every
-check that is open and why. Figures below come from the runs named in
-`runs/index.rst`, on commits aa36270 (RTL), 303c447 (bench, coverage and
-mutants), 4f9dd8e (placement and clock tree, runs P4 and C2) and ac9e27c and
-0351e79 (global and detailed route, run R4).
+runs from RTL to a GDS (run R4, commits ac9e27c, 0351e79 and 940192b,
+`runs/detailed-route.rst`): the global route ends without overflow, the
+detailed route with 0 router violations and one antenna net. The full
+sign-off run on that base ended SIGNOFF FAIL, every miss on the pending
+list: DRC, LVS, routing, macros, the constraint checks and the goals
+(die_area_um2 3.8961e+06) pass; setup misses by 6.933 ns and hold by
+0.368 ns, since no timing repair has run on routed parasitics yet; the macro
+clocks of banks 0, 1 and 6 sit on gated taps (review finding F6, fixed in the
+clock stage by commit a1cdbfb and checked there by run C3, routes not yet
+rebuilt); the gate-level bench stops on its own check that `scan_out` is zero
+in functional mode, which the interface dropped with finding F4, so power
+and IR drop have no activity; the run was not recorded. The target check,
+the scan shift simulation and the four-state reset simulation pass on the
+final database and netlist of R4. `signoff/pending` lists every check that
+is open and why. Figures below come from the runs named in `runs/index.rst`,
+on commits aa36270 (RTL), 303c447 (bench, coverage and mutants), 4f9dd8e
+(placement and clock tree, runs P4 and C2), ac9e27c to 940192b (run R4) and
+a1cdbfb (run C3).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -46,7 +46,7 @@ mutants), 4f9dd8e (placement and clock tree, runs P4 and C2) and ac9e27c and
 | Outline | about 2:1, 53% start | 2,758.08 x 1,379.70 um core, 53.00% | P3 |
 | Routing | no overflow, no DRC | global route: no overflow; detailed route: 0 router violations, 6.13 m of wire; 1 antenna net | R4 |
 | Static IR drop | 2.5% per rail | not run | |
-| Sign-off at each target | SIGNOFF PASS | base: setup -6.933 ns, hold -0.368 ns, 112 slew and 17 capacitance misses, 1 antenna net, macro clocks on gated taps (F6); LVS passes; DRC and IR not yet reported | R4 |
+| Sign-off at each target | SIGNOFF PASS | base: setup -6.933 ns, hold -0.368 ns, 112 slew and 17 capacitance misses, 1 antenna net, macro clocks on gated taps (F6); LVS passes; DRC and LVS pass; IR and power without activity | R4 |
 
 ## Layout of the repository
 
