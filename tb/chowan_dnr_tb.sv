@@ -478,7 +478,9 @@ module chowan_dnr_tb;
 
     observed = {pix_out_data, pix_out_sol, pix_out_sof, pix_out_valid};
     if (monitor_on) begin
-      check(scan_out == 8'h00, "scan_out is not zero in functional mode");
+      // scan_out is not checked here: in functional mode each scan_out[k]
+      // shows the last register of its chain and has no meaning
+      // (specification, section "Test and scan"; review finding F4).
       if (!pix_out_valid) begin
         check(!pix_out_sof && !pix_out_sol && pix_out_data == 20'h0,
               $sformatf("output slot without a valid pair is not all zero (sof %0b sol %0b data 0x%05h)",
