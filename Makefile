@@ -44,6 +44,7 @@ place:          $(FLOW)/place.odb $(FLOW)/reports/place.done
 cts:            $(FLOW)/cts.odb
 groute:         $(FLOW)/groute.odb
 droute:         $(FLOW)/droute.odb
+eco:            $(FLOW)/eco.odb
 final:          $(FLOW)/final.odb
 gds:            $(FLOW)/final.gds
 views:          $(FLOW)/views/$(TOP)_slow.lib $(FLOW)/views/$(TOP)_fast.lib $(FLOW)/final.gds
@@ -90,8 +91,11 @@ $(FLOW)/groute.sig: $(FLOW)/cts.odb FORCE
 $(FLOW)/droute.sig: $(FLOW)/groute.odb FORCE
 	$(call signature,$(FLOW)/groute.odb flow/droute.tcl $(LATE_SETTINGS),$(DRT_THREADS))
 
+$(FLOW)/eco.sig: $(FLOW)/droute.odb FORCE
+	$(call signature,$(FLOW)/droute.odb flow/eco.tcl flow/config_eco.tcl flow/macro_clock.tcl flow/names.tcl $(LATE_SETTINGS),$(DRT_THREADS))
+
 $(FLOW)/final.sig: $(FLOW)/droute.odb FORCE
-	$(call signature,$(FLOW)/droute.odb flow/final.tcl $(LATE_SETTINGS),$(THREADS))
+	$(call signature,$(FLOW)/droute.odb flow/final.tcl flow/names.tcl $(LATE_SETTINGS),$(THREADS))
 
 $(FLOW)/gds.sig: $(FLOW)/final.odb FORCE
 	$(call signature,$(FLOW)/final.def $(SRAM_GDS) $(KIT_LYT),$(TOP))
@@ -135,6 +139,12 @@ $(FLOW)/groute.odb: $(FLOW)/groute.sig
 
 $(FLOW)/droute.odb: $(FLOW)/droute.sig
 	$(STAGE_ENV) THREADS=$(DRT_THREADS) $(OPENROAD) flow/droute.tcl > $(FLOW)/logs/droute.log 2>&1
+
+# Clock, timing and electrical repair on the routed database; the router
+# threads are the detailed route's. Not yet part of the chain to the final
+# stage: its detailed route has not yet finished on a routed database.
+$(FLOW)/eco.odb: $(FLOW)/eco.sig
+	$(STAGE_ENV) THREADS=$(DRT_THREADS) $(OPENROAD) flow/eco.tcl > $(FLOW)/logs/eco.log 2>&1
 
 $(FLOW)/final.odb: $(FLOW)/final.sig
 	$(STAGE_ENV) $(OPENROAD) flow/final.tcl > $(FLOW)/logs/final.log 2>&1

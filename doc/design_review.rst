@@ -135,4 +135,9 @@ F6    Serious   The macro clock stage takes any clock buffer whose output    Tap
 F7    Minor     The macro clock stage names its branch nets and buffers      The clock stage maps the escapes away; the final stage       Run R4: STA-1670 in the final stage, then
                 from the macros with the brackets' escapes left in, which    takes stray backslashes out of net and instance names, for   extraction and timing read; run C3: names
                 the SPEF reader rejects                                      databases built before                                       without backslashes
+F8    Serious   The tree builder fed the test clock input of the fabric      The ECO stage moves the input to the ungated tree net whose  Sign-off on run R4: shift-mode port skew 2.393
+                clock multiplexer through 21 delay buffers (4.52 ns against  arrival, plus the multiplexer and the fabric tree, meets the ns, shift hold -2.296 ns and removal -2.333 ns;
+                a mean core arrival of 2.70 ns), so that in shift mode the   mean core arrival, and removes the chain; the clock stage    ECO stage on R4's routes: input moved from
+                fabric registers were clocked about 2.4 ns after the core    itself still builds the chain                                4.524 ns to a 2.069 ns target
+                registers
 ===== ========= ============================================================ ============================================================ ===============================================

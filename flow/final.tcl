@@ -4,6 +4,7 @@
 
 source flow/load.tcl
 source flow/config_route.tcl
+source flow/names.tcl
 
 read_checkpoint $out_dir/droute.odb
 
@@ -13,19 +14,7 @@ read_constraints $sdc_func $report_dir/final_sdc.log
 global_connect
 check_placement -verbose
 
-# The macro clock branches' nets and buffers were named from their macros
-# with the brackets' escapes left in (u_wss_g_bank\_7\__u_bank_u_macro_
-# clkbranch_net), which the SPEF reader rejects (STA-1670 in run R4). A
-# backslash before any character other than a bracket is taken out of every
-# net and instance name.
-set renamed 0
-foreach object [concat [[ord::get_db_block] getNets] [[ord::get_db_block] getInsts]] {
-  set name [$object getName]
-  if {[regexp {\\[^\[\]]} $name]} {
-    $object rename [regsub -all {\\([^\[\]])} $name {\1}]
-    incr renamed
-  }
-}
+set renamed [clean_escaped_names [ord::get_db_block]]
 puts "nets and instances renamed: $renamed"
 
 # Layout picture of the routed block, 2 um a pixel.
