@@ -27,7 +27,9 @@ R1    6d82b20   global route     --         --         --     remains    --    2
 P4    4f9dd8e   detailed place   -0.026     -0.048     --     --         --    see record    ``global-route.rst``
 C2    4f9dd8e   clock tree       -0.057     -0.176     0.050  --         --    see record    ``global-route.rst``
 R2    4f9dd8e   global route     --         --         --     remains    --    --            ``global-route.rst``
-R3    7954361   global route     -2.355     -279.7     -1.238 0, 2 left --    see record    ``global-route.rst``
+R3    7954361   global route     -2.355     -279.7     -1.238 2 left     --    see record    ``global-route.rst``
 R4    0351e79   sign-off         -6.933     see rec.   -0.368 0          --    3,896,148 die ``detailed-route.rst``
 C3    a1cdbfb   clock tree       -0.068     -0.322     0.050  --         --    see record    ``detailed-route.rst``
+R5    f4c38e7   global route     -1.935     -852.9     -1.394 0          --    see record    ``eco.rst``
+E1    16b3962   ECO repair       -2.650     -33.70     0.050  --         --    see record    ``eco.rst``
 ===== ========= ================ ========== ========== ====== ========== ===== ============= ======================
