@@ -8,7 +8,10 @@
 # Reads droute.odb and writes eco.odb. Not yet in the chain to the final
 # stage: on run R4's database the detailed route of the changed nets
 # reported 322,212 violations at 30% of its first pass, against 8,849 for
-# the whole design's first route, and was stopped (run E1).
+# the whole design's first route, and was stopped (run E1). The cause is the
+# extraction below, which changes the routed wires that the router then
+# reads (385,877 violations with it, 815 without, on R4's database with no
+# other change); it is to move into a process of its own.
 
 source flow/load.tcl
 source flow/config_route.tcl

@@ -148,12 +148,27 @@ State at this record
 
 Run E1 ended with trial 7 stopped in the first pass of its detailed route:
 322,212 violations at 30% of the pass, against 8,849 at the same point of
-run R4's route of the whole design. The router wrote no violation report
-before it was stopped, so their kind is not known; the stage stays outside
-the chain to the final stage until its route converges, and the final
-stage reads the detailed route. Run R5's detailed route (five threads) was
-still in its first iterations at this record, so the tree of run C3 has no
-routed timing yet.
+run R4's route of the whole design.
+
+Cause, found by two runs of the detailed router on R4's database with the
+wires of its 2,653 macro-pin and block-pin nets taken out and no other
+change (own Tcl, not committed; four threads, two iterations):
+
+=========================================== ========================= ===========================
+Run                                         Violations at 30% of the  End of the first pass
+                                            first pass
+=========================================== ========================= ===========================
+Without extraction                          815                       3,150 (8 min 43 s)
+With ``extract_parasitics`` run first       385,877                   stopped
+=========================================== ========================= ===========================
+
+The extraction changes the routed wires in the database that the router
+then reads, so the ECO stage must take its parasitics from a database that
+it does not route: the extraction belongs in a process of its own. The
+stage is not yet changed for it, and stays outside the chain to the final
+stage, which reads the detailed route. Run R5's detailed route (five
+threads) was still in its first iterations at this record, so the tree of
+run C3 has no routed timing yet.
 
 Not run: the final stage, the GDS and sign-off on either run; the
 gate-level bench runs since the bench's ``scan_out`` check was removed.

@@ -116,7 +116,10 @@ script across a hierarchy is needed.
   888 um span). The ECO stage repairs to -2.650 ns before routing (run E1);
   its detailed route of the changed nets reported 322,212 violations at 30%
   of the first pass and was stopped, so the stage is not yet in the chain
-  to the final stage. Its cause is not yet found.
+  to the final stage. The cause is the stage's own extraction, which
+  changes the routed wires that the router reads (385,877 violations at
+  30% with it, 815 without, on R4's database); the extraction is to move
+  into a process of its own.
 - The clock stage builds a 21-buffer delay chain to the fabric clock
   multiplexer's test input (finding F8); only the ECO stage removes it.
 - The detailed router writes short non-orthogonal segments to off-grid SRAM
