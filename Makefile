@@ -91,8 +91,11 @@ $(FLOW)/groute.sig: $(FLOW)/cts.odb FORCE
 $(FLOW)/droute.sig: $(FLOW)/groute.odb FORCE
 	$(call signature,$(FLOW)/groute.odb flow/droute.tcl $(LATE_SETTINGS),$(DRT_THREADS))
 
-$(FLOW)/eco.sig: $(FLOW)/droute.odb FORCE
-	$(call signature,$(FLOW)/droute.odb flow/eco.tcl flow/config_eco.tcl flow/macro_clock.tcl flow/names.tcl $(LATE_SETTINGS),$(DRT_THREADS))
+$(FLOW)/extract.sig: $(FLOW)/droute.odb FORCE
+	$(call signature,$(FLOW)/droute.odb flow/extract.tcl flow/names.tcl $(SETTINGS),$(THREADS))
+
+$(FLOW)/eco.sig: $(FLOW)/droute.odb $(FLOW)/droute.spef FORCE
+	$(call signature,$(FLOW)/droute.odb $(FLOW)/droute.spef flow/eco.tcl flow/config_eco.tcl flow/macro_clock.tcl flow/names.tcl $(LATE_SETTINGS),$(DRT_THREADS))
 
 $(FLOW)/final.sig: $(FLOW)/droute.odb FORCE
 	$(call signature,$(FLOW)/droute.odb flow/final.tcl flow/names.tcl $(LATE_SETTINGS),$(THREADS))
@@ -139,6 +142,10 @@ $(FLOW)/groute.odb: $(FLOW)/groute.sig
 
 $(FLOW)/droute.odb: $(FLOW)/droute.sig
 	$(STAGE_ENV) THREADS=$(DRT_THREADS) $(OPENROAD) flow/droute.tcl > $(FLOW)/logs/droute.log 2>&1
+
+# Parasitics of the detailed route, in a process of their own
+$(FLOW)/droute.spef: $(FLOW)/extract.sig
+	$(STAGE_ENV) $(OPENROAD) flow/extract.tcl > $(FLOW)/logs/extract.log 2>&1
 
 # Clock, timing and electrical repair on the routed database; the router
 # threads are the detailed route's. Not yet part of the chain to the final

@@ -8,10 +8,10 @@
 # Reads droute.odb and writes eco.odb. Not yet in the chain to the final
 # stage: on run R4's database the detailed route of the changed nets
 # reported 322,212 violations at 30% of its first pass, against 8,849 for
-# the whole design's first route, and was stopped (run E1). The cause is the
-# extraction below, which changes the routed wires that the router then
-# reads (385,877 violations with it, 815 without, on R4's database with no
-# other change); it is to move into a process of its own.
+# the whole design's first route, and was stopped (run E1). The cause was
+# the extraction in this session, which changes the routed wires that the
+# router then reads (385,877 violations with it, 815 without, on R4's
+# database with no other change); it now runs in the extraction stage.
 
 source flow/load.tcl
 source flow/config_route.tcl
@@ -32,11 +32,10 @@ foreach {layer adjustment} $eco_layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The parasitics come from the extraction stage, in a process of its own;
+# the names are cleaned the same way there.
 puts "nets and instances renamed: [clean_escaped_names $block]"
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/eco_in.spef
-read_spef $out_dir/eco_in.spef
+read_spef $out_dir/droute.spef
 
 file delete -force $report_dir/eco_summary.txt
 proc summary {label} {

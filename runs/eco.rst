@@ -164,9 +164,13 @@ With ``extract_parasitics`` run first       385,877                   stopped
 
 The extraction changes the routed wires in the database that the router
 then reads, so the ECO stage must take its parasitics from a database that
-it does not route: the extraction belongs in a process of its own. The
-stage is not yet changed for it, and stays outside the chain to the final
-stage, which reads the detailed route. Run R5's detailed route (five
+it does not route. The extraction is now a stage of its own
+(``flow/extract.tcl``, ``droute.spef``), which the ECO stage reads. With it
+(trial 8, same repair figures as above, ten threads), the route of the
+changed nets reported 8,643 violations at 30% of its first pass and 16,605
+at 60%, the scale of a whole first route, and was still running at this
+record; the ECO stage stays outside the chain to the final stage until a
+run has finished. Run R5's detailed route (five
 threads) was still in its first iterations at this record, so the tree of
 run C3 has no routed timing yet.
 

@@ -91,7 +91,7 @@ kit in `$PDK_ROOT` with the OpenROAD flow platform files and utilities in
 | `make ci` | Bench, coverage, mutants, scale check, flow to detailed placement, target check, early sign-off |
 | `make place` | Flow through detailed placement, with timing at 8.695 and 8.333 ns |
 | `make cts`, `groute`, `droute`, `final`, `gds` | Flow through each later stage |
-| `make eco` | ECO on the routed database (not yet in the chain to `final`) |
+| `make eco` | Extraction of the detailed route, then the ECO on the routed database (not yet in the chain to `final`) |
 | `make views` | Hand-off views: GDS, LEF, timing models, SPEF, netlist, SDC |
 | `make signoff` | Every stage to GDS, the target check, the gate-level simulations and the full sign-off run |
 | `make check-floorplan` | Floorplan and scan target check on the placed database |
@@ -118,8 +118,9 @@ script across a hierarchy is needed.
   of the first pass and was stopped, so the stage is not yet in the chain
   to the final stage. The cause is the stage's own extraction, which
   changes the routed wires that the router reads (385,877 violations at
-  30% with it, 815 without, on R4's database); the extraction is to move
-  into a process of its own.
+  30% with it, 815 without, on R4's database). The extraction is now a
+  stage of its own; with it, the ECO route's first pass had 8,643
+  violations at 30% (trial 8, still running at this commit).
 - The clock stage builds a 21-buffer delay chain to the fabric clock
   multiplexer's test input (finding F8); only the ECO stage removes it.
 - The detailed router writes short non-orthogonal segments to off-grid SRAM
