@@ -168,11 +168,26 @@ it does not route. The extraction is now a stage of its own
 (``flow/extract.tcl``, ``droute.spef``), which the ECO stage reads. With it
 (trial 8, same repair figures as above, ten threads), the route of the
 changed nets reported 8,643 violations at 30% of its first pass and 16,605
-at 60%, the scale of a whole first route, and was still running at this
-record; the ECO stage stays outside the chain to the final stage until a
-run has finished. Run R5's detailed route (five
-threads) was still in its first iterations at this record, so the tree of
-run C3 has no routed timing yet.
+at 60%, the scale of a whole first route. Violations after each pass:
+
+.. code-block:: text
+
+   34830 5912 4791 728 357 319 297 245 209 194 163 152 152 152
+
+The count held at 152 for the last three passes (about 10 minutes each) and
+the route was still running at this record, so no violation report had been
+written and their kind is not known; the ECO stage stays outside the chain
+to the final stage until a run has finished clean.
+
+Run R5's detailed route, by make with five threads, reported after each
+pass:
+
+.. code-block:: text
+
+   51098 27993 25190 2949 522 91 28 25 25 4 1 1 1 1
+
+and was still running at this record (one violation left, antenna rounds
+not reached), so the tree of run C3 has no routed timing yet.
 
 Not run: the final stage, the GDS and sign-off on either run; the
 gate-level bench runs since the bench's ``scan_out`` check was removed.
