@@ -27,7 +27,8 @@ reset simulation pass on the final database and netlist of R4.
 Since R4 (`runs/eco.rst`): the clock stage with the F6 fix and the global
 route were rebuilt by make (run R5, commit f4c38e7): with less capacity held
 back on Metal3 the global route ends without overflow and without a second
-whole route, in 24 minutes; R5's detailed route has not finished. An ECO
+whole route, in 24 minutes; R5's detailed route was down to one violation
+and still running at the last commit. An ECO
 stage on the routed database (commit 16b3962, `make eco`, not yet in the
 chain to the final stage) moves the test clock input of the fabric clock
 multiplexer off a 21-buffer delay chain that the tree builder had built
@@ -42,7 +43,7 @@ have not yet been repeated. `signoff/pending` lists every check that is open
 and why. Figures below come from the runs named in `runs/index.rst`, on
 commits aa36270 (RTL), 303c447 (bench, coverage and mutants), 4f9dd8e
 (placement and clock tree, runs P4 and C2), ac9e27c to 940192b (run R4),
-a1cdbfb (run C3), f4c38e7 (run R5) and 16b3962 (run E1).
+a1cdbfb (run C3), f4c38e7 (run R5), and 16b3962 and 1c4e8b6 (run E1).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -108,7 +109,8 @@ script across a hierarchy is needed.
 - The routed base of run R4 has a functional fault (review finding F6): the
   macro clock stage took tree taps behind clock gates, so banks 0, 1 and 6
   are clocked by gated clocks of configuration registers. The stage is fixed
-  (run C3, rebuilt by make in run R5); R5's detailed route has not finished,
+  (run C3, rebuilt by make in run R5); R5's detailed route had not finished
+  at the last commit,
   so R4's figures stand for the old tree.
 - Timing on the routed base is not closed: sign-off setup -6.933 ns on R4.
   The worst nets are routed far around congestion (138 nets longer than
@@ -119,8 +121,9 @@ script across a hierarchy is needed.
   to the final stage. The cause is the stage's own extraction, which
   changes the routed wires that the router reads (385,877 violations at
   30% with it, 815 without, on R4's database). The extraction is now a
-  stage of its own; with it, the ECO route's first pass had 8,643
-  violations at 30% (trial 8, still running at this commit).
+  stage of its own; with it, the ECO route converged from 34,830
+  violations after its first pass to 152, where it held for three passes
+  (trial 8, still running at the last commit; `runs/eco.rst`).
 - The clock stage builds a 21-buffer delay chain to the fabric clock
   multiplexer's test input (finding F8); only the ECO stage removes it.
 - The detailed router writes short non-orthogonal segments to off-grid SRAM
