@@ -139,6 +139,9 @@ every 8.7 um and block the horizontal tracks there (capacity 24 and 26, usage
                     on the router's parasitics
    stage            24 minutes (R4: 55)
 
+``groute-r5.png`` is the global-route stage's picture of run R5 (cells,
+macros, pins and the power grid, 2 um a pixel).
+
 The worst setup path on R5's global route starts at ``line_dout_b[4]``,
 whose clock arrives 5.07 ns after the edge against 3.14 ns at the capture
 register: a clock-tree arrival, to be read on the detailed route.
