@@ -482,6 +482,7 @@ if {$congested > 0} {
 set drt_args [list \
   -droute_end_iter $drt_end_iteration \
   -output_drc      $report_dir/eco_drc.rpt \
+  -drc_report_iter_step 4 \
   -or_seed         1 \
   -verbose         1]
 proc route_once {drt_args} {
