@@ -86,7 +86,7 @@ $(FLOW)/cts.sig: $(FLOW)/place.odb FORCE
 	$(call signature,$(FLOW)/place.odb flow/cts.tcl flow/macro_clock.tcl $(LATE_SETTINGS),$(CORE_PERIOD) $(THREADS))
 
 $(FLOW)/groute.sig: $(FLOW)/cts.odb FORCE
-	$(call signature,$(FLOW)/cts.odb flow/groute.tcl $(LATE_SETTINGS),$(CORE_PERIOD) $(THREADS))
+	$(call signature,$(FLOW)/cts.odb flow/groute.tcl flow/macro_clock.tcl flow/clock_repair.tcl $(LATE_SETTINGS),$(CORE_PERIOD) $(THREADS))
 
 $(FLOW)/droute.sig: $(FLOW)/groute.odb FORCE
 	$(call signature,$(FLOW)/groute.odb flow/droute.tcl $(LATE_SETTINGS),$(DRT_THREADS))
@@ -95,7 +95,7 @@ $(FLOW)/extract.sig: $(FLOW)/droute.odb FORCE
 	$(call signature,$(FLOW)/droute.odb flow/extract.tcl flow/names.tcl $(SETTINGS),$(THREADS))
 
 $(FLOW)/eco.sig: $(FLOW)/droute.odb $(FLOW)/droute.spef FORCE
-	$(call signature,$(FLOW)/droute.odb $(FLOW)/droute.spef flow/eco.tcl flow/config_eco.tcl flow/macro_clock.tcl flow/names.tcl $(LATE_SETTINGS),$(DRT_THREADS))
+	$(call signature,$(FLOW)/droute.odb $(FLOW)/droute.spef flow/eco.tcl flow/config_eco.tcl flow/macro_clock.tcl flow/clock_repair.tcl flow/names.tcl $(LATE_SETTINGS),$(DRT_THREADS))
 
 $(FLOW)/final.sig: $(FLOW)/droute.odb FORCE
 	$(call signature,$(FLOW)/droute.odb flow/final.tcl flow/names.tcl $(LATE_SETTINGS),$(THREADS))

@@ -17,6 +17,7 @@ source flow/load.tcl
 source flow/config_route.tcl
 source flow/config_eco.tcl
 source flow/macro_clock.tcl
+source flow/clock_repair.tcl
 source flow/names.tcl
 
 read_checkpoint $out_dir/droute.odb
@@ -33,8 +34,16 @@ foreach {layer adjustment} $eco_layer_adjustment {
 }
 
 # The parasitics come from the extraction stage, in a process of its own;
-# the names are cleaned the same way there.
+# the names are cleaned the same way there. The resizer estimates the nets
+# that it changes from the source that estimate_parasitics last set, and with
+# none set it uses wire-load models (EST-0027, run E1), which give new nets no
+# wire. The placement estimate is therefore made first and the extracted
+# parasitics read over it: every net that the ECO leaves alone keeps its
+# extracted parasitics (on run R5's route the worst setup slack reads -0.54
+# ns on the placement estimate and -2.19 ns after the SPEF is read over it),
+# and every new or changed net gets a Steiner estimate.
 puts "nets and instances renamed: [clean_escaped_names $block]"
+estimate_parasitics -placement
 read_spef $out_dir/droute.spef
 
 file delete -force $report_dir/eco_summary.txt
@@ -90,260 +99,13 @@ set before [snapshot $block]
 global_route -start_incremental -allow_congestion -congestion_iterations $eco_congestion_iterations
 
 # ----------------------------------------------------------------------------
-# Clock: test clock tap of the fabric clock multiplexer
+# Clock repairs (flow/clock_repair.tcl)
 # ----------------------------------------------------------------------------
 
-# The tree builder fed the multiplexer's test clock input through a chain
-# of 21 delay buffers (run C3), so that in shift mode the fabric registers
-# were clocked 2.4 ns after the core registers (sign-off port skew in shift,
-# and the hold misses from the AHB inputs and hresetn on run R4). The input
-# is moved to the ungated tree net whose arrival, plus the branch buffer,
-# the multiplexer and the fabric tree below it, comes closest to the mean
-# core register arrival at the slow corner. The delays are read in
-# functional mode: the fabric tree below the multiplexer is the same in
-# both modes, and its insertion is measured from hclk.
-proc mean_of {clock corner} {
-  lassign [::clock_arrival::measure $clock] name pins means
-  if {![dict exists $means $corner]} {
-    fail "no propagated arrival of $clock at corner $corner"
-  }
-  return [dict get $means $corner]
-}
-
-# The buffer that drives a net left without loads is removed, then the one
-# before it, so that a delay chain left without its load goes entirely.
-proc remove_unloaded_chain {net} {
-  set removed 0
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-    set driver ""
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } else {
-        incr loads
-      }
-    }
-    if {$loads > 0 || $driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
-      break
-    }
-    set next [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    incr removed
-    set net $next
-  }
-  return $removed
-}
-
-# The ungated tree net with room for one more load whose arrival, plus a
-# branch buffer and the wire to (px, py), comes closest to the target at
-# the slow corner: {net expected}.
-proc best_tap {block px py target exclude} {
-  global branch_delay branch_delay_per_um dbu
-  set best ""
-  set best_score 1e9
-  set best_expected 0
-  foreach tap [tree_taps $block clk_core slow] {
-    lassign $tap net arrival x y
-    if {$net in $exclude} {
-      continue
-    }
-    set distance [expr {(abs($x - $px) + abs($y - $py)) / double($dbu)}]
-    set expected [expr {$arrival + $branch_delay * 1e-9 + $distance * $branch_delay_per_um * 1e-9}]
-    set score [expr {abs($expected - $target) * 1e9 + 0.0002 * $distance}]
-    if {$score < $best_score} {
-      set best_score $score
-      set best $net
-      set best_expected $expected
-    }
-  }
-  if {$best eq ""} {
-    fail "no clock tree net has room for another load"
-  }
-  return [list $best $best_expected]
-}
-
-proc retap_test_clock {block} {
-  global test_clock_mux test_clock_pin test_clock_buffer branch_delay branch_delay_per_um dbu
-
-  set mux [$block findInst $test_clock_mux]
-  if {$mux eq "NULL"} {
-    fail "no fabric clock multiplexer $test_clock_mux"
-  }
-  set input [$mux findITerm $test_clock_pin]
-  set old   [$input getNet]
-  set old_name [$old getName]
-
-  set corner slow
-  set core_mean   [mean_of clk_core $corner]
-  set fabric_mean [mean_of hclk $corner]
-  set at_x        [clock_pin_arrival "$test_clock_mux/X" hclk $corner]
-  set at_a0       [clock_pin_arrival "$test_clock_mux/A0" hclk $corner]
-  set at_a1       [clock_pin_arrival "$test_clock_mux/$test_clock_pin" clk_core $corner]
-  if {$at_x eq "" || $at_a0 eq "" || $at_a1 eq ""} {
-    fail "no clock arrival at the fabric clock multiplexer"
-  }
-  set below  [expr {$fabric_mean - $at_x + ($at_x - $at_a0)}]
-  set target [expr {$core_mean - $below}]
-
-  set box [$input getBBox]
-  set px [expr {([$box xMin] + [$box xMax]) / 2}]
-  set py [expr {([$box yMin] + [$box yMax]) / 2}]
-  lassign [best_tap $block $px $py $target [list $old]] best best_expected
-
-  set master [[ord::get_db] findMaster $test_clock_buffer]
-  set buffer [odb::dbInst_create $block $master test_clock_branch]
-  set branch [odb::dbNet_create $block test_clock_branch_net]
-  $branch setSigType CLOCK
-  [$buffer findITerm X] connect $branch
-  $input disconnect
-  $input connect $branch
-  [$buffer findITerm A] connect $best
-  $buffer setLocation $px [expr {$py - 5 * $dbu}]
-  $buffer setPlacementStatus PLACED
-  set removed [remove_unloaded_chain $old]
-  global_connect
-
-  note clock [format "test clock: core mean %.3f ns, fabric tree below the input %.3f ns, target %.3f ns" \
-    [expr {$core_mean * 1e9}] [expr {$below * 1e9}] [expr {$target * 1e9}]]
-  note clock [format "test clock: input was %.3f ns on %s, now tap %s (expected %.3f ns), %d buffers without load removed" \
-    [expr {$at_a1 * 1e9}] $old_name [$best getName] [expr {$best_expected * 1e9}] $removed]
-}
 retap_test_clock $block
-
-# Macro clock branches fed from behind a clock gate (review finding F6: run
-# R4 clocked banks 0, 1 and 6 from gated configuration clocks) are moved to
-# the ungated tap that keeps the lead that the clock stage aimed at. On a
-# tree from the corrected clock stage none is found.
-proc retap_gated_macro_branches {block} {
-  global macro_clock_lead branch_delay
-  set core_mean [mean_of clk_core slow]
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {![string match *_clkbranch [$inst getName]] || ![behind_clock_gate $inst]} {
-      continue
-    }
-    set input [$inst findITerm A]
-    set old   [$input getNet]
-    set old_name [$old getName]
-    set pin ""
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        break
-      }
-    }
-    set feed [clock_pin_arrival "[$inst getName]/A" clk_core slow]
-    set at_pin [expr {$pin eq "" ? "" : [clock_pin_arrival $pin clk_core slow]}]
-    if {$feed eq "" || $at_pin eq ""} {
-      fail "no clock arrival at the macro branch [$inst getName]"
-    }
-    # best_tap counts one branch_delay; the measured branch delay replaces it.
-    set target [expr {$core_mean - $macro_clock_lead * 1e-9 - ($at_pin - $feed) + $branch_delay * 1e-9}]
-    lassign [$inst getLocation] x y
-    lassign [best_tap $block $x $y $target [list $old]] best expected
-    $input disconnect
-    $input connect $best
-    remove_unloaded_chain $old
-    incr moved
-    note clock [format "macro branch %s: was on gated net %s at %.3f ns, now tap %s (expected %.3f ns)" \
-      [$inst getName] $old_name [expr {$feed * 1e9}] [$best getName] [expr {$expected * 1e9}]]
-  }
-  note clock "macro branches moved off gated clocks: $moved"
-}
 retap_gated_macro_branches $block
-
-# ----------------------------------------------------------------------------
-# Clock: registers far from their clock driver
-# ----------------------------------------------------------------------------
-
-# The tree builder hangs some registers directly on trunk nets whose driver
-# is hundreds of microns away (run R4: bist_dout[58] 620 um from its
-# driver, clock slew 966 ps at typical against 150). Those whose clock slew
-# is high get a buffer beside them; a first trial that buffered all 751
-# far registers of run R4 (639 buffers) left the incremental global route
-# unable to finish in 45 minutes.
-proc far_clock_sinks {block} {
-  global clock_sink_reach clock_sink_slew clock_group_reach clock_sink_buffer dbu
-  set groups {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
-      continue
-    }
-    lassign [$driver getLocation] dx dy
-    set far {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$iterm isOutputSignal] || [$master isBlock] || [string match sg13g2_buf* [$master getName]]} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) <= $clock_sink_reach} {
-        continue
-      }
-      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-      set vertex [lindex [$pin vertices] 0]
-      set slew [sta::time_sta_ui [expr {max([$vertex slew rise max], [$vertex slew fall max])}]]
-      if {$slew > $clock_sink_slew} {
-        lappend far [list $iterm $x $y]
-      }
-    }
-    # Greedy grouping around the first remaining sink
-    while {[llength $far]} {
-      lassign [lindex $far 0] first fx fy
-      set group {}
-      set rest {}
-      foreach entry $far {
-        lassign $entry iterm x y
-        if {(abs($x - $fx) + abs($y - $fy)) / double($dbu) <= $clock_group_reach} {
-          lappend group $entry
-        } else {
-          lappend rest $entry
-        }
-      }
-      lappend groups [list $net $group]
-      set far $rest
-    }
-  }
-
-  set inserted 0
-  set sinks 0
-  foreach entry $groups {
-    lassign $entry net group
-    set pins {}
-    set sx 0
-    set sy 0
-    foreach member $group {
-      lassign $member iterm x y
-      lappend pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      set sx [expr {$sx + $x}]
-      set sy [expr {$sy + $y}]
-    }
-    set n [llength $group]
-    set location [list [expr {$sx / $n / double($dbu)}] [expr {$sy / $n / double($dbu)}]]
-    insert_buffer -buffer_cell $clock_sink_buffer -net [sta::find_net [$net getName]] -load_pins $pins \
-      -location $location -buffer_name clock_reach_$inserted -net_name clock_reach_net_$inserted
-    set new [$block findNet clock_reach_net_$inserted]
-    if {$new ne "NULL"} {
-      $new setSigType CLOCK
-    }
-    incr inserted
-    incr sinks $n
-  }
-  note clock "registers far from their clock driver: $sinks, buffers inserted: $inserted"
-}
 far_clock_sinks $block
+
 
 # ----------------------------------------------------------------------------
 # Data repair

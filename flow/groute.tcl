@@ -4,6 +4,8 @@
 
 source flow/load.tcl
 source flow/config_route.tcl
+source flow/macro_clock.tcl
+source flow/clock_repair.tcl
 
 read_checkpoint $out_dir/cts.odb
 
@@ -91,32 +93,89 @@ proc congested_guide_nets {} {
   return $count
 }
 
+# Repairs are bounded so that the stage ends. The setup margin covers the
+# gap between the router's parasitics and the extraction: on run R5 the
+# worst setup slack read -1.935 ns after the global route and -2.19 ns on
+# the extracted detailed route.
+set grt_setup_margin     0.20
+set grt_hold_margin      0.05
+set grt_max_iterations   3000
+set grt_repair_tns       100
+set grt_max_buffer_pct   3
+
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set notes {}
+proc note {label text} {
+  global notes
+  puts "$label: $text"
+  lappend notes [format "%-8s %s" $label $text]
+}
+proc summary {label} {
+  note $label [format "setup wns %.3f ns, tns %.1f ns, hold wns %.3f ns, slew %d, capacitance %d" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
+}
+# Each incremental route must end without overflow; the stage stops at the
+# first that does not, so that no repair works on overflowed routes.
+proc check_incremental {after overflow} {
+  global incremental_overflow_limit out_dir overflow_repair
+  set overflow_repair $overflow
+  note route "global route overflow after $after: $overflow"
+  if {$overflow > $incremental_overflow_limit} {
+    write_checkpoint $out_dir/groute_failed.odb
+    fail "global route overflow $overflow after $after, above $incremental_overflow_limit"
+  }
+}
+
 estimate_parasitics -global_routing
+summary routed
+
+# Clock repairs first (flow/clock_repair.tcl): the fabric clock
+# multiplexer's test clock input off the tree builder's delay chain (review
+# finding F8), any macro branch still behind a clock gate (finding F6), and
+# a buffer beside registers far from their clock driver with a slow clock
+# edge. They are made by hand on the database, so an incremental route of
+# their own gives the changed nets routes before the timing repairs read
+# them.
+global_route -start_incremental
+retap_test_clock [ord::get_db_block]
+retap_gated_macro_branches [ord::get_db_block]
+far_clock_sinks [ord::get_db_block]
+detailed_placement
+check_incremental "the clock repairs" [end_incremental_route $report_dir/groute_repair_clock.txt]
+# The edits on the database leave nets marked for new parasitics, and the
+# next resizer command stops on them (EST-0104, inconsistent parasitics
+# state, run R6); the placement estimate clears the marks, and the router's
+# parasitics are then estimated again over it.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+summary clocked
+
 repair_design
+summary design
 global_route -start_incremental
 detailed_placement
-set overflow_repair [end_incremental_route $report_dir/groute_repair_design.txt]
-puts "global route overflow after repair_design: $overflow_repair"
+check_incremental repair_design [end_incremental_route $report_dir/groute_repair_design.txt]
 
-# Timing repair on global-route parasitics is left out of this pass: on
-# the clock-tree database of run C2 setup repair ran for 30 minutes without
-# finishing its first pass (558 endpoints, WNS -2.355 ns on global-route
-# parasitics), and on the trial with Metal5 open over the macros hold repair
-# faced 3,970 endpoints at the scan enables. Timing is repaired on the tree
-# (clock-tree stage) and is to be closed by ECO on the routed database.
+# Timing repair on the router's parasitics is left out: each move of the
+# resizer routes its nets again incrementally, and on run R6 (this stage
+# with the clock repairs above, 2,168 violating endpoints, WNS -1.935 ns)
+# the setup repair had not passed its first report line after 38 minutes,
+# as on run C2 (30 minutes, 558 endpoints). Setup and hold are repaired on
+# the tree (clock-tree stage) and are to be closed on the routed database.
 set repair_timing_at_groute 0
 if {$repair_timing_at_groute} {
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -max_buffer_percent 5
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+  repair_timing -setup -setup_margin $grt_setup_margin -skip_last_gasp \
+    -max_iterations $grt_max_iterations -repair_tns $grt_repair_tns \
+    -max_buffer_percent $grt_max_buffer_pct
+  summary setup
+  repair_timing -hold -hold_margin $grt_hold_margin -max_buffer_percent $grt_max_buffer_pct
+  summary hold
   global_route -start_incremental
   detailed_placement
-  set overflow_repair [end_incremental_route $report_dir/groute_repair_timing.txt]
-  puts "global route overflow after repair_timing: $overflow_repair"
-}
-if {$overflow_repair > $incremental_overflow_limit} {
-  write_checkpoint $out_dir/groute_failed.odb
-  fail "global route overflow $overflow_repair after repair, above $incremental_overflow_limit"
+  check_incremental repair_timing [end_incremental_route $report_dir/groute_repair_timing.txt]
 }
 
 # ----------------------------------------------------------------------------
@@ -134,6 +193,9 @@ puts $report [format "%-22s %8d" "overflow after repair" $overflow_repair]
 puts $report [format "%-22s %8.3f ns" "setup wns" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $report [format "%-22s %8.3f ns" "setup tns" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $report [format "%-22s %8.3f ns" "hold wns" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+foreach line $notes {
+  puts $report $line
+}
 close $report
 
 # ----------------------------------------------------------------------------
