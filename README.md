@@ -8,58 +8,54 @@ weighted by window length, and presents the Anscombe-transformed pair exactly
 52 cycles later. The block is one flat level with eight 512x64 window-state
 banks and two 256x32 line buffers.
 
-![Routed layout of run R4](runs/final-r4.png)
+![Routed layout of run R5](runs/final-r5.png)
 
 ## Status
 
 The design is not signed off. The RTL is frozen at commit aa36270. The flow
-runs from RTL to a GDS (run R4, commits ac9e27c, 0351e79 and 940192b,
-`runs/detailed-route.rst`): the global route ends without overflow, the
-detailed route with 0 router violations and one antenna net. The full
-sign-off run on that base ended SIGNOFF FAIL, every miss on the pending
-list: DRC, LVS, routing, macros, the constraint checks and the goals
-(die_area_um2 3.8961e+06) pass; setup misses by 6.933 ns and hold by
-0.368 ns; the macro clocks of banks 0, 1 and 6 sit on gated taps (review
-finding F6, fixed in the clock stage by commit a1cdbfb); the run was not
-recorded. The target check, the scan shift simulation and the four-state
-reset simulation pass on the final database and netlist of R4.
+runs from RTL to a GDS by make. The routed base is run R5 (clock tree of
+run C3 with the macro clock fix of review finding F6, global route of commit
+f4c38e7, detailed route and antenna rounds to commit a8f52b5; record
+`runs/signoff-r5.rst`): global route without overflow, detailed route with
+0 router violations and 0 antenna nets. The full sign-off run on R5 was
+recorded (`runs/signoff.csv`) and ended SIGNOFF FAIL: three groups miss
+(slack, clocks, electrical), each with its row on the pending list, and
+seven pending rows had nothing left under them, which are now removed. DRC, LVS, equivalence, the RTL comparison, the gate-level
+bench (every test), power (79.779 mW), static IR drop (0.37% VDD, 0.27%
+VSS), antenna, routing, macros, crossings, the constraint checks, coverage,
+mutants and the goals (die_area_um2 3.8961e+06) pass. Open: setup -3.015 ns
+at the slow corner, hold -0.370 ns slow and -0.208 ns fast in func, hold
+-2.235 ns and removal -2.265 ns in shift, port skew and clock slew, and 94
+slew and 9 capacitance misses at the slow corner.
 
-Since R4 (`runs/eco.rst`): the clock stage with the F6 fix and the global
-route were rebuilt by make (run R5, commit f4c38e7): with less capacity held
-back on Metal3 the global route ends without overflow and without a second
-whole route, in 24 minutes; R5's detailed route was down to one violation
-and still running at the last commit. An ECO
-stage on the routed database (commit 16b3962, `make eco`, not yet in the
-chain to the final stage) moves the test clock input of the fabric clock
-multiplexer off a 21-buffer delay chain that the tree builder had built
-(finding F8, the cause of R4's shift-mode port skew and hold misses), moves
-gated macro branches to ungated taps, and repairs timing on extracted
-parasitics: on R4's database (run E1) setup went from -5.733 to -2.650 ns
-and hold from -0.416 to +0.050 ns before routing, but the detailed route of
-the changed nets did not converge and was stopped. The bench no longer
-checks `scan_out` in functional mode (finding F4) and the design description
-now declares `hresetn` asynchronous (commit d50c20a); the gate-level runs
-have not yet been repeated. `signoff/pending` lists every check that is open
-and why. Figures below come from the runs named in `runs/index.rst`, on
-commits aa36270 (RTL), 303c447 (bench, coverage and mutants), 4f9dd8e
-(placement and clock tree, runs P4 and C2), ac9e27c to 940192b (run R4),
-a1cdbfb (run C3), f4c38e7 (run R5), and 16b3962 and 1c4e8b6 (run E1).
+The shift-mode misses come from the tree builder's 21-buffer delay chain to
+the fabric clock multiplexer's test input (finding F8). The global-route
+stage now removes it and buffers registers far from their clock driver
+(commit 95e7259, run R6); R6's detailed route was running at the last
+commit. The ECO stage on the routed database (`make eco`, not in the chain
+to the final stage) repairs timing on extracted parasitics, but its route of
+the changed nets does not finish: its incremental global route gives them
+guides across the macros (trial E2). `signoff/pending` lists every check
+that is open and why. Figures below come from the runs named in
+`runs/index.rst`, on commits aa36270 (RTL), 303c447 (bench, coverage and
+mutants), 4f9dd8e (placement and clock tree, runs P4 and C2), a1cdbfb (run
+C3), f4c38e7 and a8f52b5 (run R5 and its sign-off), and 95e7259 (run R6).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput | 2 pixels per cycle | 2.0 (RTL) | sign-off bench, 303c447 |
-| Latency | 52 cycles | 52 (RTL) | sign-off bench, 303c447 |
+| Throughput | 2 pixels per cycle | 2.0 (RTL); every bench test passes on the final netlist | sign-off bench, R5 |
+| Latency | 52 cycles | 52 (RTL); every bench test passes on the final netlist | sign-off bench, R5 |
 | Coverage | 90% of lines and branches | 99.3% lines, 98.0% branches | sign-off coverage, 303c447 |
 | Mutants | 85% all, 70% control | 100%, 95%; one survivor, listed below | sign-off mutants, 303c447 |
 | Size | about 32,000 cells | 45,341 logic cells at NSCALES 2 | S1 |
-| Core clock, base | 115 MHz (8.695 ns) | WNS -6.933 ns in sign-off on the routed base, no routed repair yet (R4); -0.057 ns after the tree (C2) | R4, C2 |
+| Core clock, base | 115 MHz (8.695 ns) | WNS -3.015 ns at the slow corner in sign-off on the routed base, met at typical (+1.338 ns); no repair on routed parasitics yet | R5 |
 | Core clock, ECO | 120 MHz (8.333 ns) | not run after the tree; -0.388 ns placed | P4 |
-| Hold | 0 ns at every corner | -0.368 ns slow, -0.203 ns fast in func; -2.296 ns in shift (R4 sign-off); +0.050 ns after the ECO repair, before its route (E1) | R4, E1 |
-| Macro clock lead | 0.4 to 0.6 ns | 0.411 to 0.569 ns | C2 |
-| Outline | about 2:1, 53% start | 2,758.08 x 1,379.70 um core, 53.00% | P3 |
-| Routing | no overflow, no DRC | global route: no overflow; detailed route: 0 router violations, 6.13 m of wire; 1 antenna net (R4); global route on the C3 tree: no overflow (R5) | R4, R5 |
-| Static IR drop | 2.5% per rail | not run | |
-| Sign-off at each target | SIGNOFF PASS | base: setup -6.933 ns, hold -0.368 ns, 112 slew and 17 capacitance misses, 1 antenna net, macro clocks on gated taps (F6); LVS passes; DRC and LVS pass; IR and power without activity | R4 |
+| Hold | 0 ns at every corner | func: -0.370 ns slow, -0.163 ns typical, -0.208 ns fast; shift: hold -2.235 ns, removal -2.265 ns (finding F8) | R5 |
+| Macro clock lead | 0.4 to 0.6 ns | 0.411 to 0.589 ns after the tree | C3 |
+| Outline | about 2:1, 53% start | 2,758.08 x 1,379.70 um core, 53.00% | P3, R5 |
+| Routing | no overflow, no DRC | global route: no overflow; detailed route: 0 router violations, 5.89 m of wire, 0 antenna nets; sign-off DRC passes | R5 |
+| Static IR drop | 2.5% per rail | 0.37% VDD, 0.27% VSS | R5 |
+| Sign-off at each target | SIGNOFF PASS | base: FAIL, open items slack, clocks, electrical (pending list); eco variant not run | R5 |
 
 ## Layout of the repository
 
@@ -106,45 +102,39 @@ script across a hierarchy is needed.
 
 ## Open items
 
-- The routed base of run R4 has a functional fault (review finding F6): the
-  macro clock stage took tree taps behind clock gates, so banks 0, 1 and 6
-  are clocked by gated clocks of configuration registers. The stage is fixed
-  (run C3, rebuilt by make in run R5); R5's detailed route had not finished
-  at the last commit,
-  so R4's figures stand for the old tree.
-- Timing on the routed base is not closed: sign-off setup -6.933 ns on R4.
-  The worst nets are routed far around congestion (138 nets longer than
-  300 um and 2.5 times their half-perimeter on R4, the worst 5,405 um for a
-  888 um span). The ECO stage repairs to -2.650 ns before routing (run E1);
-  its detailed route of the changed nets reported 322,212 violations at 30%
-  of the first pass and was stopped, so the stage is not yet in the chain
-  to the final stage. The cause is the stage's own extraction, which
-  changes the routed wires that the router reads (385,877 violations at
-  30% with it, 815 without, on R4's database). The extraction is now a
-  stage of its own; with it, the ECO route converged from 34,830
-  violations after its first pass to 152, where it held for three passes
-  (trial 8, still running at the last commit; `runs/eco.rst`).
+- Timing on the routed base is not closed: sign-off setup -3.015 ns at the
+  slow corner and func hold -0.370 ns on R5, with no timing repair on
+  routed parasitics. Timing repair after the global route does not end in
+  useful time (runs C2 and R6: no first report line after 30 and 38
+  minutes), and the ECO stage's route of its changed nets does not finish:
+  its incremental global route, with `-allow_congestion`, gives changed
+  nets guides across the macros (trial E2: 238 of 360 violations inside
+  the macro outlines; `runs/signoff-r5.rst`). A route of the changed nets
+  that keeps them off the macros is the next step.
 - The clock stage builds a 21-buffer delay chain to the fabric clock
-  multiplexer's test input (finding F8); only the ECO stage removes it.
+  multiplexer's test input (finding F8), the cause of the shift-mode hold,
+  removal and port-skew misses on R5; the global-route stage removes it
+  from commit 95e7259 on (run R6, not yet signed off).
+- Clock latency on the router's parasitics reads about 1 ns later than on
+  the extraction (mean core arrival 3.715 ns against 2.761 ns), so
+  global-route timing over-states the skew between far branches.
 - The detailed router writes short non-orthogonal segments to off-grid SRAM
   and block pins and refuses them when it reads them back (DRT-1010), so
   every later route on a routed database must route those nets again.
-- The gate-level bench runs, power and IR drop have not been repeated since
-  the bench's `scan_out` check was brought in line with finding F4.
 - Post-route antenna repair needs rounds of diodes and a re-route of the
-  whole design each (run R4: 80 nets, then 5, one left); the stage now
-  allows three rounds.
+  whole design each (R5: 117 nets, then 8, then none; 81 minutes at five
+  threads); the stage allows three rounds.
 - The global router treats Metal5 over every SRAM as blocked, because the
   abstracts obstruct Metal4; a floorplan that swaps those obstructions for a
   Metal4 blockage (trial T1) halved the global-route time. It is not yet in
   the flow.
 - The 120 MHz ECO rounds have not started; setup missed by 0.388 ns at
   8.333 ns at placement (run P4).
-- The clock gates' branches are not balanced with the main tree: up to
-  1.06 ns between register arrivals at the fast corner (run C1); sign-off
-  port skew 0.806 ns in func on R4.
+- The clock gates' branches are not balanced with the main tree: sign-off
+  port skew 0.874 ns in func on R5 (37 of 136 port registers), clock slew
+  921 ps at typical on registers hung on trunk nets.
 - `hclk` drives the test clock multiplexer without a port buffer of its own
-  (run C1), which the sign-off electrical check may reject.
+  (run C1).
 - The clock-tree stage takes about 25 minutes, 20 of them in `repair_design`.
 - CI takes 40 to 72 minutes on a clean clone, above the 20 it aims at: the
   bench, coverage and mutant checks take about 25 minutes and the flow
@@ -153,3 +143,5 @@ script across a hierarchy is needed.
 - One mutant survives: `u_seq.seq_valid` without reset. It cannot be shown at
   the ports, because the clock clears the flop during any core reset of the
   specified minimum length (mutant run on 303c447).
+- The RTL comparison leaves 104 of 17,795 compare points (window-test `llr`
+  registers) on 20,000 random cycles rather than a proof (sign-off on R5).
