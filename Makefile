@@ -149,7 +149,9 @@ $(FLOW)/droute.spef: $(FLOW)/extract.sig
 
 # Clock, timing and electrical repair on the routed database; the router
 # threads are the detailed route's. Not yet part of the chain to the final
-# stage: its detailed route has not yet finished on a routed database.
+# stage: its route of the changed nets has not yet finished on a routed
+# database (trial E2: guides across the macros from its incremental global
+# route).
 $(FLOW)/eco.odb: $(FLOW)/eco.sig
 	$(STAGE_ENV) THREADS=$(DRT_THREADS) $(OPENROAD) flow/eco.tcl > $(FLOW)/logs/eco.log 2>&1
 

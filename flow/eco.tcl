@@ -12,6 +12,11 @@
 # the extraction in this session, which changes the routed wires that the
 # router then reads (385,877 violations with it, 815 without, on R4's
 # database with no other change); it now runs in the extraction stage.
+# With the extraction moved out, the route of the changed nets stalls
+# instead on guides that the incremental global route, run with
+# -allow_congestion, gives them across the macros (trial E2 on run R5's
+# route: 238 of 360 violations inside the macro outlines, 215 of them
+# shorts with the supply pins).
 
 source flow/load.tcl
 source flow/config_route.tcl

@@ -122,6 +122,12 @@ The layout picture of the final stage is ``final-r5.png`` (the stage's
 ``convert``). The global route had no overflow, so its congestion map is
 empty; the global-route picture is ``groute-r5.png``.
 
+Outline for the lock: unchanged from run R4's record. Synthesized logic
+623,309 um2 (run S1) and macros 1,393,352 um2 give, at 53% starting
+utilization and 2:1, a core of 2,758.08 x 1,379.70 um and a die of
+2,778.24 x 1,402.38 um; the sign-off run on R5 reads die_area_um2 3.8961e+06
+and core_area_um2 3.8053e+06.
+
 Own checks on R5: the target check on the final database passed every
 item (outline 1.999:1, start utilization 53.00%, pin edges, macro
 orientation and halos, Metal2 to Metal5, chains 604 to 605 flops); the
@@ -190,5 +196,9 @@ on R5's extracted route, and the launch clock of the worst global-route path
 (``line_dout_b[4]``) 5.07 ns against 3.42 ns extracted. Setup paths between
 far branches of the tree are therefore read worse after the global route
 than after the detailed route.
+
+A clean clone of commit eb50b9a passed the test command (``bash .ci/run``
+with an empty home folder: 6 passed, 0 failed) in 2,785 seconds, beside
+R6's ten-thread detailed route.
 
 State at this record: R6's detailed route is running.
