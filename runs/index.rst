@@ -34,5 +34,5 @@ R5    f4c38e7   global route     -1.935     -852.9     -1.394 0          --    s
 E1    16b3962   ECO repair       -2.650     -33.70     0.050  --         --    see record    ``eco.rst``
 R5    a8f52b5   sign-off         -3.015     -306.5     -2.265 0          0     3,896,148 die ``signoff-r5.rst``
 E2    a8f52b5   ECO route        -0.547     -3.04      0.050  2,341      360   --            ``signoff-r5.rst``
-R6    95e7259   global route     -1.934     -864.9     -1.394 0          --    --            ``signoff-r5.rst``
+R6    95e7259   detailed route   -1.934     -864.9     -1.394 0          1     --            ``signoff-r5.rst``
 ===== ========= ================ ========== ========== ====== ========== ===== ============= ======================

@@ -201,4 +201,18 @@ A clean clone of commit eb50b9a passed the test command (``bash .ci/run``
 with an empty home folder: 6 passed, 0 failed) in 2,785 seconds, beside
 R6's ten-thread detailed route.
 
-State at this record: R6's detailed route is running.
+R6's detailed route (ten threads) reported after each pass of its first
+route:
+
+.. code-block:: text
+
+   50357 27029 25872 3013 468 237 56 42 42 6 6 3 3 3 3 3 6 6 6 6 4 4 4 4
+   6 6 5 5 5 4 4 1 ... 1
+
+and ended its first route with one violation (5.89 m of wire): a Metal5
+short between ``net3710`` and VSS at x 900 um, y 895 to 897 um, on bank 4's
+top edge beside the SRAM grid's Metal5 supply straps. The antenna check then
+found 112 nets, and the first antenna round was running at this record, so
+R6 has no final database, no extracted timing and no sign-off run yet. Its
+first-route checkpoint and key are kept, so the stage starts again from
+them.

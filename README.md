@@ -31,8 +31,9 @@ slew and 9 capacitance misses at the slow corner.
 The shift-mode misses come from the tree builder's 21-buffer delay chain to
 the fabric clock multiplexer's test input (finding F8). The global-route
 stage now removes it and buffers registers far from their clock driver
-(commit 95e7259, run R6); R6's detailed route was running at the last
-commit. The ECO stage on the routed database (`make eco`, not in the chain
+(commit 95e7259, run R6); R6's first detailed route ended with one
+violation (a Metal5 short with VSS at bank 4's edge) and its antenna rounds
+were running at the last commit. The ECO stage on the routed database (`make eco`, not in the chain
 to the final stage) repairs timing on extracted parasitics, but its route of
 the changed nets does not finish: its incremental global route gives them
 guides across the macros (trial E2). `signoff/pending` lists every check
@@ -114,7 +115,8 @@ script across a hierarchy is needed.
 - The clock stage builds a 21-buffer delay chain to the fabric clock
   multiplexer's test input (finding F8), the cause of the shift-mode hold,
   removal and port-skew misses on R5; the global-route stage removes it
-  from commit 95e7259 on (run R6, not yet signed off).
+  from commit 95e7259 on (run R6: first route ended with one violation,
+  antenna rounds not finished, not yet signed off).
 - Clock latency on the router's parasitics reads about 1 ns later than on
   the extraction (mean core arrival 3.715 ns against 2.761 ns), so
   global-route timing over-states the skew between far branches.
