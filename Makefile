@@ -85,8 +85,11 @@ $(FLOW)/place.sig: $(FLOW)/global_place.odb FORCE
 $(FLOW)/cts.sig: $(FLOW)/place.odb FORCE
 	$(call signature,$(FLOW)/place.odb flow/cts.tcl flow/macro_clock.tcl $(LATE_SETTINGS),$(CORE_PERIOD) $(THREADS))
 
-$(FLOW)/groute.sig: $(FLOW)/cts.odb FORCE
-	$(call signature,$(FLOW)/cts.odb flow/groute.tcl flow/macro_clock.tcl flow/clock_repair.tcl $(LATE_SETTINGS),$(CORE_PERIOD) $(THREADS))
+$(FLOW)/abstracts.sig: $(FLOW)/cts.odb FORCE
+	$(call signature,$(FLOW)/cts.odb flow/abstracts.tcl flow/macro_abstract.tcl $(SETTINGS),$(THREADS))
+
+$(FLOW)/groute.sig: $(FLOW)/abstracts.odb FORCE
+	$(call signature,$(FLOW)/abstracts.odb flow/groute.tcl flow/macro_clock.tcl flow/clock_repair.tcl flow/macro_abstract.tcl $(LATE_SETTINGS),$(CORE_PERIOD) $(THREADS))
 
 $(FLOW)/droute.sig: $(FLOW)/groute.odb FORCE
 	$(call signature,$(FLOW)/groute.odb flow/droute.tcl $(LATE_SETTINGS),$(DRT_THREADS))
@@ -136,6 +139,9 @@ $(FLOW)/place.odb: $(FLOW)/place.sig
 
 $(FLOW)/cts.odb: $(FLOW)/cts.sig
 	$(STAGE_ENV) $(OPENROAD) flow/cts.tcl > $(FLOW)/logs/cts.log 2>&1
+
+$(FLOW)/abstracts.odb: $(FLOW)/abstracts.sig
+	$(STAGE_ENV) $(OPENROAD) flow/abstracts.tcl > $(FLOW)/logs/abstracts.log 2>&1
 
 $(FLOW)/groute.odb: $(FLOW)/groute.sig
 	$(STAGE_ENV) $(OPENROAD) flow/groute.tcl > $(FLOW)/logs/groute.log 2>&1

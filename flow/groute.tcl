@@ -6,8 +6,9 @@ source flow/load.tcl
 source flow/config_route.tcl
 source flow/macro_clock.tcl
 source flow/clock_repair.tcl
+source flow/macro_abstract.tcl
 
-read_checkpoint $out_dir/cts.odb
+read_checkpoint $out_dir/abstracts.odb
 
 set ::scan_enable_free 1
 set ::clock_tree_built 1
@@ -26,6 +27,7 @@ foreach {layer adjustment} $grt_layer_adjustment {
 # The route is written out even with overflow, so that the congestion map
 # can be read, and the stage then fails.
 pin_access
+open_macro_metal5 [ord::get_db_block]
 tee -file $report_dir/groute.txt [list global_route \
   -congestion_iterations $grt_congestion_iterations \
   -congestion_report_file $report_dir/groute_congestion.rpt \
@@ -201,6 +203,10 @@ close $report
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
+
+# The antenna checker reads the kit's abstracts, whose pins carry the gate
+# areas.
+restore_macro_abstracts [ord::get_db_block]
 
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
 tee -file $report_dir/groute_antenna.txt {check_antennas -verbose}
