@@ -31,7 +31,7 @@ LATE_SETTINGS := $(SETTINGS) flow/config_route.tcl flow/repair.tcl
 REPORT_PERIODS := 8.695 8.333
 
 .PHONY: synth floorplan pins scan pdn global-place place place-ci cts groute droute final gds views \
-        check-floorplan check-targets gate-sims congestion model-check signoff ci clean FORCE
+        check-floorplan check-targets eco-disturbed gate-sims congestion model-check signoff ci clean FORCE
 
 synth:          $(FLOW)/synth.v
 floorplan:      $(FLOW)/floorplan.odb
@@ -194,6 +194,16 @@ check-targets: $(FLOW)/final.odb
 	$(STAGE_ENV) CHECK_DB=$(FLOW)/final.odb CHECK_ROUTED=1 $(OPENROAD) scripts/check_floorplan.tcl \
 	  > $(FLOW)/reports/check_targets.txt 2>&1 || { cat $(FLOW)/reports/check_targets.txt; exit 1; }
 	cat $(FLOW)/reports/check_targets.txt
+
+# Instances that the ECO rounds resized, added, moved or removed, against
+# the frozen base. Neither database is rebuilt here.
+ECO_BASE_DB  ?= $(FLOW)/final.odb
+ECO_DB       ?= build/eco/final.odb
+
+eco-disturbed:
+	@mkdir -p $(FLOW)/reports
+	ECO_BASE_DB=$(ECO_BASE_DB) ECO_DB=$(ECO_DB) ECO_REPORT=$(FLOW)/reports/eco_disturbed.txt \
+	  $(OPENROAD) scripts/eco_disturbed.tcl
 
 # Scan shift through every chain and the four-state reset check, on the
 # final netlist.
