@@ -17,8 +17,8 @@ PATH_FIELDS = ("source", "endpoint", "startpoint", "slack", "data_arrival",
                "capture_counted", "input_delay", "setup", "crpr",
                "cell_delay", "net_delay", "net_length", "length_measure",
                "stages")
-STAGE_FIELDS = ("output_pin", "cell", "cell_delay", "slew", "net_delay",
-                "net_length", "length_measure")
+STAGE_FIELDS = ("output_pin", "cell", "cell_delay", "slew", "capacitance",
+                "net_delay", "net_length", "length_measure")
 
 
 def read_records(name):
@@ -63,6 +63,10 @@ def counted_clock(record):
     return launch - capture
 
 
+def load_total(record):
+    return sum(stage["capacitance"] for stage in record["stages"])
+
+
 def number(value, digits=3):
     return "-" if value is None else f"{value:.{digits}f}"
 
@@ -89,24 +93,26 @@ def clip(text, width):
 
 def path_table(rank, endpoint, paths, labels):
     lines = [f"Path {rank}  {endpoint}"]
-    starts = {path["startpoint"] for path in paths}
-    if len(starts) == 1:
-        lines.append(f"  from {paths[0]['startpoint']}, group {paths[-1].get('path_group', '')}")
+    groups = " / ".join(sorted({path.get("path_group", "") for path in paths}))
+    if len({path["startpoint"] for path in paths}) == 1:
+        lines.append(f"  from {paths[0]['startpoint']}, group {groups}")
     else:
         for label, path in zip(labels, paths):
             lines.append(f"  from {path['startpoint']} ({label})")
+        lines.append(f"  group {groups}")
     pairs = list(zip(range(len(paths) - 1), range(1, len(paths))))
     header = f"  {'':<26}" + "".join(f"{label:>10}" for label in labels)
-    header += "".join(f"{labels[b] + '-' + labels[a]:>16}" for a, b in pairs)
+    width = max(16, max(len(label) for label in labels) * 2 + 3)
+    header += "".join(f"{labels[b] + '-' + labels[a]:>{width}}" for a, b in pairs)
     lines.append(header)
     rows = [("slack", "slack", 3), ("launch clock latency", "launch_latency", 3),
             ("capture clock latency", "capture_latency", 3), ("data arrival", "data_arrival", 3),
             ("cell delay total", "cell_delay", 3), ("net delay total", "net_delay", 3),
-            ("net length total (um)", "net_length", 1)]
+            ("net length total (um)", "net_length", 1), ("stage load total (fF)", None, 1)]
     for title, field, digits in rows:
-        values = [path[field] for path in paths]
+        values = [path[field] if field else load_total(path) for path in paths]
         line = f"  {title:<26}" + "".join(f"{number(value, digits):>10}" for value in values)
-        line += "".join(f"{number(values[b] - values[a], digits):>16}" for a, b in pairs)
+        line += "".join(f"{number(values[b] - values[a], digits):>{width}}" for a, b in pairs)
         lines.append(line)
     uncounted = [label for label, path in zip(labels, paths)
                  if not (path["launch_counted"] and path["capture_counted"])]
@@ -130,12 +136,12 @@ def path_table(rank, endpoint, paths, labels):
             line += "".join(f"{number(found[pin][field] if pin in found else None, digits):>8}"
                             for found in stages)
         line += "  "
-        for found in stages:
+        for found, path in zip(stages, paths):
             text = "-"
             if pin in found:
                 stage = found[pin]
                 text = number(stage["net_length"], 1)
-                if stage["length_measure"] == "hpwl" and paths[0]["length_measure"] != "hpwl":
+                if stage["length_measure"] != path["length_measure"]:
                     text += "*"
             line += f"{text:>8}"
         lines.append(line)
@@ -153,7 +159,8 @@ def summary(joined, labels):
             ("data arrival (ns)", lambda p: p["data_arrival"], 3),
             ("cell delay total (ns)", lambda p: p["cell_delay"], 3),
             ("net delay total (ns)", lambda p: p["net_delay"], 3),
-            ("net length total (um)", lambda p: p["net_length"], 1)]
+            ("net length total (um)", lambda p: p["net_length"], 1),
+            ("stage load total (fF)", load_total, 1)]
     for title, value, digits in rows:
         means = [sum(value(paths[index]) for paths in joined) / count for index in range(len(labels))]
         lines.append(f"  {title:<38}" + "".join(f"{number(mean, digits):>10}" for mean in means))
@@ -163,7 +170,8 @@ def summary(joined, labels):
         pairs.append((0, len(labels) - 1))
     lines.append("")
     lines.append("Mean slack gap, ns (positive: the later source loses slack there)")
-    lines.append(f"  {'':<38}" + "".join(f"{labels[a] + ' to ' + labels[b]:>20}" for a, b in pairs))
+    width = max(20, max(len(label) for label in labels) * 2 + 6)
+    lines.append(f"  {'':<38}" + "".join(f"{labels[a] + ' to ' + labels[b]:>{width}}" for a, b in pairs))
     parts = {"slack lost": [], "clock latency (launch - capture)": [], "cell delay": [],
              "net delay": [], "other (setup, CRPR, input delay)": []}
     for a, b in pairs:
@@ -177,18 +185,23 @@ def summary(joined, labels):
         parts["net delay"].append(net)
         parts["other (setup, CRPR, input delay)"].append(lost - clock - cell - net)
     for title, values in parts.items():
-        lines.append(f"  {title:<38}" + "".join(f"{number(value):>20}" for value in values))
+        lines.append(f"  {title:<38}" + "".join(f"{number(value):>{width}}" for value in values))
     return lines
 
 
 def main():
     parser = argparse.ArgumentParser(description="Compare path records of two or three parasitic sources.")
     parser.add_argument("records", nargs="+", help="path records, earliest source first")
+    parser.add_argument("--labels", help="column names, comma-separated, one per record file")
     arguments = parser.parse_args()
     if len(arguments.records) not in (2, 3):
         parser.error("give two or three record files")
     sources = [read_records(name) for name in arguments.records]
     labels = labels_of(sources)
+    if arguments.labels:
+        labels = arguments.labels.split(",")
+        if len(labels) != len(sources) or len(set(labels)) != len(labels):
+            parser.error("give one distinct label per record file")
 
     common = [endpoint for endpoint in sources[-1] if all(endpoint in records for records in sources)]
     if not common:

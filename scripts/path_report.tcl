@@ -68,6 +68,9 @@ foreach {layer adjustment} $grt_layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The global-route estimate is made from the guides saved in the database.
+# On run R6's groute.odb it reads a worst setup slack of -1.47 ns, where the
+# stage's own estimate from the router's routes in memory read -1.94 ns.
 switch $source {
   placement    { set command {estimate_parasitics -placement} }
   global_route { set command {estimate_parasitics -global_routing} }
