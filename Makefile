@@ -212,6 +212,19 @@ congestion: $(FLOW)/place.odb
 model-check:
 	python3 model/check_scales.py
 
+# The placement estimate's wire RC, fitted to a routed database and its own
+# extraction. The generated file is committed.
+WIRE_DB      ?= $(FLOW)/final.odb
+WIRE_SPEF    ?= $(FLOW)/final.spef
+
+wire-rc: $(WIRE_DB)
+	@mkdir -p $(FLOW)/reports $(FLOW)/logs
+	WIRE_DB=$(WIRE_DB) WIRE_NETS=$(FLOW)/reports/wire_nets.tsv $(OPENROAD) scripts/wire_rc.tcl \
+	  > $(FLOW)/logs/wire_rc.log 2>&1 || { tail -5 $(FLOW)/logs/wire_rc.log; exit 1; }
+	$(PYTHON_EXE) scripts/wire_rc.py $(FLOW)/reports/wire_nets.tsv $(WIRE_SPEF) flow/wire_rc.tcl --database $(WIRE_DB) \
+	  > $(FLOW)/reports/wire_rc.txt 2>&1 || { cat $(FLOW)/reports/wire_rc.txt; exit 1; }
+	cat $(FLOW)/reports/wire_rc.txt
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
