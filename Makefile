@@ -10,6 +10,7 @@ RTL_LIST     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("
 
 FLOW         ?= build/flow
 DRT_THREADS  ?= 12
+FINAL_INPUT  ?= droute
 PYTHON_EXE   ?= python3
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -45,7 +46,7 @@ cts:            $(FLOW)/cts.odb
 groute:         $(FLOW)/groute.odb
 droute:         $(FLOW)/droute.odb
 eco:            $(FLOW)/eco.odb
-final:          $(FLOW)/final.odb
+final:          $(FLOW)/final.odb $(FLOW)/reports/route_8.333.txt
 gds:            $(FLOW)/final.gds
 views:          $(FLOW)/views/$(TOP)_slow.lib $(FLOW)/views/$(TOP)_fast.lib $(FLOW)/final.gds
 
@@ -98,10 +99,13 @@ $(FLOW)/extract.sig: $(FLOW)/droute.odb FORCE
 	$(call signature,$(FLOW)/droute.odb flow/extract.tcl flow/names.tcl $(SETTINGS),$(THREADS))
 
 $(FLOW)/eco.sig: $(FLOW)/droute.odb $(FLOW)/droute.spef FORCE
-	$(call signature,$(FLOW)/droute.odb $(FLOW)/droute.spef flow/eco.tcl flow/config_eco.tcl flow/macro_clock.tcl flow/clock_repair.tcl flow/names.tcl $(LATE_SETTINGS),$(DRT_THREADS))
+	$(call signature,$(FLOW)/droute.odb $(FLOW)/droute.spef flow/eco.tcl flow/config_eco.tcl flow/eco_route.tcl flow/macro_abstract.tcl flow/names.tcl flow/parasitics.tcl $(LATE_SETTINGS),$(DRT_THREADS))
 
-$(FLOW)/final.sig: $(FLOW)/droute.odb FORCE
-	$(call signature,$(FLOW)/droute.odb flow/final.tcl flow/names.tcl $(LATE_SETTINGS),$(THREADS))
+$(FLOW)/final.sig: $(FLOW)/$(FINAL_INPUT).odb FORCE
+	$(call signature,$(FLOW)/$(FINAL_INPUT).odb flow/final.tcl flow/names.tcl flow/parasitics.tcl $(LATE_SETTINGS),$(THREADS))
+
+$(FLOW)/raise.sig: $(FLOW)/final.odb FORCE
+	$(call signature,$(FLOW)/final.odb $(FLOW)/final.spef flow/report_route.tcl flow/parasitics.tcl $(SETTINGS),8.333 $(THREADS))
 
 $(FLOW)/gds.sig: $(FLOW)/final.odb FORCE
 	$(call signature,$(FLOW)/final.def $(SRAM_GDS) $(KIT_LYT),$(TOP))
@@ -162,7 +166,12 @@ $(FLOW)/eco.odb: $(FLOW)/eco.sig
 	$(STAGE_ENV) THREADS=$(DRT_THREADS) $(OPENROAD) flow/eco.tcl > $(FLOW)/logs/eco.log 2>&1
 
 $(FLOW)/final.odb: $(FLOW)/final.sig
-	$(STAGE_ENV) $(OPENROAD) flow/final.tcl > $(FLOW)/logs/final.log 2>&1
+	$(STAGE_ENV) FINAL_INPUT=$(FINAL_INPUT).odb $(OPENROAD) flow/final.tcl > $(FLOW)/logs/final.log 2>&1
+
+# Setup of the final database at the raised clock, the gap that the ECO
+# rounds start from.
+$(FLOW)/reports/route_8.333.txt: $(FLOW)/raise.sig
+	$(STAGE_ENV) CORE_PERIOD=8.333 $(OPENROAD) flow/report_route.tcl > $(FLOW)/logs/route_8.333.log 2>&1
 
 # The GDS is streamed by the flow platform's KLayout merge script, with a
 # run-time copy of the kit's layer technology that names the LEFs by absolute

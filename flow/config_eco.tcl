@@ -2,10 +2,10 @@
 # config_eco.tcl: settings of the ECO stage on the routed database
 # ----------------------------------------------------------------------------
 
-# Data repairs. The extraction is nominal, while sign-off times the slow
-# corner with maximum and the fast corner with minimum RC, so setup keeps a
-# margin. Each repair is bounded, so that the stage ends.
-set eco_setup_margin     0.20
+# The stage reads the extraction scaled as sign-off reads it at each corner
+# (flow/parasitics.tcl), so the margins cover only the estimates of the nets
+# that it changes. Each repair is bounded, so that the stage ends.
+set eco_setup_margin     0.10
 set eco_hold_margin      0.05
 set eco_max_iterations   3000
 set eco_repair_tns       100

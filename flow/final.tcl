@@ -5,8 +5,9 @@
 source flow/load.tcl
 source flow/config_route.tcl
 source flow/names.tcl
+source flow/parasitics.tcl
 
-read_checkpoint $out_dir/droute.odb
+read_checkpoint $out_dir/$::env(FINAL_INPUT)
 
 set ::clock_tree_built 1
 read_constraints $sdc_func $report_dir/final_sdc.log
@@ -31,7 +32,7 @@ write_verilog -remove_cells [lmap cell $fill_cells {string cat $cell}] $out_dir/
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/final.spef
-read_spef $out_dir/final.spef
+read_corner_spef $out_dir/final.spef
 file delete -force $report_dir/final_sram_slow.txt $report_dir/final_sram_fast.txt
 
 tee -file $report_dir/final_timing.txt -quiet {report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap fanout}}

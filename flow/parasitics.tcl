@@ -1,0 +1,35 @@
+# ----------------------------------------------------------------------------
+# parasitics.tcl: extracted parasitics at each sign-off corner
+# ----------------------------------------------------------------------------
+
+# Sign-off times the slow corner with maximum and the fast corner with
+# minimum RC, which on this kit are the nominal extraction with the
+# capacitance scaled by 1.12 and 0.88 (the C_UNIT lines of sign-off's SPEF
+# files on run R5). Each corner reads a copy of the flow's extraction so
+# scaled; read this way, run R5's route gave setup -3.024 ns, 94 slew and 11
+# capacitance misses at the slow corner, against -3.015 ns, 94 and 9 in
+# sign-off.
+set rc_scale_slow 1.12
+set rc_scale_fast 0.88
+
+proc read_corner_spef {spef {prefix ""}} {
+  global rc_scale_slow rc_scale_fast
+  set stream [open $spef r]
+  set text [read $stream]
+  close $stream
+  foreach {corner scale} [list slow $rc_scale_slow fast $rc_scale_fast] {
+    set scaled $text
+    if {![regsub -line {^\*C_UNIT 1 PF$} $scaled "*C_UNIT $scale PF" scaled]} {
+      fail "$spef has no capacitance unit line of 1 PF"
+    }
+    if {$prefix eq ""} {
+      set prefix [file rootname $spef]
+    }
+    set copy ${prefix}_$corner.spef
+    set stream [open $copy w]
+    puts -nonewline $stream $scaled
+    close $stream
+    unset scaled
+    read_spef -corner $corner $copy
+  }
+}
