@@ -73,3 +73,11 @@ min    = 2.0
 figure = "bench_latency_cycles"        # FIGURE latency_cycles
 min    = 52
 max    = 52
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"                # 53% start utilization at 2:1, frozen RTL
+max    = 3.90e6
