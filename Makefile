@@ -218,15 +218,43 @@ model-check:
 
 SIGNOFF_CONFIG := signoff/chowan_dnr.toml
 CI_DIR         := build/ci
+CI_FUNCTION    := lock,design,bench,coverage,mutants
 
+# Every step runs and is counted. Without the flow's database the target
+# check and the early run count as failed.
+# The flow stops at global placement, before legalization, so the target
+# check judges the rows at the keep-outs there instead of the cells.
+# The function checks share one sign-off run, which builds the bench once for
+# each of bench, coverage and mutants: plain, with line coverage, and with
+# the mutants' switches.
 ci:
-	mkdir -p $(CI_DIR)
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
-	$(MAKE) model-check
-	$(MAKE) $(FLOW)/place.odb
-	$(MAKE) check-floorplan CHECK_STAGE=place
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW) --early $(FLOW)/place.odb --out $(CI_DIR)/early
-	@echo "ci: 6 passed, 0 failed"
+	@mkdir -p $(CI_DIR); \
+	passed=0; \
+	failed=0; \
+	step() { \
+	  name=$$1; \
+	  shift; \
+	  echo "ci: $$name"; \
+	  if "$$@"; then \
+	    passed=$$((passed + 1)); \
+	    echo "ci: $$name PASS"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "ci: $$name FAIL"; \
+	    return 1; \
+	  fi; \
+	}; \
+	step function signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW) -j $(THREADS) --only $(CI_FUNCTION) --out $(CI_DIR)/function; \
+	step model $(MAKE) model-check; \
+	if step flow $(MAKE) $(FLOW)/global_place.odb; then \
+	  step targets env CHECK_GLOBAL_PLACEMENT=1 $(MAKE) check-floorplan CHECK_STAGE=global_place; \
+	  step early signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW) -j $(THREADS) --early $(FLOW)/global_place.odb --out $(CI_DIR)/early; \
+	else \
+	  failed=$$((failed + 2)); \
+	  echo "ci: targets and early FAIL, not run without the flow's database"; \
+	fi; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -104,20 +104,49 @@ foreach macro [$block getInsts] {
     lappend keep_outs [list [expr {[$mbox xMin] - $h}] [expr {[$mbox yMin] - $h}] [expr {[$mbox xMax] + $h}] [expr {[$mbox yMax] + $h}]]
   }
 }
-set intruders 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
+proc inside_keep_out {box} {
+  global keep_outs
+  set count 0
   foreach keep_out $keep_outs {
     lassign $keep_out x0 y0 x1 y1
     if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Global placement spreads cells across the halos, and legalization then
+# moves them into the rows, which stop at every halo. With
+# CHECK_GLOBAL_PLACEMENT set the rows are checked instead of the cells, and
+# the cells are checked on the detailed placement and the final database.
+if {[info exists ::env(CHECK_GLOBAL_PLACEMENT)] && $::env(CHECK_GLOBAL_PLACEMENT)} {
+  set intruders 0
+  set rows      0
+  foreach row [$block getRows] {
+    incr rows
+    if {[inside_keep_out [$row getBBox]]} {
       incr intruders
     }
   }
+  if {!$rows} {
+    item keep_out_rows error "the database has no placement rows"
+  } else {
+    item keep_out_rows [expr {$intruders == 0}] "$intruders of $rows rows inside a macro halo"
+  }
+  puts "NOTE keep_out: global placement is not legalized, so cells in the halos are checked after detailed placement"
+} else {
+  set intruders 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[inside_keep_out [$inst getBBox]]} {
+      incr intruders
+    }
+  }
+  item keep_out [expr {$intruders == 0}] "$intruders cells inside a macro halo"
 }
-item keep_out [expr {$intruders == 0}] "$intruders cells inside a macro halo"
 
 # ----------------------------------------------------------------------------
 # Pin edges

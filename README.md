@@ -86,7 +86,7 @@ kit in `$PDK_ROOT` with the OpenROAD flow platform files and utilities in
 | Command | Effect |
 |---|---|
 | `bash .ci/run` | The test command: `make ci` after installing what it needs |
-| `make ci` | Bench, coverage, mutants, scale check, flow to detailed placement, target check, early sign-off |
+| `make ci` | Lock, design, bench, coverage and mutants in one sign-off run, scale check, flow to global placement, target check and early sign-off on it |
 | `make place` | Flow through detailed placement, with timing at 8.695 and 8.333 ns |
 | `make cts`, `groute`, `droute`, `final`, `gds` | Flow through each later stage |
 | `make eco` | Extraction of the detailed route, then the ECO on the routed database (not yet in the chain to `final`) |
