@@ -226,7 +226,8 @@ CI_FUNCTION    := lock,design,bench,coverage,mutants
 # check judges the rows at the keep-outs there instead of the cells.
 # The function checks share one sign-off run, which builds the bench once for
 # each of bench, coverage and mutants: plain, with line coverage, and with
-# the mutants' switches.
+# the mutants' switches. That run keeps the command's own core count: it
+# gives each build four cores, so with -j 4 the three ran one after another.
 ci:
 	@mkdir -p $(CI_DIR); \
 	passed=0; \
@@ -244,7 +245,7 @@ ci:
 	    return 1; \
 	  fi; \
 	}; \
-	step function signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW) -j $(THREADS) --only $(CI_FUNCTION) --out $(CI_DIR)/function; \
+	step function signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW) --only $(CI_FUNCTION) --out $(CI_DIR)/function; \
 	step model $(MAKE) model-check; \
 	if step flow $(MAKE) $(FLOW)/global_place.odb; then \
 	  step targets env CHECK_GLOBAL_PLACEMENT=1 $(MAKE) check-floorplan CHECK_STAGE=global_place; \
