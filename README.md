@@ -138,9 +138,12 @@ script across a hierarchy is needed.
 - `hclk` drives the test clock multiplexer without a port buffer of its own
   (run C1).
 - The clock-tree stage takes about 25 minutes, 20 of them in `repair_design`.
-- CI takes 40 to 72 minutes on a clean clone, above the 20 it aims at: the
-  bench, coverage and mutant checks take about 25 minutes and the flow
-  through detailed placement about 17.
+- CI takes 32 minutes on a clean clone (commit f89b83e, on a machine shared
+  with other runs), above the 20 it aims at. The function checks take 27 of
+  them, most of it in the three C++ compiles of the bench (23 to 27 minutes,
+  side by side), because Verilator inlines the bench's AHB task at each call
+  into one coroutine of about 197,000 lines. The flow through global
+  placement, the target check and the early run take 4 minutes.
 - The size is 42% above the 32,000-cell estimate at the smallest scale count.
 - One mutant survives: `u_seq.seq_valid` without reset. It cannot be shown at
   the ports, because the clock clears the flop during any core reset of the
