@@ -250,6 +250,19 @@ wire-rc: $(WIRE_DB)
 	  > $(FLOW)/reports/wire_rc.txt 2>&1 || { cat $(FLOW)/reports/wire_rc.txt; exit 1; }
 	cat $(FLOW)/reports/wire_rc.txt
 
+# Insertion delay and skew within each clock at both corners, and the SRAM
+# clock lead, from a routed database and its extraction. The corner copies of
+# the extraction go to a scratch folder of their own.
+CLOCK_DB     ?= $(FLOW)/final.odb
+CLOCK_SPEF   ?= $(FLOW)/final.spef
+
+clock-report: $(CLOCK_DB)
+	@mkdir -p $(FLOW)/reports $(FLOW)/logs $(FLOW)/clock/reports
+	QT_QPA_PLATFORM=offscreen OUT_DIR=$(FLOW)/clock THREADS=$(THREADS) CORE_PERIOD=$(CORE_PERIOD) TMPDIR=/tmp \
+	  CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_OUT=$(FLOW)/reports/clock_report.txt \
+	  $(OPENROAD) scripts/clock_report.tcl > $(FLOW)/logs/clock_report.log 2>&1 || { tail -5 $(FLOW)/logs/clock_report.log; exit 1; }
+	sed -n '/^Summary$$/,$$p' $(FLOW)/reports/clock_report.txt
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
