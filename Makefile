@@ -175,15 +175,20 @@ $(FLOW)/reports/route_8.333.txt: $(FLOW)/raise.sig
 
 # The GDS is streamed by the flow platform's KLayout merge script, with a
 # run-time copy of the kit's layer technology that names the LEFs by absolute
-# path, so that vias and cells resolve from any folder.
-$(FLOW)/final.gds: $(FLOW)/gds.sig
+# path, so that vias and cells resolve from any folder. The recipe takes the
+# folder of final.def, so that the ECO variant streams its own.
+define stream_gds
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_LYT) \
-	  --output $(FLOW)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
-	  --reference-dir $(abspath $(FLOW)) --map-files $(PLATFORM_DIR)/sg13g2.map > $(FLOW)/logs/gds.log 2>&1
-	GDS_ALLOW_EMPTY='$(SRAM_EMPTY)' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(TOP) -rd in_def=$(FLOW)/final.def \
-	  -rd in_files="$(CELL_GDS) $(SRAM_GDS)" -rd seal_file="" -rd out_file=$(FLOW)/final.gds \
-	  -rd tech_file=$(FLOW)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW)/logs/gds.log 2>&1
+	  --output $(1)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
+	  --reference-dir $(abspath $(1)) --map-files $(PLATFORM_DIR)/sg13g2.map > $(1)/logs/gds.log 2>&1
+	GDS_ALLOW_EMPTY='$(SRAM_EMPTY)' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(TOP) -rd in_def=$(1)/final.def \
+	  -rd in_files="$(CELL_GDS) $(SRAM_GDS)" -rd seal_file="" -rd out_file=$(1)/final.gds \
+	  -rd tech_file=$(1)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(1)/logs/gds.log 2>&1
+endef
+
+$(FLOW)/final.gds: $(FLOW)/gds.sig
+	$(call stream_gds,$(FLOW))
 
 # Hand-off views, one corner a session
 $(FLOW)/views/$(TOP)_%.lib: $(FLOW)/views.sig
@@ -194,6 +199,69 @@ $(FLOW)/reports/place.done: $(FLOW)/report.sig
 	$(STAGE_ENV) CORE_PERIOD=8.695 PICTURE=1 CONGESTION=0 $(OPENROAD) flow/report_place.tcl > $(FLOW)/logs/report_8.695.log 2>&1
 	$(STAGE_ENV) CORE_PERIOD=8.333 PICTURE=0 CONGESTION=0 $(OPENROAD) flow/report_place.tcl > $(FLOW)/logs/report_8.333.log 2>&1
 	touch $@
+
+# ----------------------------------------------------------------------------
+# Timing ECO rounds
+# ----------------------------------------------------------------------------
+
+# Three rounds take the routed base to 120 MHz. Each reads the database
+# before it and that database's extraction; round 1 reads the base's final
+# database as make builds it, and the base is never written. Each round
+# counts its disturbed instances against ECO_BASE_DB (the base's final
+# database, see eco-disturbed below).
+ECO_DIR      ?= build/eco
+ECO_PERIOD   := 8.333
+ECO_ENV       = $(STAGE_ENV) OUT_DIR=$(ECO_DIR) CORE_PERIOD=$(ECO_PERIOD) ECO_BASE_DB=$(ECO_BASE_DB)
+ECO_SOURCES  := eco/round.tcl eco/config.tcl eco/budget.tcl flow/config_eco.tcl flow/eco_route.tcl \
+                flow/macro_abstract.tcl flow/names.tcl flow/parasitics.tcl $(LATE_SETTINGS)
+ECO_INPUT_1   = $(FLOW)/final
+ECO_INPUT_2   = $(ECO_DIR)/round1
+ECO_INPUT_3   = $(ECO_DIR)/round2
+
+.PHONY: eco-rounds
+
+eco-rounds: $(ECO_DIR)/final.odb $(ECO_DIR)/final.v $(ECO_DIR)/final.def $(ECO_DIR)/final.gds
+	$(MAKE) eco-disturbed ECO_DB=$(ECO_DIR)/final.odb
+
+$(ECO_DIR)/logs:
+	mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+
+$(ECO_DIR)/round1.sig: $(FLOW)/final.odb
+$(ECO_DIR)/round2.sig: $(ECO_DIR)/round1.odb $(ECO_DIR)/round1.spef
+$(ECO_DIR)/round3.sig: $(ECO_DIR)/round2.odb $(ECO_DIR)/round2.spef
+
+$(ECO_DIR)/round%.sig: FORCE | $(ECO_DIR)/logs
+	$(call signature,$(ECO_INPUT_$*).odb $(ECO_INPUT_$*).spef $(ECO_BASE_DB) $(ECO_SOURCES),$* $(ECO_PERIOD) $(THREADS))
+
+$(ECO_DIR)/round%.odb: $(ECO_DIR)/round%.sig
+	$(ECO_ENV) ECO_ROUND=$* ECO_INPUT=$(ECO_INPUT_$*).odb ECO_SPEF=$(ECO_INPUT_$*).spef ECO_OUTPUT=$@ \
+	  $(OPENROAD) eco/round.tcl > $(ECO_DIR)/logs/round$*.log 2>&1
+
+# The extraction signatures are kept, or make would take them for
+# intermediate files and delete them, and extract again on every run.
+.PRECIOUS: $(ECO_DIR)/extract%.sig
+
+$(ECO_DIR)/extract%.sig: $(ECO_DIR)/round%.odb FORCE | $(ECO_DIR)/logs
+	$(call signature,$(ECO_DIR)/round$*.odb eco/extract.tcl flow/names.tcl $(SETTINGS),$(THREADS))
+
+# Parasitics of each round's route, in a process of their own
+$(ECO_DIR)/round%.spef: $(ECO_DIR)/extract%.sig
+	$(ECO_ENV) ECO_INPUT=$(ECO_DIR)/round$*.odb ECO_SPEF=$@ $(OPENROAD) eco/extract.tcl > $(ECO_DIR)/logs/extract$*.log 2>&1
+
+# The final stage of the base, on the last round and at the raised clock
+$(ECO_DIR)/final.sig: $(ECO_DIR)/round3.odb FORCE | $(ECO_DIR)/logs
+	$(call signature,$(ECO_DIR)/round3.odb flow/final.tcl flow/names.tcl flow/parasitics.tcl $(LATE_SETTINGS),$(ECO_PERIOD) $(THREADS))
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/final.sig
+	$(ECO_ENV) FINAL_INPUT=round3.odb $(OPENROAD) flow/final.tcl > $(ECO_DIR)/logs/final.log 2>&1
+
+$(ECO_DIR)/final.v $(ECO_DIR)/final.def: $(ECO_DIR)/final.odb ;
+
+$(ECO_DIR)/gds.sig: $(ECO_DIR)/final.odb FORCE
+	$(call signature,$(ECO_DIR)/final.def $(SRAM_GDS) $(KIT_LYT),$(TOP))
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/gds.sig
+	$(call stream_gds,$(ECO_DIR))
 
 # ----------------------------------------------------------------------------
 # Checks

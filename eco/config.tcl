@@ -1,0 +1,55 @@
+# ----------------------------------------------------------------------------
+# config.tcl: settings of the timing ECO rounds
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Target and limit
+# ----------------------------------------------------------------------------
+
+set eco_period           8.333
+set eco_limit_percent    4.0
+
+# ----------------------------------------------------------------------------
+# Budget
+# ----------------------------------------------------------------------------
+
+# Share of the limit that each round may spend, in percent of the frozen
+# base's instances. A round's budget is the sum of its share and the shares
+# before it, so whatever a round leaves carries over. Round 1 gets the
+# sizing and pin swaps, which bought the most slack per cell on run R5's
+# route (trial E3 at 8.695 ns: 1,267 resized cells and 466 pin swaps took
+# setup from -3.02 to -1.00 ns), and the hold repair of the base. Round 2
+# gets as much again, because it works on the first extraction of round 1's
+# changes and is the first to buffer. Round 3 keeps the last 1% for what
+# round 2's route gives back.
+set eco_round_share      {1 1.5 2 1.5 3 1.0}
+
+# Part of each round's budget held back from the setup moves: the hold
+# repair's delay cells (214 on trial E3) and the antenna diodes of the route
+# of the changed nets.
+set eco_hold_reserve     0.40
+set eco_route_reserve    0.10
+
+# ----------------------------------------------------------------------------
+# Setup moves
+# ----------------------------------------------------------------------------
+
+# Each step is one move sequence of repair_timing, run in bounded chunks on
+# the worst endpoints until the budget, the gain or the chunk count ends it.
+# Buffering, cloning and buffer removal wait until a round can see the
+# extracted result of the sizing.
+set eco_round_moves {
+  1 {sizeup swap}
+  2 {sizeup swap {buffer split}}
+  3 {sizeup swap {buffer split} clone unbuffer}
+}
+
+# Instances that one move can disturb at most; a rebuffer may place a short
+# chain. A pin swap changes only the wires, so it spends no budget.
+set eco_move_cost        {sizeup 1 swap 0 buffer 4 split 1 clone 1 unbuffer 1}
+
+set eco_setup_margin     0.10
+set eco_hold_margin      0.05
+set eco_passes           5
+set eco_max_chunks       12
+set eco_min_gain         0.5

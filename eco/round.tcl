@@ -1,0 +1,254 @@
+# ----------------------------------------------------------------------------
+# round.tcl: one timing ECO round on the routed database
+# ----------------------------------------------------------------------------
+
+source flow/load.tcl
+source flow/config_route.tcl
+source flow/config_eco.tcl
+source flow/macro_abstract.tcl
+source flow/eco_route.tcl
+source flow/names.tcl
+source flow/parasitics.tcl
+source eco/config.tcl
+source eco/budget.tcl
+
+foreach variable {ECO_ROUND ECO_INPUT ECO_SPEF ECO_OUTPUT ECO_BASE_DB CORE_PERIOD} {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+    fail "$variable is not set"
+  }
+}
+set round  $::env(ECO_ROUND)
+set input  $::env(ECO_INPUT)
+set spef   $::env(ECO_SPEF)
+set output $::env(ECO_OUTPUT)
+foreach path [list $input $spef] {
+  if {![file isfile $path]} {
+    fail "$path: no such file"
+  }
+}
+if {![dict exists $eco_round_moves $round]} {
+  fail "no moves set for round $round"
+}
+if {$::env(CORE_PERIOD) != $eco_period} {
+  fail "CORE_PERIOD is $::env(CORE_PERIOD) ns, the rounds time at $eco_period ns"
+}
+
+# ----------------------------------------------------------------------------
+# Budget
+# ----------------------------------------------------------------------------
+
+set shares 0.0
+dict for {number share} $eco_round_share {
+  set shares [expr {$shares + $share}]
+  if {$number == $round} {
+    set round_percent $shares
+  }
+}
+if {$shares > $eco_limit_percent} {
+  fail "the round shares add up to $shares%, over the limit of $eco_limit_percent%"
+}
+if {![info exists round_percent]} {
+  fail "no share set for round $round"
+}
+
+lassign [base_snapshot $::env(ECO_BASE_DB)] base base_pins
+set base_count [dict size $base]
+set round_cap  [expr {int($round_percent * $base_count / 100.0)}]
+set hold_cap   [expr {$round_cap - int($eco_route_reserve * $base_count / 100.0)}]
+set setup_cap  [expr {$hold_cap - int($eco_hold_reserve * $base_count / 100.0)}]
+puts "round $round: $base_count base instances, budget $round_cap ($round_percent%), setup moves up to $setup_cap, hold up to $hold_cap"
+
+# ----------------------------------------------------------------------------
+# Database, constraints and parasitics
+# ----------------------------------------------------------------------------
+
+read_checkpoint $input
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+set ::scan_enable_free 1
+read_constraints $sdc_func $report_dir/round${round}_sdc.log
+set_dont_use [get_lib_cells [lmap cell $dont_use {string cat */ $cell}]]
+set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_min_layer-$route_max_layer
+foreach {layer adjustment} $eco_layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Every edit of the database comes before the parasitics are read: an edit
+# after them leaves nets marked for new parasitics, and the resizer then
+# stops (EST-0104). Nets that the round adds or changes have no extracted
+# parasitics and are timed without wire, which the setup margin covers; the
+# next round reads their extraction.
+puts "nets and instances renamed: [clean_escaped_names $block]"
+open_macro_metal5 $block
+remove_fillers
+read_corner_spef $spef $out_dir/round${round}_input
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+
+set summary_file $report_dir/round${round}_summary.txt
+file delete -force $summary_file
+
+proc note {label text} {
+  global summary_file
+  set report [open $summary_file a]
+  puts $report [format "%-14s %s" $label $text]
+  close $report
+}
+
+proc summary {label} {
+  global block base base_count
+  set disturbed [disturbed_now $block $base]
+  note $label [format "%-26s %9.3f ns" "setup wns slow" [sta::worst_slack -max -corner slow]]
+  note $label [format "%-26s %9.3f ns" "setup tns slow" [sta::total_negative_slack -max -corner slow]]
+  note $label [format "%-26s %9.3f ns" "hold wns slow" [sta::worst_slack -min -corner slow]]
+  note $label [format "%-26s %9.3f ns" "hold wns fast" [sta::worst_slack -min -corner fast]]
+  note $label [format "%-26s %9d" "slew violations" [sta::max_slew_violation_count]]
+  note $label [format "%-26s %9d" "capacitance violations" [sta::max_capacitance_violation_count]]
+  note $label [format "%-26s %9d %8.3f %%" "disturbed" $disturbed [expr {100.0 * $disturbed / $base_count}]]
+}
+
+proc report_counts {label} {
+  global block base base_pins base_count round_cap eco_limit_percent
+  set changes [compare_snapshots $base [placement_snapshot $block]]
+  set added   [added_by_function $block [dict get $changes added]]
+  set swaps   [pin_swap_count $base_pins [input_snapshot $block] $changes]
+  set disturbed [disturbed_count $changes]
+  note $label [format "%-26s %9d" "resized" [llength [dict get $changes resized]]]
+  note $label [format "%-26s %9d" "buffers added" [dict get $added buffer]]
+  note $label [format "%-26s %9d" "inverters added" [dict get $added inverter]]
+  note $label [format "%-26s %9d" "clones and other added" [dict get $added logic]]
+  note $label [format "%-26s %9d" "removed" [llength [dict get $changes removed]]]
+  note $label [format "%-26s %9d" "moved" [llength [dict get $changes moved]]]
+  note $label [format "%-26s %9d (not counted)" "pin swaps" $swaps]
+  note $label [format "%-26s %9d of %d, %.3f %%" "disturbed" $disturbed $base_count [expr {100.0 * $disturbed / $base_count}]]
+  note $label [format "%-26s %9d, limit %d (%.1f %%)" "round budget" $round_cap \
+    [expr {int($eco_limit_percent * $base_count / 100.0)}] $eco_limit_percent]
+}
+
+set registers [register_names]
+summary before
+tee -file $report_dir/round${round}_before.txt -quiet {report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap fanout}}
+tee -file $report_dir/round${round}_before.txt -quiet -append {report_checks -corner fast -path_delay min -group_path_count 3 -fields {slew cap fanout}}
+
+set before [cell_snapshot $block]
+global_route -start_incremental -allow_congestion -congestion_iterations $eco_congestion_iterations
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+
+# Slew and capacitance come first, so that the setup moves start from a
+# clean electrical state and their budget is what is left after it.
+repair_design -max_utilization $eco_max_utilization
+summary design
+
+# ----------------------------------------------------------------------------
+# Setup moves
+# ----------------------------------------------------------------------------
+
+# Each chunk works on the worst endpoints only, as many as the budget left
+# pays for when every pass makes its costliest move. repair_timing has no
+# budget of its own, so the count is taken again before every chunk. Moves
+# that spend no budget run without the pass limit, because repair_timing
+# keeps the moves of an endpoint's last passes even when they lost slack,
+# and takes them back only when it ends an endpoint for lack of gain.
+foreach sequence [dict get $eco_round_moves $round] {
+  set label [join $sequence +]
+  set cost  0
+  foreach move $sequence {
+    set cost [expr {max($cost, [dict get $eco_move_cost $move])}]
+  }
+
+  set stop "chunk limit"
+  for {set chunk 1} {$chunk <= $eco_max_chunks} {incr chunk} {
+    set disturbed [disturbed_now $block $base]
+    set violators [setup_violators $eco_setup_margin]
+    if {$violators == 0} {
+      set stop "no endpoint below the margin"
+      break
+    }
+    set endpoints $violators
+    set passes    {}
+    if {$cost > 0} {
+      set endpoints [expr {min($violators, ($setup_cap - $disturbed) / ($cost * $eco_passes))}]
+      set passes    [list -max_passes $eco_passes]
+    }
+    if {$endpoints < 1} {
+      set stop "budget"
+      break
+    }
+
+    set tns [sta::total_negative_slack -max -corner slow]
+    repair_timing -setup -sequence $sequence -setup_margin $eco_setup_margin {*}$passes \
+      -repair_tns [expr {100.0 * $endpoints / $violators}] \
+      -skip_last_gasp -skip_crit_vt_swap -max_utilization $eco_max_utilization
+    set gain [expr {[sta::total_negative_slack -max -corner slow] - $tns}]
+    note $label [format "chunk %d: %d of %d endpoints, tns gain %.3f ns, %d disturbed before" \
+      $chunk $endpoints $violators $gain $disturbed]
+    if {$gain < $eco_min_gain} {
+      set stop "gain below $eco_min_gain ns"
+      break
+    }
+  }
+  note $label "stopped: $stop"
+  summary $label
+}
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+set hold_room [expr {$hold_cap - [disturbed_now $block $base]}]
+if {$hold_room > 0} {
+  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $eco_max_utilization \
+    -max_buffer_percent [expr {100.0 * $hold_room / [llength [$block getInsts]]}]
+} else {
+  note hold "no budget left for hold repair"
+}
+summary hold
+
+check_no_register_added $registers
+check_budget [disturbed_now $block $base] $round_cap "repairs"
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+place_changed_cells $block $before
+summary placed
+report_counts placed
+check_budget [disturbed_now $block $base] $round_cap "placement"
+
+# ECO_ROUTE=0 stops the round here, with the kit's macro abstracts back, so
+# that a round's moves can be looked at before its route of several hours.
+if {[info exists ::env(ECO_ROUTE)] && !$::env(ECO_ROUTE)} {
+  restore_macro_abstracts $block
+  write_checkpoint [file rootname $output]_placed.odb
+  note placed "route not run (ECO_ROUTE=0)"
+  exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Wires of the changed nets
+# ----------------------------------------------------------------------------
+
+lassign [changed_nets $before [cell_snapshot $block]] nets added removed
+lassign [route_changed_nets $block $nets round$round] markers rounds destroyed overflow
+note routed "cells added $added, removed $removed in this round, nets routed again $destroyed, incremental route overflow $overflow"
+note routed "router violations $markers, antenna rounds $rounds"
+report_counts routed
+
+check_no_register_added $registers
+check_budget [disturbed_now $block $base] $round_cap "route"
+if {![design_is_routed]} {
+  write_checkpoint [file rootname $output]_failed.odb
+  fail "the design has unrouted nets"
+}
+if {$markers > 0} {
+  write_checkpoint [file rootname $output]_failed.odb
+  fail "detailed route left $markers violations, see $report_dir/round${round}_drc.rpt"
+}
+write_checkpoint $output
