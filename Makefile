@@ -10,7 +10,7 @@ RTL_LIST     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("
 
 FLOW         ?= build/flow
 DRT_THREADS  ?= 12
-FINAL_INPUT  ?= droute
+FINAL_INPUT  ?= eco
 PYTHON_EXE   ?= python3
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -157,11 +157,8 @@ $(FLOW)/droute.odb: $(FLOW)/droute.sig
 $(FLOW)/droute.spef: $(FLOW)/extract.sig
 	$(STAGE_ENV) $(OPENROAD) flow/extract.tcl > $(FLOW)/logs/extract.log 2>&1
 
-# Clock, timing and electrical repair on the routed database; the router
-# threads are the detailed route's. Not yet part of the chain to the final
-# stage: its route of the changed nets has not yet finished on a routed
-# database (trial E2: guides across the macros from its incremental global
-# route).
+# Timing and electrical repair on the extracted route; the router threads
+# are the detailed route's.
 $(FLOW)/eco.odb: $(FLOW)/eco.sig
 	$(STAGE_ENV) THREADS=$(DRT_THREADS) $(OPENROAD) flow/eco.tcl > $(FLOW)/logs/eco.log 2>&1
 

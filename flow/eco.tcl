@@ -1,22 +1,14 @@
 # ----------------------------------------------------------------------------
-# eco.tcl: clock, timing and electrical repair on the routed database
+# eco.tcl: timing and electrical repair on the routed database
 # ----------------------------------------------------------------------------
 
-# One round on extracted parasitics: clock repairs, then repair_design and
-# timing repair, legalization of the changed cells only, new wires for the
-# nets whose pins changed or moved, and detailed routing of those nets.
-# Reads droute.odb and writes eco.odb. Not yet in the chain to the final
-# stage: on run R4's database the detailed route of the changed nets
-# reported 322,212 violations at 30% of its first pass, against 8,849 for
-# the whole design's first route, and was stopped (run E1). The cause was
-# the extraction in this session, which changes the routed wires that the
-# router then reads (385,877 violations with it, 815 without, on R4's
-# database with no other change); it now runs in the extraction stage.
-# With the extraction moved out, the route of the changed nets stalls
-# instead on guides that the incremental global route, run with
-# -allow_congestion, gives them across the macros (trial E2 on run R5's
-# route: 238 of 360 violations inside the macro outlines, 215 of them
-# shorts with the supply pins).
+# Reads droute.odb and the extraction stage's droute.spef, writes eco.odb
+# for the final stage. Two causes stopped the route of the changed nets in
+# earlier trials: the extraction in the same session, which changes the
+# routed wires that the router then reads (run E1, now a stage of its own),
+# and guides across the macros from the incremental global route, which
+# gave Metal5 no capacity over the SRAMs (trial E2, now routed on the route
+# abstracts).
 
 source flow/load.tcl
 source flow/config_route.tcl

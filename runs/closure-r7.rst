@@ -1,0 +1,127 @@
+.. ----------------------------------------------------------------------------
+.. closure-r7.rst: route abstracts, scaled extraction, ECO trial E3, run R7
+.. ----------------------------------------------------------------------------
+
+=======================================================================
+Route abstracts and scaled extraction: ECO trial E3 and run R7
+=======================================================================
+
+Run R5's sign-off left setup 3 ns short at the slow corner, while the
+tree-stage estimate had met it and the global route read 1.9 ns short. Two
+causes were found and fixed in the flow: the global router gave Metal5 no
+capacity over the SRAMs, and the flow timed its nominal extraction where
+sign-off times the slow corner with the capacitance scaled by 1.12. Run R7
+is run R6's clock tree (the same ``cts.odb``) routed with both fixes from
+commit cc907b8 on; trial E3 is the ECO stage of commit da580bf on R5's first
+detailed route.
+
+Route abstracts
+===============
+
+The global router closes the layer above a macro's topmost obstruction over
+the whole macro (trial T1, ``global-route.rst``). The abstracts stage
+(``flow/abstracts.tcl``) copies each SRAM abstract into the database without
+its Metal4 obstructions. The global-route stage swaps the ten SRAMs onto the
+copies, puts a Metal4 routing blockage over each, and swaps them back to the
+kit's abstracts before the antenna repair, the fill and the detailed route.
+The kit's files are not changed. A first version made the copies in the
+global-route session itself, and the timer crashed on the swap
+(``dbStaCbk::inDbInstSwapMasterBefore``), since it links a master to its
+Liberty cell only when the database is read; the copies are therefore made
+in a stage of their own.
+
+The global-route stage of run R6 (commit 95e7259) and of run R7 (commit
+cc907b8) on the same tree, four threads:
+
+======================================= ================ ================
+Figure                                  R6               R7
+======================================= ================ ================
+Metal5 resources                        658,288          943,862
+Demand, of all resources                809,901 (36.0%)  782,122 (30.8%)
+Wire length                             7,147,850 um     6,847,012 um
+Global-route runtime                    7 min 41 s       4 min 56 s
+Setup WNS / TNS, first route            -2.365 / -923.3  -0.929 / -70.1
+Mean core clock arrival                 3.715 ns         3.018 ns
+Setup WNS / TNS after repair_design     -1.934 / -864.9  -0.795 / -68.1
+Hold WNS                                -1.394           -0.179
+Slew / capacitance misses after repair  5 / 0            3 / 0
+Overflow after every incremental route  0                0
+======================================= ================ ================
+
+Timing is the slow corner on the router's parasitics, hold the fast corner.
+The mean core clock arrival on the router's parasitics fell by 0.7 ns,
+towards the 2.761 ns that the extraction of R5 gives, so most of the
+clock-latency gap between global route and extraction noted on R5 came
+from the same detours.
+
+Extraction at the sign-off corners
+==================================
+
+Sign-off's SPEF files of run R5 are the flow's extraction with
+``*C_UNIT 1.12 PF`` at the slow corner and ``0.88 PF`` at the fast corner.
+``flow/parasitics.tcl`` makes the same two copies of the flow's own SPEF
+and reads each at its corner. The ECO stage so read R5's route as follows:
+
+=================================== ================== ==================
+Figure, slow corner                 ECO stage (E3)     Sign-off on R5
+=================================== ================== ==================
+Setup WNS                           -3.024 ns          -3.015 ns
+Setup TNS                           -321.5 ns          -306.5 ns
+Slew misses                         94                 94
+Capacitance misses                  11                 9
+=================================== ================== ==================
+
+On the same database the nominal extraction read -2.19 ns, and the
+placement estimate -0.54 ns.
+
+Trial E3
+========
+
+Trial E3 ran the ECO stage of commit da580bf, by hand in a folder of its
+own, on R5's first detailed route (the input of trial E2). The stage reads
+the scaled extraction, swaps the SRAMs onto the route abstracts for its
+incremental global route, and no longer makes the clock repairs, which the
+global-route stage now makes. Two earlier starts stopped: with a placement
+estimate under the SPEF, the resizer stopped on EST-0104 (nets left marked
+for new parasitics by the removal of the fill after the estimate) and then,
+with the fill removed first, on GRT-0703, because with a placement source
+it asks the global router, which has the routed database's guides, for the
+parasitics of the nets that it changes. The stage therefore runs without an
+estimate, as in E2: new nets fall back to wire-load models and have no
+wire, which the setup margin of 0.1 ns covers.
+
+================================= ========== ========== ========== ==========
+Step (slow corner, hold fast)     Setup WNS  Setup TNS  Hold WNS   Slew / cap
+================================= ========== ========== ========== ==========
+Before                            -3.024     -321.5     -0.362     94 / 11
+repair_design                     -3.024     -321.5     -0.362     41 / 9
+repair_timing -setup              -1.001     -12.4      -0.362     35 / 8
+repair_timing -hold               -1.001     -12.4      +0.051     35 / 8
+================================= ========== ========== ========== ==========
+
+The setup repair resized 1,267 cells (all up) and swapped pins on 466;
+the hold repair added 214 buffers. The incremental global route rerouted
+1,358 nets with an overflow of 2,247 (Metal5 now carries 860,488 of
+resources against 537,840 in E2), and the detailed route of the changed
+nets went as follows (violations after each pass):
+
+.. code-block:: text
+
+   29152
+
+Run R7
+======
+
+R7's detailed route, ten threads, violations after each pass:
+
+.. code-block:: text
+
+   46536 24614
+
+Not run or open
+===============
+
+Run R6 (the clock repairs on the kit's abstracts) was stopped in its second
+antenna round with two router violations left (first route 50,357 to 1,
+first antenna round ending at 1); it has no final database. Its clock tree
+is R7's, so R7 carries the same clock repairs.
