@@ -32,7 +32,7 @@ LATE_SETTINGS := $(SETTINGS) flow/config_route.tcl flow/repair.tcl
 REPORT_PERIODS := 8.695 8.333
 
 .PHONY: synth floorplan pins scan pdn global-place place place-ci cts groute droute final gds views \
-        check-floorplan check-targets eco-disturbed gate-sims congestion model-check signoff ci clean FORCE
+        check-floorplan check-targets path-report eco-disturbed gate-sims congestion model-check signoff ci clean FORCE
 
 synth:          $(FLOW)/synth.v
 floorplan:      $(FLOW)/floorplan.odb
@@ -284,6 +284,24 @@ eco-disturbed:
 	@mkdir -p $(FLOW)/reports
 	ECO_BASE_DB=$(ECO_BASE_DB) ECO_DB=$(ECO_DB) ECO_REPORT=$(FLOW)/reports/eco_disturbed.txt \
 	  $(OPENROAD) scripts/eco_disturbed.tcl
+
+# The worst ten setup paths of the extracted detailed route, before the ECO
+# stage's repairs, read again after the tree and after the global route, side
+# by side. The extraction is read as scaled for the slow corner by the ECO
+# stage (droute_slow.spef).
+PATHS_DIR := $(FLOW)/reports/paths
+
+path-report: $(FLOW)/eco.odb
+	@mkdir -p $(PATHS_DIR)
+	$(STAGE_ENV) PATH_DB=$(FLOW)/droute.odb PATH_PARASITICS=$(FLOW)/droute_slow.spef \
+	  PATH_OUT=$(PATHS_DIR)/extract.json $(OPENROAD) scripts/path_report.tcl > $(FLOW)/logs/paths_extract.log 2>&1
+	$(STAGE_ENV) PATH_DB=$(FLOW)/cts.odb PATH_PARASITICS=placement PATH_ENDPOINTS=$(PATHS_DIR)/extract_endpoints.txt \
+	  PATH_OUT=$(PATHS_DIR)/tree.json $(OPENROAD) scripts/path_report.tcl > $(FLOW)/logs/paths_tree.log 2>&1
+	$(STAGE_ENV) PATH_DB=$(FLOW)/groute.odb PATH_PARASITICS=global_route PATH_ENDPOINTS=$(PATHS_DIR)/extract_endpoints.txt \
+	  PATH_OUT=$(PATHS_DIR)/groute.json $(OPENROAD) scripts/path_report.tcl > $(FLOW)/logs/paths_groute.log 2>&1
+	python3 scripts/path_compare.py --labels tree,groute,extract \
+	  $(PATHS_DIR)/tree.json $(PATHS_DIR)/groute.json $(PATHS_DIR)/extract.json > $(PATHS_DIR)/compare.txt
+	@echo "side-by-side report: $(PATHS_DIR)/compare.txt"
 
 # Scan shift through every chain and the four-state reset check, on the
 # final netlist.

@@ -88,8 +88,12 @@ kit in `$PDK_ROOT` with the OpenROAD flow platform files and utilities in
 | `bash .ci/run` | The test command: `make ci` after installing what it needs |
 | `make ci` | Lock, design, bench, coverage and mutants in one sign-off run, scale check, flow to global placement, target check and early sign-off on it |
 | `make place` | Flow through detailed placement, with timing at 8.695 and 8.333 ns |
-| `make cts`, `groute`, `droute`, `final`, `gds` | Flow through each later stage |
-| `make eco` | Extraction of the detailed route, then the ECO on the routed database (not yet in the chain to `final`) |
+| `make cts`, `groute`, `droute`, `eco`, `final`, `gds` | Flow through each later stage; `eco` is the repair on the extracted route, and `final` also reports setup at 8.333 ns |
+| `make eco-rounds` | The timing ECO rounds at 8.333 ns on the final database, with the count of disturbed instances |
+| `make eco-disturbed` | Instances that the ECO rounds added, resized, moved or removed, against the 4% limit |
+| `make clock-report` | Insertion delay and skew within each clock at slow and fast, trunk registers and the SRAM clock lead |
+| `make path-report` | The worst ten setup paths of the extracted route beside the same endpoints after the tree and after global routing |
+| `make wire-rc` | Wire RC fitted to the routed design's own extraction (`flow/wire_rc.tcl`, generated) |
 | `make views` | Hand-off views: GDS, LEF, timing models, SPEF, netlist, SDC |
 | `make signoff` | Every stage to GDS, the target check, the gate-level simulations and the full sign-off run |
 | `make check-floorplan` | Floorplan and scan target check on the placed database |
