@@ -101,6 +101,9 @@ $(FLOW)/extract.sig: $(FLOW)/droute.odb FORCE
 $(FLOW)/eco.sig: $(FLOW)/droute.odb $(FLOW)/droute.spef FORCE
 	$(call signature,$(FLOW)/droute.odb $(FLOW)/droute.spef flow/eco.tcl flow/config_eco.tcl flow/eco_route.tcl flow/macro_abstract.tcl flow/names.tcl flow/parasitics.tcl $(LATE_SETTINGS),$(DRT_THREADS))
 
+$(FLOW)/eco_finish.sig: $(FLOW)/eco_routed.odb FORCE
+	$(call signature,$(FLOW)/eco_routed.odb flow/eco_finish.tcl flow/eco_route.tcl flow/config_eco.tcl $(LATE_SETTINGS),$(DRT_THREADS))
+
 $(FLOW)/final.sig: $(FLOW)/$(FINAL_INPUT).odb FORCE
 	$(call signature,$(FLOW)/$(FINAL_INPUT).odb flow/final.tcl flow/names.tcl flow/parasitics.tcl $(LATE_SETTINGS),$(THREADS))
 
@@ -159,8 +162,13 @@ $(FLOW)/droute.spef: $(FLOW)/extract.sig
 
 # Timing and electrical repair on the extracted route; the router threads
 # are the detailed route's.
-$(FLOW)/eco.odb: $(FLOW)/eco.sig
+$(FLOW)/eco_routed.odb: $(FLOW)/eco.sig
 	$(STAGE_ENV) THREADS=$(DRT_THREADS) $(OPENROAD) flow/eco.tcl > $(FLOW)/logs/eco.log 2>&1
+
+# Antenna rounds and fill after the ECO's route, in a session of their own
+$(FLOW)/eco.odb: $(FLOW)/eco_finish.sig
+	$(STAGE_ENV) THREADS=$(DRT_THREADS) FINISH_INPUT=$(FLOW)/eco_routed.odb FINISH_OUTPUT=$@ \
+	  $(OPENROAD) flow/eco_finish.tcl > $(FLOW)/logs/eco_finish.log 2>&1
 
 $(FLOW)/final.odb: $(FLOW)/final.sig
 	$(STAGE_ENV) FINAL_INPUT=$(FINAL_INPUT).odb $(OPENROAD) flow/final.tcl > $(FLOW)/logs/final.log 2>&1
@@ -209,7 +217,7 @@ $(FLOW)/reports/place.done: $(FLOW)/report.sig
 ECO_DIR      ?= build/eco
 ECO_PERIOD   := 8.333
 ECO_ENV       = $(STAGE_ENV) OUT_DIR=$(ECO_DIR) CORE_PERIOD=$(ECO_PERIOD) ECO_BASE_DB=$(ECO_BASE_DB)
-ECO_SOURCES  := eco/round.tcl eco/config.tcl eco/budget.tcl flow/config_eco.tcl flow/eco_route.tcl \
+ECO_SOURCES  := eco/round.tcl eco/config.tcl eco/budget.tcl flow/config_eco.tcl flow/eco_route.tcl flow/eco_finish.tcl \
                 flow/macro_abstract.tcl flow/names.tcl flow/parasitics.tcl $(LATE_SETTINGS)
 ECO_INPUT_1   = $(FLOW)/final
 ECO_INPUT_2   = $(ECO_DIR)/round1
@@ -231,8 +239,10 @@ $(ECO_DIR)/round%.sig: FORCE | $(ECO_DIR)/logs
 	$(call signature,$(ECO_INPUT_$*).odb $(ECO_INPUT_$*).spef $(ECO_BASE_DB) $(ECO_SOURCES),$* $(ECO_PERIOD) $(THREADS))
 
 $(ECO_DIR)/round%.odb: $(ECO_DIR)/round%.sig
-	$(ECO_ENV) ECO_ROUND=$* ECO_INPUT=$(ECO_INPUT_$*).odb ECO_SPEF=$(ECO_INPUT_$*).spef ECO_OUTPUT=$@ \
-	  $(OPENROAD) eco/round.tcl > $(ECO_DIR)/logs/round$*.log 2>&1
+	$(ECO_ENV) ECO_ROUND=$* ECO_INPUT=$(ECO_INPUT_$*).odb ECO_SPEF=$(ECO_INPUT_$*).spef \
+	  ECO_OUTPUT=$(ECO_DIR)/round$*_routed.odb $(OPENROAD) eco/round.tcl > $(ECO_DIR)/logs/round$*.log 2>&1
+	$(ECO_ENV) FINISH_INPUT=$(ECO_DIR)/round$*_routed.odb FINISH_OUTPUT=$@ \
+	  $(OPENROAD) flow/eco_finish.tcl > $(ECO_DIR)/logs/round$*_finish.log 2>&1
 
 # The extraction signatures are kept, or make would take them for
 # intermediate files and delete them, and extract again on every run.

@@ -236,9 +236,9 @@ if {[info exists ::env(ECO_ROUTE)] && !$::env(ECO_ROUTE)} {
 # ----------------------------------------------------------------------------
 
 lassign [changed_nets $before [cell_snapshot $block]] nets added removed
-lassign [route_changed_nets $block $nets round$round] markers rounds destroyed overflow
+lassign [route_changed_nets $block $nets round$round] markers destroyed overflow
 note routed "cells added $added, removed $removed in this round, nets routed again $destroyed, incremental route overflow $overflow"
-note routed "router violations $markers, antenna rounds $rounds"
+note routed "router violations $markers"
 report_counts routed
 
 check_no_register_added $registers

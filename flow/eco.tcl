@@ -2,8 +2,8 @@
 # eco.tcl: timing and electrical repair on the routed database
 # ----------------------------------------------------------------------------
 
-# Reads droute.odb and the extraction stage's droute.spef, writes eco.odb
-# for the final stage. Two causes stopped the route of the changed nets in
+# Reads droute.odb and the extraction stage's droute.spef, writes
+# eco_routed.odb for the antenna rounds (flow/eco_finish.tcl). Two causes stopped the route of the changed nets in
 # earlier trials: the extraction in the same session, which changes the
 # routed wires that the router then reads (run E1, now a stage of its own),
 # and guides across the macros from the incremental global route, which
@@ -90,11 +90,11 @@ place_changed_cells $block $before
 # ----------------------------------------------------------------------------
 
 lassign [changed_nets $before [cell_snapshot $block]] nets added removed
-lassign [route_changed_nets $block $nets eco] markers rounds destroyed overflow
+lassign [route_changed_nets $block $nets eco] markers destroyed overflow
 note after "cells added $added, removed $removed, nets routed again $destroyed, incremental route overflow $overflow"
-note after "router violations $markers, antenna rounds $rounds"
+note after "router violations $markers"
 
-write_checkpoint $out_dir/eco.odb
+write_checkpoint $out_dir/eco_routed.odb
 if {![design_is_routed]} {
   fail "the design has unrouted nets"
 }

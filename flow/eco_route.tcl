@@ -86,12 +86,13 @@ proc route_once {drt_args} {
 
 # New wires for the changed nets: their wires are destroyed, the incremental
 # global route opened with global_route -start_incremental gives them guides,
-# and the detailed router routes them, followed by the antenna rounds and the
-# fill. Returns the router's violations, the antenna rounds, the nets routed
-# again and the incremental route's overflow.
+# and the detailed router routes them. Returns the router's violations, the
+# nets routed again and the incremental route's overflow. The antenna rounds
+# and the fill follow in a session of their own (antenna_rounds), since the
+# incremental route leaves the global router with the congestion of every
+# detailed wire, on which repair_antennas then stops (GRT-0232, trial E3).
 proc route_changed_nets {block nets prefix} {
   global report_dir eco_congestion_iterations drt_end_iteration
-  global antenna_drt_rounds antenna_diode antenna_ratio_margin fill_cells
 
   # The detailed router writes its connections to the off-grid SRAM pins and
   # block pins as short non-orthogonal segments, which it refuses when it
@@ -164,8 +165,25 @@ proc route_changed_nets {block nets prefix} {
     -or_seed         1 \
     -verbose         1]
   set markers [route_once $drt_args]
+  return [list $markers $destroyed $overflow]
+}
+
+# Diodes and another route while the routed wires break an antenna rule,
+# then the fill. Returns the router's violations and the rounds.
+proc antenna_rounds {block prefix} {
+  global report_dir drt_end_iteration antenna_drt_rounds antenna_diode
+  global antenna_ratio_margin fill_cells
+
+  set drt_args [list \
+    -droute_end_iter $drt_end_iteration \
+    -output_drc      $report_dir/${prefix}_drc.rpt \
+    -drc_report_iter_step 4 \
+    -or_seed         1 \
+    -verbose         1]
+  set markers 0
   set rounds 0
   while {[check_antennas] && $rounds < $antenna_drt_rounds} {
+    remove_fillers
     repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
     set markers [route_once $drt_args]
     incr rounds
@@ -175,5 +193,5 @@ proc route_changed_nets {block nets prefix} {
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
-  return [list $markers $rounds $destroyed $overflow]
+  return [list $markers $rounds]
 }
