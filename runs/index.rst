@@ -35,4 +35,6 @@ E1    16b3962   ECO repair       -2.650     -33.70     0.050  --         --    s
 R5    a8f52b5   sign-off         -3.015     -306.5     -2.265 0          0     3,896,148 die ``signoff-r5.rst``
 E2    a8f52b5   ECO route        -0.547     -3.04      0.050  2,341      360   --            ``signoff-r5.rst``
 R6    95e7259   detailed route   -1.934     -864.9     -1.394 0          1     --            ``signoff-r5.rst``
+R7    cc907b8   global route     -0.795     -68.1      -0.179 0          --    see record    ``closure-r7.rst``
+E3    da580bf   ECO route        -1.001     -12.4      0.051  2,247      0     --            ``closure-r7.rst``
 ===== ========= ================ ========== ========== ====== ========== ===== ============= ======================

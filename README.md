@@ -13,34 +13,34 @@ banks and two 256x32 line buffers.
 ## Status
 
 The design is not signed off. The RTL is frozen at commit aa36270. The flow
-runs from RTL to a GDS by make. The routed base is run R5 (clock tree of
-run C3 with the macro clock fix of review finding F6, global route of commit
-f4c38e7, detailed route and antenna rounds to commit a8f52b5; record
-`runs/signoff-r5.rst`): global route without overflow, detailed route with
-0 router violations and 0 antenna nets. The full sign-off run on R5 was
-recorded (`runs/signoff.csv`) and ended SIGNOFF FAIL: three groups miss
-(slack, clocks, electrical), each with its row on the pending list, and
-seven pending rows had nothing left under them, which are now removed. DRC, LVS, equivalence, the RTL comparison, the gate-level
-bench (every test), power (79.779 mW), static IR drop (0.37% VDD, 0.27%
-VSS), antenna, routing, macros, crossings, the constraint checks, coverage,
-mutants and the goals (die_area_um2 3.8961e+06) pass. Open: setup -3.015 ns
-at the slow corner, hold -0.370 ns slow and -0.208 ns fast in func, hold
--2.235 ns and removal -2.265 ns in shift, port skew and clock slew, and 94
-slew and 9 capacitance misses at the slow corner.
+runs from RTL to a GDS by make, with the ECO stage's repair on the extracted
+route in the chain to the final stage. The last full sign-off run is on run
+R5 (record `runs/signoff-r5.rst`, figures in `runs/signoff.csv`): DRC, LVS,
+equivalence, the RTL comparison, the gate-level bench, power (79.779 mW),
+static IR drop (0.37% VDD, 0.27% VSS), antenna, routing, macros, crossings,
+the constraint checks, coverage, mutants and the goals pass, and slack,
+clocks and electrical miss.
 
-The shift-mode misses come from the tree builder's 21-buffer delay chain to
-the fabric clock multiplexer's test input (finding F8). The global-route
-stage now removes it and buffers registers far from their clock driver
-(commit 95e7259, run R6); R6's first detailed route ended with one
-violation (a Metal5 short with VSS at bank 4's edge) and its antenna rounds
-were running at the last commit. The ECO stage on the routed database (`make eco`, not in the chain
-to the final stage) repairs timing on extracted parasitics, but its route of
-the changed nets does not finish: its incremental global route gives them
-guides across the macros (trial E2). `signoff/pending` lists every check
-that is open and why. Figures below come from the runs named in
-`runs/index.rst`, on commits aa36270 (RTL), 303c447 (bench, coverage and
-mutants), 4f9dd8e (placement and clock tree, runs P4 and C2), a1cdbfb (run
-C3), f4c38e7 and a8f52b5 (run R5 and its sign-off), and 95e7259 (run R6).
+Two causes of R5's 3 ns gap between the tree-stage estimate and sign-off are
+fixed in the flow (`runs/closure-r7.rst`). The global router now routes over
+the SRAMs on Metal5 (route abstracts made in the database, commit cc907b8):
+on run R6's tree, setup at global route went from -1.934 ns to -0.795 ns
+(run R7). The ECO and final stages read the extraction scaled as sign-off
+reads it at each corner (commit da580bf), which gives -3.024 ns on R5's
+route against sign-off's -3.015 ns. With both, the ECO stage's route of its
+changed nets converged for the first time (trial E3 on R5's route: 29,152 to
+0 violations; setup -3.024 to -1.001 ns, hold -0.362 to +0.051 ns before
+routing), and the stage joined the chain (commit 55079ca); its antenna
+rounds now run in a session of their own (commit cac46ad), since in E3's
+session they stopped on GRT-0232. Run R7 is being routed through these
+stages at this commit. CI passed on a clean clone of 964c7ff in 32 minutes
+(`bash .ci/run`, 5 passed).
+
+`signoff/pending` lists every check that is open and why. Figures below
+come from the runs named in `runs/index.rst`, on commits aa36270 (RTL),
+303c447 (bench, coverage and mutants), 4f9dd8e (placement and clock tree,
+runs P4 and C2), a1cdbfb (run C3), f4c38e7 and a8f52b5 (run R5 and its
+sign-off), cc907b8 (run R7 to global route) and da580bf (trial E3).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -48,7 +48,7 @@ C3), f4c38e7 and a8f52b5 (run R5 and its sign-off), and 95e7259 (run R6).
 | Latency | 52 cycles | 52 (RTL); every bench test passes on the final netlist | sign-off bench, R5 |
 | Coverage | 90% of lines and branches | 99.3% lines, 98.0% branches | sign-off coverage, 303c447 |
 | Mutants | 85% all, 70% control | 100%, 95%; one survivor, listed below | sign-off mutants, 303c447 |
-| Size | about 32,000 cells | 45,341 logic cells at NSCALES 2 | S1 |
+| Size | about 32,000 cells (estimate) | 45,341 logic cells at NSCALES 2, the smallest scale count; the estimate is corrected to about 45,000, not a miss | S1 |
 | Core clock, base | 115 MHz (8.695 ns) | WNS -3.015 ns at the slow corner in sign-off on the routed base, met at typical (+1.338 ns); no repair on routed parasitics yet | R5 |
 | Core clock, ECO | 120 MHz (8.333 ns) | not run after the tree; -0.388 ns placed | P4 |
 | Hold | 0 ns at every corner | func: -0.370 ns slow, -0.163 ns typical, -0.208 ns fast; shift: hold -2.235 ns, removal -2.265 ns (finding F8) | R5 |
@@ -107,48 +107,44 @@ script across a hierarchy is needed.
 
 ## Open items
 
-- Timing on the routed base is not closed: sign-off setup -3.015 ns at the
-  slow corner and func hold -0.370 ns on R5, with no timing repair on
-  routed parasitics. Timing repair after the global route does not end in
-  useful time (runs C2 and R6: no first report line after 30 and 38
-  minutes), and the ECO stage's route of its changed nets does not finish:
-  its incremental global route, with `-allow_congestion`, gives changed
-  nets guides across the macros (trial E2: 238 of 360 violations inside
-  the macro outlines; `runs/signoff-r5.rst`). A route of the changed nets
-  that keeps them off the macros is the next step.
-- The clock stage builds a 21-buffer delay chain to the fabric clock
-  multiplexer's test input (finding F8), the cause of the shift-mode hold,
-  removal and port-skew misses on R5; the global-route stage removes it
-  from commit 95e7259 on (run R6: first route ended with one violation,
-  antenna rounds not finished, not yet signed off).
-- Clock latency on the router's parasitics reads about 1 ns later than on
-  the extraction (mean core arrival 3.715 ns against 2.761 ns), so
-  global-route timing over-states the skew between far branches.
+- Timing on the routed base is not closed. R5's sign-off: setup -3.015 ns
+  at the slow corner, func hold -0.370 ns. The ECO stage's repair reaches
+  the routed database from commit 55079ca on (trial E3: -1.001 ns left at
+  the slow corner on R5's route). Its setup repair only resizes and swaps
+  pins: with no parasitic estimate for the nets it changes, its buffering
+  moves fail (RSZ-0075), and a placement estimate makes it ask the global
+  router for their parasitics, which stops on the routed guides (GRT-0703).
+- The worst setup paths are the window test's logarithm lookups (finding
+  C2): each lane and scale reads the configuration unit's 64-entry table
+  through its own 64:1 multiplexer, and on R5 the index net from the lane
+  runs about 4 mm. Not changed yet.
+- Clock tree (finding C4): 28 registers hang on trunk nets (clock slew 921
+  ps at typical on R5), skew across leaves 1.23 ns at slow, the clock gates'
+  branches are not balanced with the main tree (port skew 0.874 ns in func),
+  and the SRAM clock lead drifts from 0.411 to 0.589 ns after the tree to
+  0.218 to 0.722 ns after routing (16 of 24 macro clock pins outside 0.4 to
+  0.6 ns, `make clock-report` on R5). `hclk` drives the test clock
+  multiplexer without a port buffer of its own.
+- The fabric clock multiplexer's test input sat on a 21-buffer delay chain
+  (finding F8), the cause of R5's shift-mode hold, removal and port-skew
+  misses; the global-route stage moves it (R7: 4.625 ns to a 2.364 ns tap).
+  Its effect in sign-off is not yet measured.
+- The wire RC fitted to R5's extraction (`flow/wire_rc.tcl`) is not read by
+  the flow yet. With it the placement estimate of R5's route reads -0.80 ns
+  against -0.54 ns on the platform's values and -3.02 ns extracted; long
+  nets detour most (routed length 1.7 times the estimate above 2 mm).
 - The detailed router writes short non-orthogonal segments to off-grid SRAM
   and block pins and refuses them when it reads them back (DRT-1010), so
-  every later route on a routed database must route those nets again.
-- Post-route antenna repair needs rounds of diodes and a re-route of the
-  whole design each (R5: 117 nets, then 8, then none; 81 minutes at five
-  threads); the stage allows three rounds.
-- The global router treats Metal5 over every SRAM as blocked, because the
-  abstracts obstruct Metal4; a floorplan that swaps those obstructions for a
-  Metal4 blockage (trial T1) halved the global-route time. It is not yet in
-  the flow.
-- The 120 MHz ECO rounds have not started; setup missed by 0.388 ns at
-  8.333 ns at placement (run P4).
-- The clock gates' branches are not balanced with the main tree: sign-off
-  port skew 0.874 ns in func on R5 (37 of 136 port registers), clock slew
-  921 ps at typical on registers hung on trunk nets.
-- `hclk` drives the test clock multiplexer without a port buffer of its own
-  (run C1).
+  every route on a routed database routes those nets again (6,185 nets in
+  trial E3).
+- The 120 MHz ECO rounds (`make eco-rounds`) are written; round 1 ran to
+  placement on R5's base (setup -3.377 to -1.368 ns at 8.333 ns, 1.24% of
+  instances disturbed) and no round has been routed.
+- CI takes 32 minutes on a clean clone, above the 20 it aims at: the three
+  builds of the bench (plain, coverage, mutants) take 23 to 27 minutes each,
+  side by side, because Verilator inlines the bench's AHB access task at
+  about 44,000 call sites.
 - The clock-tree stage takes about 25 minutes, 20 of them in `repair_design`.
-- CI takes 32 minutes on a clean clone (commit f89b83e, on a machine shared
-  with other runs), above the 20 it aims at. The function checks take 27 of
-  them, most of it in the three C++ compiles of the bench (23 to 27 minutes,
-  side by side), because Verilator inlines the bench's AHB task at each call
-  into one coroutine of about 197,000 lines. The flow through global
-  placement, the target check and the early run take 4 minutes.
-- The size is 42% above the 32,000-cell estimate at the smallest scale count.
 - One mutant survives: `u_seq.seq_valid` without reset. It cannot be shown at
   the ports, because the clock clears the flop during any core reset of the
   specified minimum length (mutant run on 303c447).
