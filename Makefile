@@ -81,16 +81,16 @@ $(FLOW)/global_place.sig: $(FLOW)/pdn.odb FORCE
 	$(call signature,$(FLOW)/pdn.odb flow/global_place.tcl flow/scan_chains.tcl $(SETTINGS),$(CORE_PERIOD) $(THREADS))
 
 $(FLOW)/place.sig: $(FLOW)/global_place.odb FORCE
-	$(call signature,$(FLOW)/global_place.odb flow/detail_place.tcl $(SETTINGS),$(CORE_PERIOD) $(THREADS))
+	$(call signature,$(FLOW)/global_place.odb flow/detail_place.tcl flow/wire_rc.tcl $(SETTINGS),$(CORE_PERIOD) $(THREADS))
 
 $(FLOW)/cts.sig: $(FLOW)/place.odb FORCE
-	$(call signature,$(FLOW)/place.odb flow/cts.tcl flow/macro_clock.tcl $(LATE_SETTINGS),$(CORE_PERIOD) $(THREADS))
+	$(call signature,$(FLOW)/place.odb flow/cts.tcl flow/macro_clock.tcl flow/wire_rc.tcl $(LATE_SETTINGS),$(CORE_PERIOD) $(THREADS))
 
 $(FLOW)/abstracts.sig: $(FLOW)/cts.odb FORCE
 	$(call signature,$(FLOW)/cts.odb flow/abstracts.tcl flow/macro_abstract.tcl $(SETTINGS),$(THREADS))
 
 $(FLOW)/groute.sig: $(FLOW)/abstracts.odb FORCE
-	$(call signature,$(FLOW)/abstracts.odb flow/groute.tcl flow/macro_clock.tcl flow/clock_repair.tcl flow/macro_abstract.tcl $(LATE_SETTINGS),$(CORE_PERIOD) $(THREADS))
+	$(call signature,$(FLOW)/abstracts.odb flow/groute.tcl flow/macro_clock.tcl flow/clock_repair.tcl flow/macro_abstract.tcl flow/wire_rc.tcl $(LATE_SETTINGS),$(CORE_PERIOD) $(THREADS))
 
 $(FLOW)/droute.sig: $(FLOW)/groute.odb FORCE
 	$(call signature,$(FLOW)/groute.odb flow/droute.tcl $(LATE_SETTINGS),$(DRT_THREADS))
@@ -117,7 +117,7 @@ $(FLOW)/views.sig: $(FLOW)/final.odb FORCE
 	$(call signature,$(FLOW)/final.odb flow/views.tcl $(SETTINGS),$(THREADS))
 
 $(FLOW)/report.sig: $(FLOW)/place.odb FORCE
-	$(call signature,$(FLOW)/place.odb flow/report_place.tcl $(SETTINGS),$(REPORT_PERIODS) $(THREADS))
+	$(call signature,$(FLOW)/place.odb flow/report_place.tcl flow/wire_rc.tcl $(SETTINGS),$(REPORT_PERIODS) $(THREADS))
 
 # ----------------------------------------------------------------------------
 # Stages

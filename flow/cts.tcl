@@ -7,6 +7,10 @@ source flow/config_route.tcl
 source flow/repair.tcl
 
 read_checkpoint $out_dir/place.odb
+# Wire RC fitted to this design's routed extraction (make wire-rc), in place
+# of the platform's: its Metal5 capacitance was 2.6 times too low, and run R7
+# routes much of its wire on Metal5 over the SRAMs.
+source flow/wire_rc.tcl
 
 # scan_en stays free in the flow, so that repair also sees the scan data paths
 set ::scan_enable_free 1

@@ -9,6 +9,10 @@ source flow/clock_repair.tcl
 source flow/macro_abstract.tcl
 
 read_checkpoint $out_dir/abstracts.odb
+# Wire RC fitted to this design's routed extraction (make wire-rc), in place
+# of the platform's: its Metal5 capacitance was 2.6 times too low, and run R7
+# routes much of its wire on Metal5 over the SRAMs.
+source flow/wire_rc.tcl
 
 set ::scan_enable_free 1
 set ::clock_tree_built 1

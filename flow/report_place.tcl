@@ -5,6 +5,10 @@
 source flow/load.tcl
 
 read_checkpoint $out_dir/place.odb
+# Wire RC fitted to this design's routed extraction (make wire-rc), in place
+# of the platform's: its Metal5 capacitance was 2.6 times too low, and run R7
+# routes much of its wire on Metal5 over the SRAMs.
+source flow/wire_rc.tcl
 read_constraints $sdc_func $report_dir/report_sdc.log
 
 set period  $::env(CORE_PERIOD)
