@@ -156,8 +156,9 @@ C1    Serious   Placement, global route and sign-off disagreed by 3 ns on    Rou
                 the worst path: -0.068 ns after the tree (run C3), -1.935    banks during global routing (abstracts stage); the ECO and   WNS -0.795 ns, TNS -68.1 ns (run R6:
                 ns at global route, -3.015 ns in sign-off (R5). The router   final stages read the extraction scaled as sign-off reads    WNS -1.934 ns, TNS -864.9 ns); trial E3:
                 closed Metal5 over every SRAM (trial T1), and the flow       it at each corner; wire RC fitted to the design's own        WNS -3.024 ns on R5's route, sign-off
-                timed the nominal extraction where sign-off scales the       extraction (``make wire-rc``), not yet read by the flow      read -3.015 ns; path report: R7 record
-                capacitance by 1.12 at the slow corner
+                timed the nominal extraction where sign-off scales the       extraction (``make wire-rc``), read by the placement, tree      read -3.015 ns; path report: R7 record
+                capacitance by 1.12 at the slow corner; the platform's       and global-route stages
+                Metal5 capacitance is 2.6 times below the extraction's
 C2    Serious   The logarithm lookups (a 64:1 multiplexer of 10 bits for     Open: judged on run R7's extraction after C1 and C3, no      Open
                 each lane and scale) hold the worst setup paths              RTL change so far
 C3    Serious   No timing repair reached the routed database: the ECO        The ECO stage routes its changed nets with Metal5 open over  Trial E3 on R5's route: 6,185 nets routed again,

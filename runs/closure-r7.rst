@@ -107,16 +107,77 @@ nets went as follows (violations after each pass):
 
 .. code-block:: text
 
-   29152
+   29152 5732 4850 388 55 0
+
+Trial E2 had stalled at 360 on the same database, 238 of them inside the
+macro outlines. The first antenna check then found 124 nets, and the first
+antenna round stopped in ``repair_antennas`` with GRT-0232 (routing
+congestion too high): the incremental global route of the ECO leaves the
+router with every detailed wire counted as a blockage, where the
+detailed-route stage's antenna rounds start from a new session. The ECO
+stage therefore writes ``eco_routed.odb`` after its route, and
+``flow/eco_finish.tcl`` makes the antenna rounds and the fill in a session
+of its own (commit cac46ad). E3's routed database was not written, so the
+trial has no final database and no sign-off figures.
 
 Run R7
 ======
 
-R7's detailed route, ten threads, violations after each pass:
+R7's detailed route, ten threads beside other runs, violations after each
+pass of the first route (1 h 55 min):
 
 .. code-block:: text
 
-   46536 24614
+   46536 24614 23005 2195 525 209 129 97 64 11 4 4 0
+
+R6's first route on the kit's abstracts had ended at one violation (a Metal5
+short with VSS at bank 4's edge). The antenna check then found 108 nets,
+and the first antenna round went as follows, until it was stopped in its
+ninth pass after about 65 minutes:
+
+.. code-block:: text
+
+   8497 1883 1504 210 119 57 52 52
+
+The violations of its fourth pass (119: 80 shorts, 39 spacing) lie in one
+area of the core logic, x 1,300 to 1,600 um and y 975 to 1,100 um, mostly
+on Metal2. The stage keeps its first route (``droute_first.odb``) with its
+key, so a new start takes up the antenna rounds from there.
+
+Path report on R7
+=================
+
+``scripts/path_report.tcl`` read R7's first detailed route with its
+extraction scaled for the slow corner, took the worst ten setup endpoints,
+and read the same endpoints on R7's tree (placement estimate) and on its
+global route (the router's saved guides); ``scripts/path_compare.py`` put
+them side by side (excerpt in ``r7-paths.txt``, by hand outside make, since
+R7 has no ECO database for ``make path-report``). Means over the ten paths:
+
+=================================== ========== ========== ==========
+Figure                              Tree       Groute     Extract
+=================================== ========== ========== ==========
+Slack                               +0.302     +0.512     -1.850
+Launch clock latency                1.780      1.769      1.588
+Capture clock latency               3.041      3.059      2.785
+Cell delay, sum                     7.465      7.373      9.385
+Net delay, sum                      0.434      0.270      0.565
+Net length, sum (um)                6,266      7,568      7,459
+Stage load, sum (fF)                1,390      1,200      1,978
+=================================== ========== ========== ==========
+
+The clock latencies now agree within 0.3 ns and the wire lengths within
+2%, so the detours are gone. The gap between global route and extraction
+(2.36 ns) is in cell delay (2.01 ns) under 65% more load on the same wire:
+the platform's layer RC, which the router's estimate uses, gives Metal5
+0.086 fF/um, and the fit to R5's extraction (``make wire-rc``) gives 0.220.
+From commit 0a62fdc on, the placement, tree and global-route stages read
+the fitted values (``flow/wire_rc.tcl``); on R7's tree the placement
+estimate then reads -0.598 ns. The worst endpoints are a BIST output
+register (``bist_dout[56]``), the AHB read data (``resp_rdata``) and the
+logarithm lookups of lane 1 (``ln_trials``); the worst path after the tree
+also carries a hold delay cell of 1.0 ns (``dlygate4sd3_1``) that the tree
+stage inserted on placement estimates.
 
 Not run or open
 ===============

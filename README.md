@@ -129,10 +129,13 @@ script across a hierarchy is needed.
   (finding F8), the cause of R5's shift-mode hold, removal and port-skew
   misses; the global-route stage moves it (R7: 4.625 ns to a 2.364 ns tap).
   Its effect in sign-off is not yet measured.
-- The wire RC fitted to R5's extraction (`flow/wire_rc.tcl`) is not read by
-  the flow yet. With it the placement estimate of R5's route reads -0.80 ns
-  against -0.54 ns on the platform's values and -3.02 ns extracted; long
-  nets detour most (routed length 1.7 times the estimate above 2 mm).
+- The wire RC fitted to R5's extraction (`flow/wire_rc.tcl`) is read by the
+  placement, tree and global-route stages from commit 0a62fdc on, and no run
+  has used it yet. On R7's first route the global route's estimate missed
+  the extraction by 2.4 ns on the worst ten paths, 2.0 ns of it in cell
+  delay under 65% more load, since the platform's Metal5 capacitance is 2.6
+  times below the extraction's (`runs/closure-r7.rst`). The fitted values
+  are nominal; sign-off scales the capacitance by 1.12 at the slow corner.
 - The detailed router writes short non-orthogonal segments to off-grid SRAM
   and block pins and refuses them when it reads them back (DRT-1010), so
   every route on a routed database routes those nets again (6,185 nets in
