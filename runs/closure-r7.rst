@@ -144,6 +144,32 @@ area of the core logic, x 1,300 to 1,600 um and y 975 to 1,100 um, mostly
 on Metal2. The stage keeps its first route (``droute_first.odb``) with its
 key, so a new start takes up the antenna rounds from there.
 
+Trial E4
+========
+
+With R7's antenna round not converging, the ECO chain ran by hand (trial
+E4, stage scripts of commit cac46ad) on R7's first detailed route, which
+had 0 router violations and 108 antenna nets: the extraction, the ECO
+stage with ten threads, the ECO's antenna rounds and fill
+(``flow/eco_finish.tcl``), the final stage and the report at 8.333 ns.
+
+================================= ========== ========== ========== ==========
+Step (slow corner, hold fast)     Setup WNS  Setup TNS  Hold WNS   Slew / cap
+================================= ========== ========== ========== ==========
+Before                            -2.269     -206.6     -0.396     261 / 26
+repair_design                     -2.269     -206.9     -0.396     95 / 14
+repair_timing -setup              -0.402     -2.08      -0.396     93 / 14
+repair_timing -hold               -0.402     -2.08      +0.051     93 / 14
+================================= ========== ========== ========== ==========
+
+Against R5's route (trial E3), R7's extraction starts 0.76 ns better in WNS
+and 115 ns better in TNS, and the repair ends 0.6 ns better. Violations
+after each pass of the route of the changed nets:
+
+.. code-block:: text
+
+   28920
+
 Path report on R7
 =================
 
