@@ -82,6 +82,14 @@ module chowan_dnr_tb;
   localparam int          RESULT_TIMEOUT    = 3;
   localparam int          RESULT_NONE       = 4;
 
+  // driver requests
+  localparam int          REQUEST_TRANSFER  = 0;
+  localparam int          REQUEST_WRITE     = 1;
+  localparam int          REQUEST_READ      = 2;
+  localparam int          REQUEST_VALUE     = 3;
+  localparam int          REQUEST_ERROR     = 4;
+  localparam int          REQUEST_TABLE     = 5;
+
   // sequencer states
   localparam int          SEQ_WAIT          = 0;
   localparam int          SEQ_RUN           = 1;
@@ -713,182 +721,307 @@ module chowan_dnr_tb;
     end
   endtask
 
-  // Runs transfers 0 to count-1 of the transfer tables, back to back when pipelined.
-  // The tables belong to the caller between ahb_acquire and ahb_release.
-  task automatic ahb_run(input int count, input bit pipelined);
-    int          next_address;
-    int          data_slot;
-    int          waits;
-    int          held;
-    bit          first_seen;
-    bit          ready;
-    bit          response;
-    bit          present;
-    logic [31:0] read_data;
+  // ==========================================================================
+  // AHB driver
+  // ==========================================================================
 
-    next_address = 0;
-    data_slot    = -1;
-    waits        = 0;
-    held         = 0;
-    first_seen   = 1'b0;
-    for (int slot = 0; slot < count; slot++) begin
-      tr_result[slot] = RESULT_NONE;
-      tr_rdata[slot]  = 32'h0;
-      tr_answer[slot] = 0;
-    end
-    hclk_align();
+  // transfer in progress
+  int          run_count        = 0;
+  bit          run_pipelined    = 1'b0;
+  bit          run_active       = 1'b0;
+  longint      run_edge         = 0;
+  int          run_next         = 0;
+  int          run_data_slot    = -1;
+  int          run_waits        = 0;
+  int          run_held         = 0;
+  bit          run_first_seen   = 1'b0;
 
-    while (next_address < count || data_slot >= 0) begin
-      if (!hresetn) begin
-        for (int slot = 0; slot < count; slot++) begin
-          if (tr_result[slot] == RESULT_NONE) begin
-            tr_result[slot] = RESULT_ABORTED;
-          end
-        end
-        break;
-      end
+  // request from the caller
+  int          request_posted   = 0;
+  int          request_taken    = 0;
+  int          request_done     = 0;
+  int          request_kind     = REQUEST_TABLE;
+  logic [11:0] request_address  = 12'h000;
+  bit          request_write    = 1'b0;
+  logic [31:0] request_data     = 32'h0;
+  logic [2:0]  request_size     = 3'd2;
+  int          request_response = RESULT_OKAY;
+  logic [31:0] request_expected = 32'h0;
+  string       request_what     = "";
+  bit          request_aligned  = 1'b0;
+  bit          request_reset_n  = 1'b1;
+  bit          request_ready    = 1'b1;
 
-      // observe this cycle
-      ready     = ahb_hreadyout;
-      response  = ahb_hresp;
-      read_data = ahb_hrdata;
-      if (data_slot >= 0) begin
-        if (ready) begin
-          tr_result[data_slot]   = response ? RESULT_ERROR : RESULT_OKAY;
-          tr_rdata[data_slot]    = read_data;
-          tr_end[data_slot]      = hclk_edge + 1;
-          tr_end_time[data_slot] = $realtime + 2.0 * HCLK_HALF - 2.0;
-          if (!response) begin
-            tr_answer[data_slot] = hclk_edge;
-          end
-        end else begin
-          if (response && !first_seen) begin
-            first_seen           = 1'b1;
-            tr_answer[data_slot] = hclk_edge;
-          end
-          waits = waits + 1;
-          if (waits > AHB_TIMEOUT) begin
-            fail($sformatf("AHB transfer to 0x%03h not answered within %0d cycles", tr_addr[data_slot],
-                           AHB_TIMEOUT));
-            for (int slot = 0; slot < count; slot++) begin
-              if (tr_result[slot] == RESULT_NONE) begin
-                tr_result[slot] = RESULT_TIMEOUT;
-              end
-            end
-            break;
-          end
-        end
-      end
+  // outcome of a single transfer
+  int          request_result   = RESULT_NONE;
+  logic [31:0] request_rdata    = 32'h0;
 
-      // drive this cycle
-      present = next_address < count && (pipelined || data_slot < 0);
-      if (present) begin
-        ahb_hsel    = 1'b1;
-        ahb_htrans  = tr_trans[next_address];
-        ahb_haddr   = tr_addr[next_address];
-        ahb_hwrite  = tr_write[next_address];
-        ahb_hsize   = tr_size[next_address];
-        hready_hold = held < tr_hold[next_address];
-        held        = held + 1;
-      end else begin
-        bus_idle();
-        hready_hold = 1'b0;
-      end
-      if (data_slot >= 0 && tr_write[data_slot]) begin
-        ahb_hwdata = tr_wdata[data_slot];
-      end else if (ahb_noise) begin
-        ahb_hwdata = $urandom;
-      end else begin
-        ahb_hwdata = 32'h0;
-      end
-      ahb_data_phase = data_slot >= 0;
-      ahb_read_phase = data_slot >= 0 && !tr_write[data_slot];
+  // hresetn at the driver's last cycle
+  realtime     seen_time        = -1.0;
+  bit          seen_reset_n     = 1'b1;
 
-      // advance at the coming edge
-      if (data_slot >= 0 && ready) begin
-        data_slot  = -1;
-        waits      = 0;
-        first_seen = 1'b0;
+  task automatic request_check();
+    case (request_kind)
+      REQUEST_WRITE: begin
+        check(request_result == request_response,
+              $sformatf("%s: write of 0x%08h to 0x%03h answered %s, expected %s", request_what, request_data,
+                        request_address, result_name(request_result), result_name(request_response)));
       end
-      if (present && ready && !hready_hold) begin
-        data_slot                   = next_address;
-        tr_start[next_address]      = hclk_edge + 1;
-        tr_start_time[next_address] = $realtime + 2.0 * HCLK_HALF - 2.0;
-        next_address                = next_address + 1;
-        held                        = 0;
+      REQUEST_READ: begin
+        check(request_result == RESULT_OKAY, $sformatf("%s: read of 0x%03h answered %s", request_what,
+                                                       request_address, result_name(request_result)));
+        check(request_result != RESULT_OKAY || request_rdata == request_expected,
+              $sformatf("%s: read of 0x%03h gave 0x%08h, expected 0x%08h", request_what, request_address,
+                        request_rdata, request_expected));
       end
-      hclk_tick();
-    end
+      REQUEST_VALUE: begin
+        check(request_result == RESULT_OKAY, $sformatf("%s: read of 0x%03h answered %s", request_what,
+                                                       request_address, result_name(request_result)));
+      end
+      REQUEST_ERROR: begin
+        check(request_result == RESULT_ERROR, $sformatf("%s: read of 0x%03h answered %s, expected ERROR",
+                                                        request_what, request_address,
+                                                        result_name(request_result)));
+      end
+    endcase
+  endtask
 
+  task automatic ahb_finish();
     bus_idle();
     hready_hold    = 1'b0;
     ahb_data_phase = 1'b0;
     ahb_read_phase = 1'b0;
+    run_active     = 1'b0;
+    if (request_kind != REQUEST_TABLE) begin
+      request_result  = tr_result[0];
+      request_rdata   = tr_rdata[0];
+      last_start      = tr_start[0];
+      last_end        = tr_end[0];
+      last_answer     = tr_answer[0];
+      last_start_time = tr_start_time[0];
+      last_end_time   = tr_end_time[0];
+      request_check();
+    end
+    request_done = request_taken;
+  endtask
+
+  // one hclk cycle of the transfer
+  task automatic ahb_cycle(input bit reset_n, input bit ready, input bit response, input logic [31:0] read_data);
+    bit present;
+
+    if (!reset_n) begin
+      for (int slot = 0; slot < run_count; slot++) begin
+        if (tr_result[slot] == RESULT_NONE) begin
+          tr_result[slot] = RESULT_ABORTED;
+        end
+      end
+      ahb_finish();
+      return;
+    end
+
+    // observe this cycle
+    if (run_data_slot >= 0) begin
+      if (ready) begin
+        tr_result[run_data_slot]   = response ? RESULT_ERROR : RESULT_OKAY;
+        tr_rdata[run_data_slot]    = read_data;
+        tr_end[run_data_slot]      = hclk_edge + 1;
+        tr_end_time[run_data_slot] = $realtime + 2.0 * HCLK_HALF - 2.0;
+        if (!response) begin
+          tr_answer[run_data_slot] = hclk_edge;
+        end
+      end else begin
+        if (response && !run_first_seen) begin
+          run_first_seen           = 1'b1;
+          tr_answer[run_data_slot] = hclk_edge;
+        end
+        run_waits = run_waits + 1;
+        if (run_waits > AHB_TIMEOUT) begin
+          fail($sformatf("AHB transfer to 0x%03h not answered within %0d cycles", tr_addr[run_data_slot],
+                         AHB_TIMEOUT));
+          for (int slot = 0; slot < run_count; slot++) begin
+            if (tr_result[slot] == RESULT_NONE) begin
+              tr_result[slot] = RESULT_TIMEOUT;
+            end
+          end
+          ahb_finish();
+          return;
+        end
+      end
+    end
+
+    // drive this cycle
+    present = run_next < run_count && (run_pipelined || run_data_slot < 0);
+    if (present) begin
+      ahb_hsel    = 1'b1;
+      ahb_htrans  = tr_trans[run_next];
+      ahb_haddr   = tr_addr[run_next];
+      ahb_hwrite  = tr_write[run_next];
+      ahb_hsize   = tr_size[run_next];
+      hready_hold = run_held < tr_hold[run_next];
+      run_held    = run_held + 1;
+    end else begin
+      bus_idle();
+      hready_hold = 1'b0;
+    end
+    if (run_data_slot >= 0 && tr_write[run_data_slot]) begin
+      ahb_hwdata = tr_wdata[run_data_slot];
+    end else if (ahb_noise) begin
+      ahb_hwdata = $urandom;
+    end else begin
+      ahb_hwdata = 32'h0;
+    end
+    ahb_data_phase = run_data_slot >= 0;
+    ahb_read_phase = run_data_slot >= 0 && !tr_write[run_data_slot];
+
+    // advance at the coming edge
+    if (run_data_slot >= 0 && ready) begin
+      run_data_slot  = -1;
+      run_waits      = 0;
+      run_first_seen = 1'b0;
+    end
+    if (present && ready && !hready_hold) begin
+      run_data_slot           = run_next;
+      tr_start[run_next]      = hclk_edge + 1;
+      tr_start_time[run_next] = $realtime + 2.0 * HCLK_HALF - 2.0;
+      run_next                = run_next + 1;
+      run_held                = 0;
+    end
+  endtask
+
+  // A request posted at a tick has its first cycle at once, in the same time
+  // step. It carries hresetn and hreadyout as its caller saw them, because a
+  // reset pulse forked beside the caller may move them before this process runs.
+  initial begin : ahb_starter
+    forever begin
+      wait (request_taken != request_posted);
+      request_taken = request_posted;
+      if (request_kind != REQUEST_TABLE) begin
+        tr_addr[0]    = request_address;
+        tr_write[0]   = request_write;
+        tr_wdata[0]   = request_data;
+        tr_size[0]    = request_size;
+        tr_trans[0]   = 2'b10;
+        tr_hold[0]    = 0;
+        run_count     = 1;
+        run_pipelined = 1'b0;
+      end
+      for (int slot = 0; slot < run_count; slot++) begin
+        tr_result[slot] = RESULT_NONE;
+        tr_rdata[slot]  = 32'h0;
+        tr_answer[slot] = 0;
+      end
+      run_next       = 0;
+      run_data_slot  = -1;
+      run_waits      = 0;
+      run_held       = 0;
+      run_first_seen = 1'b0;
+      run_active     = 1'b1;
+      if (request_aligned) begin
+        seen_time    = $realtime;
+        seen_reset_n = request_reset_n;
+        ahb_cycle(request_reset_n, request_ready, 1'b0, 32'h0);
+      end
+    end
+  end
+
+  // The stepper has waited on every hclk edge since time zero, so at each tick
+  // it runs before the processes that started waiting later, such as a reset
+  // pulse forked beside the caller. Each cycle of a transfer therefore sees
+  // hresetn as it was before such a pulse moves it at the same tick.
+  initial begin : ahb_stepper
+    forever begin
+      @(posedge hclk);
+      #2;
+      if (run_active && hclk_edge > run_edge) begin
+        hclk_tick_time = $realtime;
+        seen_time      = $realtime;
+        seen_reset_n   = hresetn;
+        if (run_next < run_count || run_data_slot >= 0) begin
+          ahb_cycle(hresetn, ahb_hreadyout, ahb_hresp, ahb_hrdata);
+        end else begin
+          ahb_finish();
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // AHB accesses
+  // ==========================================================================
+
+  // Transfers run in the driver processes and not in the caller, because the
+  // simulator copies a task's code into every call. A caller that posts again
+  // at the tick that ended its previous transfer goes on from that last cycle,
+  // so it sees hresetn as the cycle did.
+  task automatic ahb_post();
+    run_edge        = hclk_edge;
+    request_aligned = $realtime == hclk_tick_time;
+    request_reset_n = $realtime == seen_time ? seen_reset_n : hresetn;
+    request_ready   = ahb_hreadyout;
+    request_posted  = request_posted + 1;
+    wait (request_done == request_posted);
+  endtask
+
+  // Runs transfers 0 to count-1 of the transfer tables, back to back when pipelined.
+  // The tables belong to the caller between ahb_acquire and ahb_release.
+  task automatic ahb_run(input int count, input bit pipelined);
+    request_kind  = REQUEST_TABLE;
+    run_count     = count;
+    run_pipelined = pipelined;
+    ahb_post();
+  endtask
+
+  // one transfer and its check
+  task automatic ahb_request(input int kind, input logic [11:0] address, input bit write, input logic [31:0] data,
+                             input logic [2:0] size, input int response, input logic [31:0] expected,
+                             input string what);
+    ahb_acquire();
+    request_kind     = kind;
+    request_address  = address;
+    request_write    = write;
+    request_data     = data;
+    request_size     = size;
+    request_response = response;
+    request_expected = expected;
+    request_what     = what;
+    ahb_post();
+    ahb_release();
   endtask
 
   task automatic ahb_single(input logic [11:0] address, input bit write, input logic [31:0] data,
                             input logic [2:0] size, output int result, output logic [31:0] read_data);
-    ahb_acquire();
-    tr_addr[0]  = address;
-    tr_write[0] = write;
-    tr_wdata[0] = data;
-    tr_size[0]  = size;
-    tr_trans[0] = 2'b10;
-    tr_hold[0]  = 0;
-    ahb_run(1, 1'b0);
-    result          = tr_result[0];
-    read_data       = tr_rdata[0];
-    last_start      = tr_start[0];
-    last_end        = tr_end[0];
-    last_answer     = tr_answer[0];
-    last_start_time = tr_start_time[0];
-    last_end_time   = tr_end_time[0];
-    ahb_release();
+    ahb_request(REQUEST_TRANSFER, address, write, data, size, RESULT_OKAY, 32'h0, "");
+    result    = request_result;
+    read_data = request_rdata;
   endtask
 
   task automatic ahb_write(input logic [11:0] address, input logic [31:0] data, output int result);
-    logic [31:0] unused;
-
-    ahb_single(address, 1'b1, data, 3'd2, result, unused);
+    ahb_request(REQUEST_TRANSFER, address, 1'b1, data, 3'd2, RESULT_OKAY, 32'h0, "");
+    result = request_result;
   endtask
 
   task automatic ahb_read(input logic [11:0] address, output logic [31:0] data, output int result);
-    ahb_single(address, 1'b0, 32'h0, 3'd2, result, data);
+    ahb_request(REQUEST_TRANSFER, address, 1'b0, 32'h0, 3'd2, RESULT_OKAY, 32'h0, "");
+    data   = request_rdata;
+    result = request_result;
   endtask
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input int expected,
                            input string what);
-    int result;
-
-    ahb_write(address, data, result);
-    check(result == expected, $sformatf("%s: write of 0x%08h to 0x%03h answered %s, expected %s", what, data,
-                                        address, result_name(result), result_name(expected)));
+    ahb_request(REQUEST_WRITE, address, 1'b1, data, 3'd2, expected, 32'h0, what);
   endtask
 
   task automatic reg_read(input logic [11:0] address, input logic [31:0] expected, input string what);
-    int          result;
-    logic [31:0] data;
-
-    ahb_read(address, data, result);
-    check(result == RESULT_OKAY, $sformatf("%s: read of 0x%03h answered %s", what, address, result_name(result)));
-    check(result != RESULT_OKAY || data == expected,
-          $sformatf("%s: read of 0x%03h gave 0x%08h, expected 0x%08h", what, address, data, expected));
+    ahb_request(REQUEST_READ, address, 1'b0, 32'h0, 3'd2, RESULT_OKAY, expected, what);
   endtask
 
   task automatic reg_read_value(input logic [11:0] address, output logic [31:0] data, input string what);
-    int result;
-
-    ahb_read(address, data, result);
-    check(result == RESULT_OKAY, $sformatf("%s: read of 0x%03h answered %s", what, address, result_name(result)));
+    ahb_request(REQUEST_VALUE, address, 1'b0, 32'h0, 3'd2, RESULT_OKAY, 32'h0, what);
+    data = request_rdata;
   endtask
 
   task automatic reg_read_error(input logic [11:0] address, input string what);
-    int          result;
-    logic [31:0] data;
-
-    ahb_read(address, data, result);
-    check(result == RESULT_ERROR,
-          $sformatf("%s: read of 0x%03h answered %s, expected ERROR", what, address, result_name(result)));
+    ahb_request(REQUEST_ERROR, address, 1'b0, 32'h0, 3'd2, RESULT_OKAY, 32'h0, what);
   endtask
 
   task automatic status_read(output logic [31:0] status);
