@@ -143,10 +143,15 @@ script across a hierarchy is needed.
 - The 120 MHz ECO rounds (`make eco-rounds`) are written; round 1 ran to
   placement on R5's base (setup -3.377 to -1.368 ns at 8.333 ns, 1.24% of
   instances disturbed) and no round has been routed.
-- CI takes 32 minutes on a clean clone, above the 20 it aims at: the three
-  builds of the bench (plain, coverage, mutants) take 23 to 27 minutes each,
-  side by side, because Verilator inlines the bench's AHB access task at
-  about 44,000 call sites.
+- CI took 32 minutes on a clean clone of 964c7ff, above the 20 it aims at,
+  because Verilator inlined the bench's AHB access task at about 44,000
+  call sites and each of the bench's three builds (plain, coverage,
+  mutants) took 23 to 27 minutes. The bench's transfers now run in driver
+  processes (commit e606a11): a build takes about 3.5 minutes and the
+  sign-off function checks about 15 minutes, with the same bench figures,
+  coverage and mutant verdicts. At seeds or periods other than sign-off's,
+  one test (`fabric_reset`) can order a transfer and a reset pulse in the
+  same time step the other way than the old bench did; it still passes.
 - The clock-tree stage takes about 25 minutes, 20 of them in `repair_design`.
 - One mutant survives: `u_seq.seq_valid` without reset. It cannot be shown at
   the ports, because the clock clears the flop during any core reset of the
