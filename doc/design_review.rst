@@ -172,8 +172,9 @@ C5    Minor     Hold at bank 0's address inputs (slow), the bist_dout scan   Hol
                 hops (fast) and shift-mode removal from hresetn              margin 0.05 ns; shift mode through the F8 fix                extraction; shift mode on R7's sign-off
 C6    Minor     94 slew and 9 capacitance misses at slow on long nets        repair_design in the ECO stage on the scaled extraction      Trial E3: 94 to 35 slew, 11 to 8 capacitance
                 between the islands and at bank 7's BIST address pins
-C7    Minor     CI took 40 to 72 minutes against 20                          CI stops at global placement with the early sign-off and     Clean-clone time in the run index
-                                                                             the target check there
+C7    Minor     CI took 40 to 72 minutes against 20                          CI stops at global placement with the early sign-off and     Clean clone of 9ebe6b2: 10 min 35 s, 5 passed
+                                                                             the target check there; the bench's AHB transfers run in     (964c7ff, before the bench change: 32 min)
+                                                                             driver processes, so a bench build takes 3.5 minutes
 C8    Minor     The gap to 8.333 ns was not recorded after closure runs      The final stage reports setup at 8.333 ns on the same        Run R7: ``reports/route_8.333.txt``
                                                                              database
 ===== ========= ============================================================ ============================================================ ===============================================

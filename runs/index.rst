@@ -37,4 +37,11 @@ E2    a8f52b5   ECO route        -0.547     -3.04      0.050  2,341      360   -
 R6    95e7259   detailed route   -1.934     -864.9     -1.394 0          1     --            ``signoff-r5.rst``
 R7    cc907b8   global route     -0.795     -68.1      -0.179 0          --    see record    ``closure-r7.rst``
 E3    da580bf   ECO route        -1.001     -12.4      0.051  2,247      0     --            ``closure-r7.rst``
+R7    cac46ad   detailed route   --         --         --     0          52    --            ``closure-r7.rst``
+E4    cac46ad   ECO route        -0.402     -2.08      0.051  --         --    --            ``closure-r7.rst``
 ===== ========= ================ ========== ========== ====== ========== ===== ============= ======================
+
+Continuous integration on a clean clone (``bash .ci/run`` with an empty home
+folder): 32 min 1 s on commit 964c7ff, and 10 min 35 s on commit 9ebe6b2,
+whose bench builds in about 3.5 minutes; both ended ``ci: 5 passed, 0
+failed``.

@@ -32,9 +32,13 @@ changed nets converged for the first time (trial E3 on R5's route: 29,152 to
 0 violations; setup -3.024 to -1.001 ns, hold -0.362 to +0.051 ns before
 routing), and the stage joined the chain (commit 55079ca); its antenna
 rounds now run in a session of their own (commit cac46ad), since in E3's
-session they stopped on GRT-0232. Run R7 is being routed through these
-stages at this commit. CI passed on a clean clone of 964c7ff in 32 minutes
-(`bash .ci/run`, 5 passed).
+session they stopped on GRT-0232. Run R7's first detailed route ended with
+0 violations, and its first antenna round was stopped at 52 violations
+after nine passes; trial E4 runs the ECO chain by hand on that first route
+(setup -2.269 to -0.402 ns, hold -0.396 to +0.051 ns before routing). CI passed on a clean clone of 9ebe6b2 in 10 min 35 s (`bash .ci/run`, 5
+passed), after the bench's AHB transfers moved into driver processes
+(commit e606a11: a bench build takes about 3.5 minutes instead of 23 to
+27, with the same bench figures, coverage and mutant verdicts).
 
 `signoff/pending` lists every check that is open and why. Figures below
 come from the runs named in `runs/index.rst`, on commits aa36270 (RTL),
@@ -143,15 +147,6 @@ script across a hierarchy is needed.
 - The 120 MHz ECO rounds (`make eco-rounds`) are written; round 1 ran to
   placement on R5's base (setup -3.377 to -1.368 ns at 8.333 ns, 1.24% of
   instances disturbed) and no round has been routed.
-- CI took 32 minutes on a clean clone of 964c7ff, above the 20 it aims at,
-  because Verilator inlined the bench's AHB access task at about 44,000
-  call sites and each of the bench's three builds (plain, coverage,
-  mutants) took 23 to 27 minutes. The bench's transfers now run in driver
-  processes (commit e606a11): a build takes about 3.5 minutes and the
-  sign-off function checks about 15 minutes, with the same bench figures,
-  coverage and mutant verdicts. At seeds or periods other than sign-off's,
-  one test (`fabric_reset`) can order a transfer and a reset pulse in the
-  same time step the other way than the old bench did; it still passes.
 - The clock-tree stage takes about 25 minutes, 20 of them in `repair_design`.
 - One mutant survives: `u_seq.seq_valid` without reset. It cannot be shown at
   the ports, because the clock clears the flop during any core reset of the
