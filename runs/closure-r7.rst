@@ -141,7 +141,11 @@ ninth pass after about 65 minutes:
 
 The violations of its fourth pass (119: 80 shorts, 39 spacing) lie in one
 area of the core logic, x 1,300 to 1,600 um and y 975 to 1,100 um, mostly
-on Metal2. The stage keeps its first route (``droute_first.odb``) with its
+on Metal2. That area lies between bank 1 and banks 4 and 6 and holds the
+configuration unit (``u_cfg``) with the gated clock branches of its
+registers (62% of the area in cells, fill aside). The configuration unit's
+64-entry logarithm table feeds the eight lookups of finding C2, so their
+wires converge there. The stage keeps its first route (``droute_first.odb``) with its
 key, so a new start takes up the antenna rounds from there.
 
 Trial E4
@@ -164,11 +168,17 @@ repair_timing -hold               -0.402     -2.08      +0.051     93 / 14
 
 Against R5's route (trial E3), R7's extraction starts 0.76 ns better in WNS
 and 115 ns better in TNS, and the repair ends 0.6 ns better. Violations
-after each pass of the route of the changed nets:
+after each pass of the route of the changed nets (5,749 nets routed again,
+270 cells added, incremental route overflow 1,947; 53 minutes with ten
+threads beside other runs):
 
 .. code-block:: text
 
-   28920
+   28920 5600 4936 349 42 10 1 1 0
+
+The last violations before 0 were Metal2 shorts in the same area of the
+core where R7's antenna round stalled (below). The antenna check then found
+114 nets, and ``flow/eco_finish.tcl`` started its rounds.
 
 Path report on R7
 =================
