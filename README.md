@@ -53,10 +53,10 @@ sign-off), cc907b8 (run R7 to global route) and da580bf (trial E3).
 | Coverage | 90% of lines and branches | 99.3% lines, 98.0% branches | sign-off coverage, 303c447 |
 | Mutants | 85% all, 70% control | 100%, 95%; one survivor, listed below | sign-off mutants, 303c447 |
 | Size | about 32,000 cells (estimate) | 45,341 logic cells at NSCALES 2, the smallest scale count; the estimate is corrected to about 45,000, not a miss | S1 |
-| Core clock, base | 115 MHz (8.695 ns) | WNS -3.015 ns at the slow corner in sign-off on the routed base, met at typical (+1.338 ns); no repair on routed parasitics yet | R5 |
-| Core clock, ECO | 120 MHz (8.333 ns) | not run after the tree; -0.388 ns placed | P4 |
+| Core clock, base | 115 MHz (8.695 ns) | WNS -3.015 ns at the slow corner in sign-off on the routed base, met at typical (+1.338 ns). The ECO stage on R7's first route, on the scaled extraction before routing its changes: -2.269 to -0.402 ns (not signed off) | R5 (a8f52b5); E4 (cac46ad) |
+| Core clock, ECO | 120 MHz (8.333 ns) | no ECO round routed; round 1 to placement on R5's base: -3.377 to -1.368 ns at 8.333 ns, 1.24% of instances disturbed | eco round 1 (f6579af) |
 | Hold | 0 ns at every corner | func: -0.370 ns slow, -0.163 ns typical, -0.208 ns fast; shift: hold -2.235 ns, removal -2.265 ns (finding F8) | R5 |
-| Macro clock lead | 0.4 to 0.6 ns | 0.411 to 0.589 ns after the tree | C3 |
+| Macro clock lead | 0.4 to 0.6 ns | 0.411 to 0.589 ns after the tree (C3); 0.218 to 0.722 ns on the routed base at slow, 16 of 24 macro clock pins outside | C3; R5 (`make clock-report`, a4f6acd) |
 | Outline | about 2:1, 53% start | 2,758.08 x 1,379.70 um core, 53.00% | P3, R5 |
 | Routing | no overflow, no DRC | global route: no overflow; detailed route: 0 router violations, 5.89 m of wire, 0 antenna nets; sign-off DRC passes | R5 |
 | Static IR drop | 2.5% per rail | 0.37% VDD, 0.27% VSS | R5 |
