@@ -178,7 +178,18 @@ threads beside other runs):
 
 The last violations before 0 were Metal2 shorts in the same area of the
 core where R7's antenna round stalled (below). The antenna check then found
-114 nets, and ``flow/eco_finish.tcl`` started its rounds.
+114 nets, and ``flow/eco_finish.tcl`` made three antenna rounds in a
+session of its own (40 minutes), each ending with 0 router violations:
+
+=============== ============== ==================================
+Round           Antenna nets   Violations after each pass
+=============== ============== ==================================
+1               114            3920 576 520 0
+2               10             970 79 46 0
+3               1              24 3 2 0
+=============== ============== ==================================
+
+The final antenna check found 0 net and 0 pin violations.
 
 Path report on R7
 =================
