@@ -191,6 +191,31 @@ Round           Antenna nets   Violations after each pass
 
 The final antenna check found 0 net and 0 pin violations.
 
+The final stage then extracted the repaired route and read it at the
+sign-off corners:
+
+=================================== ================== ==================
+Figure, slow corner (hold fast)     Before the ECO     Final database
+=================================== ================== ==================
+Setup WNS at 8.695 ns               -2.269 ns          -3.277 ns
+Setup TNS at 8.695 ns               -206.6 ns          -141.0 ns
+Hold WNS                            -0.396 ns          +0.029 ns
+Setup WNS / TNS at 8.333 ns         --                 -3.639 / -210.0 ns
+Setup endpoints failing, 8.333 ns   --                 274
+=================================== ================== ==================
+
+The repairs took TNS down by a third, but the worst path got worse. It runs
+from ``line_dout_b[2]`` through ``fanout14190``, a ``sg13g2_buf_1`` that
+the ECO's ``repair_design`` inserted, which drives four loads spread over
+802 um (0.47 pF, 2.97 ns slew, 2.04 ns of delay), and then ``fanout14188``,
+another new ``buf_1`` (1.23 ns). The stage times nets that it adds without
+wire (wire-load models with no wire, see trial E3), so such a buffer looked
+harmless until it was routed. The layout of the final database is ``final-e4.png`` (Metal5, drawn in
+red, now runs over banks 4 to 7), and the worst path is in
+``e4-worst-path.txt``. The next ECO needs an estimate for the nets
+that it changes (a placement estimate with the routed guides kept out of
+the resizer's reach), or a second pass on the extraction of the first.
+
 Path report on R7
 =================
 

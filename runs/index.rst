@@ -38,7 +38,8 @@ R6    95e7259   detailed route   -1.934     -864.9     -1.394 0          1     -
 R7    cc907b8   global route     -0.795     -68.1      -0.179 0          --    see record    ``closure-r7.rst``
 E3    da580bf   ECO route        -1.001     -12.4      0.051  2,247      0     --            ``closure-r7.rst``
 R7    cac46ad   detailed route   --         --         --     0          52    --            ``closure-r7.rst``
-E4    cac46ad   ECO route        -0.402     -2.08      0.051  --         --    --            ``closure-r7.rst``
+E4    cac46ad   ECO route        -0.402     -2.08      0.051  1,947      0     --            ``closure-r7.rst``
+E4    cac46ad   final            -3.277     -141.0     0.029  --         0     see record    ``closure-r7.rst``
 ===== ========= ================ ========== ========== ====== ========== ===== ============= ======================
 
 Continuous integration on a clean clone (``bash .ci/run`` with an empty home
