@@ -210,7 +210,33 @@ the ECO's ``repair_design`` inserted, which drives four loads spread over
 802 um (0.47 pF, 2.97 ns slew, 2.04 ns of delay), and then ``fanout14188``,
 another new ``buf_1`` (1.23 ns). The stage times nets that it adds without
 wire (wire-load models with no wire, see trial E3), so such a buffer looked
-harmless until it was routed. The layout of the final database is ``final-e4.png`` (Metal5, drawn in
+harmless until it was routed. The sign-off command's slack, corners, clocks, electrical and parasitics
+groups on E4's final database (``signoff run ... --only
+parasitics,electrical,slack,corners,clocks``, 5 minutes), against R5's full
+run:
+
+=============================== ============================ ============================
+Figure                          R5 (sign-off)                E4 (sign-off groups)
+=============================== ============================ ============================
+Setup, func, slow               -3.015 ns, 408 endpoints     -3.277 ns, 129 endpoints
+Setup TNS, func, slow           -306.5 ns                    -141 ns
+Hold, func, every corner        -0.370 ns slow, -0.208 fast  met
+Hold, shift                     -2.235 ns                    -0.049 ns fast (21 endpoints)
+Removal, shift                  -2.265 ns                    -0.077 ns fast (3 endpoints)
+Port skew, func, slow           0.874 ns                     0.550 ns (10 of 136)
+Port skew, shift                2.331 ns                     met
+Clock slew, typical             921 ps                       195 ps (7 of 4,839 pins)
+Slew misses, slow               94                           196 (worst 3.164 ns)
+Capacitance misses, slow        9                            26 (worst 503 fF)
+=============================== ============================ ============================
+
+The test clock input's move (finding F8) and the far-register buffers of
+the global-route stage closed the shift-mode port skew and took shift hold
+and removal to within 0.08 ns; the ECO's hold repair met func hold at every
+corner. The worst slew and capacitance misses are the ECO's own fanout
+buffers (``fanout14179`` to ``fanout14190``), as is the worst setup path.
+
+The layout of the final database is ``final-e4.png`` (Metal5, drawn in
 red, now runs over banks 4 to 7), and the worst path is in
 ``e4-worst-path.txt``. The next ECO needs an estimate for the nets
 that it changes (a placement estimate with the routed guides kept out of

@@ -34,8 +34,15 @@ routing), and the stage joined the chain (commit 55079ca); its antenna
 rounds now run in a session of their own (commit cac46ad), since in E3's
 session they stopped on GRT-0232. Run R7's first detailed route ended with
 0 violations, and its first antenna round was stopped at 52 violations
-after nine passes; trial E4 runs the ECO chain by hand on that first route
-(setup -2.269 to -0.402 ns, hold -0.396 to +0.051 ns before routing). CI passed on a clean clone of 9ebe6b2 in 10 min 35 s (`bash .ci/run`, 5
+after nine passes. Trial E4 ran the ECO chain by hand on that first route,
+through the final stage, and sign-off's timing groups on it gave: func hold
+met at every corner, shift hold -0.049 ns and removal -0.077 ns (R5:
+-2.235 and -2.265 ns), shift port skew met and func port skew 0.550 ns,
+clock slew 195 ps, but setup -3.277 ns (129 endpoints, TNS -141 ns) and
+196 slew and 26 capacitance misses at the slow corner. The worst of these
+are fanout buffers (`buf_1`) that the ECO's `repair_design` added on long
+nets, since the stage times the nets that it adds without wire.
+CI passed on a clean clone of 9ebe6b2 in 10 min 35 s (`bash .ci/run`, 5
 passed), after the bench's AHB transfers moved into driver processes
 (commit e606a11: a bench build takes about 3.5 minutes instead of 23 to
 27, with the same bench figures, coverage and mutant verdicts).
@@ -53,9 +60,9 @@ sign-off), cc907b8 (run R7 to global route) and da580bf (trial E3).
 | Coverage | 90% of lines and branches | 99.3% lines, 98.0% branches | sign-off coverage, 303c447 |
 | Mutants | 85% all, 70% control | 100%, 95%; one survivor, listed below | sign-off mutants, 303c447 |
 | Size | about 32,000 cells (estimate) | 45,341 logic cells at NSCALES 2, the smallest scale count; the estimate is corrected to about 45,000, not a miss | S1 |
-| Core clock, base | 115 MHz (8.695 ns) | WNS -3.015 ns at the slow corner in sign-off on the routed base, met at typical (+1.338 ns). The ECO stage on R7's first route, on the scaled extraction before routing its changes: -2.269 to -0.402 ns (not signed off) | R5 (a8f52b5); E4 (cac46ad) |
-| Core clock, ECO | 120 MHz (8.333 ns) | no ECO round routed; round 1 to placement on R5's base: -3.377 to -1.368 ns at 8.333 ns, 1.24% of instances disturbed | eco round 1 (f6579af) |
-| Hold | 0 ns at every corner | func: -0.370 ns slow, -0.163 ns typical, -0.208 ns fast; shift: hold -2.235 ns, removal -2.265 ns (finding F8) | R5 |
+| Core clock, base | 115 MHz (8.695 ns) | WNS -3.015 ns at the slow corner in sign-off on the routed base, met at typical (+1.338 ns). ECO stage on R7's first route: -2.269 to -0.402 ns before routing its changes, -3.277 ns (TNS -141 ns) in sign-off's timing groups after | R5 (a8f52b5); E4 (cac46ad) |
+| Core clock, ECO | 120 MHz (8.333 ns) | no ECO round routed; round 1 to placement on R5's base: -3.377 to -1.368 ns at 8.333 ns, 1.24% of instances disturbed. E4's final database at 8.333 ns: -3.639 ns, 274 endpoints | eco round 1 (f6579af); E4 (cac46ad) |
+| Hold | 0 ns at every corner | R5: func -0.370 ns slow, -0.208 ns fast; shift hold -2.235 ns, removal -2.265 ns (finding F8). E4: func met at every corner; shift hold -0.049 ns, removal -0.077 ns at fast | R5 (a8f52b5); E4 (cac46ad) |
 | Macro clock lead | 0.4 to 0.6 ns | 0.411 to 0.589 ns after the tree (C3); 0.218 to 0.722 ns on the routed base at slow, 16 of 24 macro clock pins outside | C3; R5 (`make clock-report`, a4f6acd) |
 | Outline | about 2:1, 53% start | 2,758.08 x 1,379.70 um core, 53.00% | P3, R5 |
 | Routing | no overflow, no DRC | global route: no overflow; detailed route: 0 router violations, 5.89 m of wire, 0 antenna nets; sign-off DRC passes | R5 |
