@@ -156,25 +156,26 @@ C1    Serious   Placement, global route and sign-off disagreed by 3 ns on    Rou
                 the worst path: -0.068 ns after the tree (run C3), -1.935    banks during global routing (abstracts stage); the ECO and   WNS -0.795 ns, TNS -68.1 ns (run R6:
                 ns at global route, -3.015 ns in sign-off (R5). The router   final stages read the extraction scaled as sign-off reads    WNS -1.934 ns, TNS -864.9 ns); trial E3:
                 closed Metal5 over every SRAM (trial T1), and the flow       it at each corner; wire RC fitted to the design's own        WNS -3.024 ns on R5's route, sign-off
-                timed the nominal extraction where sign-off scales the       extraction (``make wire-rc``), read by the placement, tree      read -3.015 ns; path report: R7 record
-                capacitance by 1.12 at the slow corner; the platform's       and global-route stages
+                timed the nominal extraction where sign-off scales the       extraction (``make wire-rc``), read by the placement,        read -3.015 ns; path report: R7 record
+                capacitance by 1.12 at the slow corner; the platform's       tree and global-route stages
                 Metal5 capacitance is 2.6 times below the extraction's
 C2    Serious   The logarithm lookups (a 64:1 multiplexer of 10 bits for     Open: judged on run R7's extraction after C1 and C3, no      Open
                 each lane and scale) hold the worst setup paths              RTL change so far
 C3    Serious   No timing repair reached the routed database: the ECO        The ECO stage routes its changed nets with Metal5 open over  Trial E3 on R5's route: 6,185 nets routed again,
                 stage's route of the changed nets stalled on guides across   the banks, reads the scaled extraction, and joins the chain  29,152 to 0 violations in six passes (E2
-                the macros (trial E2)                                        to the final stage                                           stalled at 360); run R7
+                the macros (trial E2)                                        to the final stage                                           stalled at 360); trial E4 on R7's first route:
+                                                                                                                                          0 violations, antennas in their own session
 C4    Serious   Clock tree: registers on trunk nets (clock slew 921 ps),     Test clock input moved to the tap nearest the mean register  Run R7 global route: test clock input 4.625 ns
                 gated branches not balanced, port skew 0.874 ns in func,     arrival and buffers beside far registers in the              to a 2.364 ns tap, 11 buffers; leaf-only
-                the test clock input on a 21-buffer chain (F8), hclk         global-route stage; leaf-only registers, gated-branch        registers, balance and the clock report open
-                without a buffer of its own                                  balance, hclk buffer and a project clock report are open
-C5    Minor     Hold at bank 0's address inputs (slow), the bist_dout scan   Hold repair in the ECO stage on the scaled extraction,       Trial E3: -0.362 to +0.051 ns at the scaled
-                hops (fast) and shift-mode removal from hresetn              margin 0.05 ns; shift mode through the F8 fix                extraction; shift mode on R7's sign-off
-C6    Minor     94 slew and 9 capacitance misses at slow on long nets        repair_design in the ECO stage on the scaled extraction      Trial E3: 94 to 35 slew, 11 to 8 capacitance
-                between the islands and at bank 7's BIST address pins
+                the test clock input on a 21-buffer chain (F8), hclk         global-route stage; leaf-only registers, gated-branch        registers; E4 in sign-off: shift port skew met,
+                without a buffer of its own                                  balance, hclk buffer and a project clock report are open     func 0.550 ns, clock slew 195 ps; tree open
+C5    Minor     Hold at bank 0's address inputs (slow), the bist_dout scan   Hold repair in the ECO stage on the scaled extraction,       Trial E4 in sign-off: func hold met at every
+                hops (fast) and shift-mode removal from hresetn              margin 0.05 ns; shift mode through the F8 fix                corner, shift hold -0.049 ns, removal -0.077
+C6    Minor     94 slew and 9 capacitance misses at slow on long nets        repair_design in the ECO stage on the scaled extraction      Trial E4 in sign-off: 196 slew, 26 capacitance
+                between the islands and at bank 7's BIST address pins                                                                     misses at slow, the worst on the ECO's buffers
 C7    Minor     CI took 40 to 72 minutes against 20                          CI stops at global placement with the early sign-off and     Clean clone of 9ebe6b2: 10 min 35 s, 5 passed
                                                                              the target check there; the bench's AHB transfers run in     (964c7ff, before the bench change: 32 min)
                                                                              driver processes, so a bench build takes 3.5 minutes
-C8    Minor     The gap to 8.333 ns was not recorded after closure runs      The final stage reports setup at 8.333 ns on the same        Run R7: ``reports/route_8.333.txt``
+C8    Minor     The gap to 8.333 ns was not recorded after closure runs      The final stage reports setup at 8.333 ns on the same        Trial E4: -3.639 ns at 8.333 ns, 274 endpoints
                                                                              database
 ===== ========= ============================================================ ============================================================ ===============================================

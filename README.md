@@ -51,7 +51,8 @@ passed), after the bench's AHB transfers moved into driver processes
 come from the runs named in `runs/index.rst`, on commits aa36270 (RTL),
 303c447 (bench, coverage and mutants), 4f9dd8e (placement and clock tree,
 runs P4 and C2), a1cdbfb (run C3), f4c38e7 and a8f52b5 (run R5 and its
-sign-off), cc907b8 (run R7 to global route) and da580bf (trial E3).
+sign-off), cc907b8 (run R7 to global route), da580bf (trial E3), cac46ad
+(run R7's detailed route and trial E4) and e606a11 (bench).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
