@@ -43,6 +43,6 @@ E4    cac46ad   final            -3.277     -141.0     0.029  --         0     s
 ===== ========= ================ ========== ========== ====== ========== ===== ============= ======================
 
 Continuous integration on a clean clone (``bash .ci/run`` with an empty home
-folder): 32 min 1 s on commit 964c7ff, and 10 min 35 s on commit 9ebe6b2,
-whose bench builds in about 3.5 minutes; both ended ``ci: 5 passed, 0
-failed``.
+folder): 32 min 1 s on commit 964c7ff, 10 min 35 s on commit 9ebe6b2,
+whose bench builds in about 3.5 minutes, and 10 min 10 s on commit b22f097;
+each ended ``ci: 5 passed, 0 failed``.

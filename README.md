@@ -42,7 +42,7 @@ clock slew 195 ps, but setup -3.277 ns (129 endpoints, TNS -141 ns) and
 196 slew and 26 capacitance misses at the slow corner. The worst of these
 are fanout buffers (`buf_1`) that the ECO's `repair_design` added on long
 nets, since the stage times the nets that it adds without wire.
-CI passed on a clean clone of 9ebe6b2 in 10 min 35 s (`bash .ci/run`, 5
+CI passed on a clean clone of b22f097 in 10 min 10 s (`bash .ci/run`, 5
 passed), after the bench's AHB transfers moved into driver processes
 (commit e606a11: a bench build takes about 3.5 minutes instead of 23 to
 27, with the same bench figures, coverage and mutant verdicts).
