@@ -99,8 +99,17 @@ $(FLOW)/droute.sig: $(FLOW)/groute.odb FORCE
 $(FLOW)/extract.sig: $(FLOW)/droute.odb FORCE
 	$(call signature,$(FLOW)/droute.odb flow/extract.tcl flow/names.tcl $(SETTINGS),$(THREADS))
 
-$(FLOW)/eco.sig: $(FLOW)/droute.odb $(FLOW)/droute.spef FORCE
-	$(call signature,$(FLOW)/droute.odb $(FLOW)/droute.spef flow/eco.tcl flow/useful_skew.tcl flow/eco_repairs.tcl flow/clock_repair.tcl flow/macro_clock.tcl flow/config_eco.tcl flow/eco_route.tcl flow/macro_abstract.tcl flow/names.tcl flow/parasitics.tcl flow/wire_rc.tcl $(LATE_SETTINGS),$(DRT_THREADS))
+ECO_SCRIPTS := flow/eco_setup.tcl flow/useful_skew.tcl flow/eco_repairs.tcl flow/clock_repair.tcl flow/macro_clock.tcl \
+               flow/config_eco.tcl flow/eco_route.tcl flow/macro_abstract.tcl flow/names.tcl flow/parasitics.tcl flow/wire_rc.tcl
+
+$(FLOW)/eco_clock.sig: $(FLOW)/droute.odb $(FLOW)/droute.spef FORCE
+	$(call signature,$(FLOW)/droute.odb $(FLOW)/droute.spef flow/eco_clock.tcl $(ECO_SCRIPTS) $(LATE_SETTINGS),$(DRT_THREADS))
+
+$(FLOW)/extract_clock.sig: $(FLOW)/eco_clock.odb FORCE
+	$(call signature,$(FLOW)/eco_clock.odb flow/extract.tcl flow/names.tcl $(SETTINGS),$(THREADS))
+
+$(FLOW)/eco.sig: $(FLOW)/eco_clock.odb $(FLOW)/eco_clock.spef FORCE
+	$(call signature,$(FLOW)/eco_clock.odb $(FLOW)/eco_clock.spef flow/eco.tcl $(ECO_SCRIPTS) $(LATE_SETTINGS),$(DRT_THREADS))
 
 $(FLOW)/eco_finish.sig: $(FLOW)/eco_routed.odb FORCE
 	$(call signature,$(FLOW)/eco_routed.odb flow/eco_finish.tcl flow/eco_route.tcl flow/config_eco.tcl $(LATE_SETTINGS),$(DRT_THREADS))
@@ -158,8 +167,15 @@ $(FLOW)/droute.odb: $(FLOW)/droute.sig
 $(FLOW)/droute.spef: $(FLOW)/extract.sig
 	$(STAGE_ENV) $(OPENROAD) flow/extract.tcl > $(FLOW)/logs/extract.log 2>&1
 
-# Timing and electrical repair on the extracted route; the router threads
-# are the detailed route's.
+# Clock repairs on the extracted route, routed, then extracted again in a
+# process of its own; the router threads are the detailed route's.
+$(FLOW)/eco_clock.odb: $(FLOW)/eco_clock.sig
+	$(STAGE_ENV) THREADS=$(DRT_THREADS) $(OPENROAD) flow/eco_clock.tcl > $(FLOW)/logs/eco_clock.log 2>&1
+
+$(FLOW)/eco_clock.spef: $(FLOW)/extract_clock.sig
+	$(STAGE_ENV) EXTRACT_NAME=eco_clock $(OPENROAD) flow/extract.tcl > $(FLOW)/logs/extract_clock.log 2>&1
+
+# Timing and electrical repair on the extraction of the clock repairs
 $(FLOW)/eco_routed.odb: $(FLOW)/eco.sig
 	$(STAGE_ENV) THREADS=$(DRT_THREADS) $(OPENROAD) flow/eco.tcl > $(FLOW)/logs/eco.log 2>&1
 
@@ -213,7 +229,7 @@ $(FLOW)/reports/place.done: $(FLOW)/report.sig
 ECO_DIR      ?= build/eco
 ECO_PERIOD   := 8.333
 ECO_ENV       = $(STAGE_ENV) OUT_DIR=$(ECO_DIR) CORE_PERIOD=$(ECO_PERIOD) ECO_BASE_DB=$(ECO_BASE_DB)
-ECO_SOURCES  := eco/round.tcl eco/config.tcl eco/budget.tcl flow/useful_skew.tcl flow/config_eco.tcl flow/eco_route.tcl flow/eco_finish.tcl \
+ECO_SOURCES  := eco/round.tcl eco/config.tcl eco/budget.tcl flow/useful_skew.tcl flow/eco_repairs.tcl flow/config_eco.tcl flow/eco_route.tcl flow/eco_finish.tcl \
                 flow/macro_abstract.tcl flow/names.tcl flow/parasitics.tcl flow/wire_rc.tcl $(LATE_SETTINGS)
 ECO_INPUT_1  ?= $(FLOW)/final
 ECO_INPUT_2   = $(ECO_DIR)/round1

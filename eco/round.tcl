@@ -12,6 +12,7 @@ source flow/parasitics.tcl
 source eco/config.tcl
 source eco/budget.tcl
 source flow/useful_skew.tcl
+source flow/eco_repairs.tcl
 
 foreach variable {ECO_ROUND ECO_INPUT ECO_SPEF ECO_OUTPUT ECO_BASE_DB CORE_PERIOD} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
@@ -70,6 +71,7 @@ puts "round $round: $base_count base instances, budget $round_cap ($round_percen
 
 read_checkpoint $input
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 set ::clock_tree_built 1
 set ::scan_enable_free 1
@@ -266,6 +268,11 @@ if {$hold_room > 0} {
   note hold "no budget left for hold repair"
 }
 summary hold
+# SRAM inputs that the hold repair left on a delay cell, or with a slow
+# edge, get a buffer beside the pin (flow/eco_repairs.tcl), as in the
+# base's ECO stage.
+buffer_slow_macro_inputs $block round${round}_macro_input
+summary macro
 
 check_no_register_added $registers
 check_budget [disturbed_now $block $base] $round_cap "repairs"

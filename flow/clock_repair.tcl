@@ -16,6 +16,10 @@ set clock_sink_reach     150.0
 set clock_sink_slew      0.18
 set clock_group_reach    60.0
 set clock_sink_buffer    sg13g2_buf_8
+# With clock_sink_whole_net set, a net that has one such register gets
+# buffers for every register beyond clock_sink_reach, slow or not (the ECO
+# stage sets it, flow/eco_repairs.tcl).
+set clock_sink_whole_net 0
 # The test clock input of the fabric clock multiplexer
 set test_clock_mux       u_hclk_mux.u_cell
 set test_clock_pin       A1
@@ -169,7 +173,7 @@ proc retap_gated_macro_branches {block} {
 # far registers of run R4 (639 buffers) left the incremental global route
 # unable to finish in 45 minutes.
 proc far_clock_sinks {block} {
-  global clock_sink_reach clock_sink_slew clock_group_reach clock_sink_buffer dbu
+  global clock_sink_reach clock_sink_slew clock_group_reach clock_sink_buffer clock_sink_whole_net dbu
   set groups {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -186,6 +190,7 @@ proc far_clock_sinks {block} {
     }
     lassign [$driver getLocation] dx dy
     set far {}
+    set beyond {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set master [$inst getMaster]
@@ -202,6 +207,10 @@ proc far_clock_sinks {block} {
       if {$slew > $clock_sink_slew} {
         lappend far [list $iterm $x $y]
       }
+      lappend beyond [list $iterm $x $y]
+    }
+    if {$clock_sink_whole_net && [llength $far]} {
+      set far $beyond
     }
     # Greedy grouping around the first remaining sink
     while {[llength $far]} {

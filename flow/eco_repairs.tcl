@@ -175,11 +175,17 @@ proc rename_groute_clock_cells {block} {
 # the other registers at 308 ps at typical against sign-off's 150 ps. On
 # R8's route, 0.12 ns picked 354 registers for 313 buffers.
 set eco_clock_sink_slew 0.15
+# On trial E8 the repair buffered the slow registers of a net and left the
+# others on it, and the route of the changed net then slowed those: 27
+# registers behind the g_log clock gates read up to 299 ps at typical. A net
+# with one slow far register now has every far register buffered.
+set eco_clock_sink_whole_net 1
 
 proc eco_clock_repairs {block} {
-  global clock_sink_slew eco_clock_sink_slew
+  global clock_sink_slew eco_clock_sink_slew clock_sink_whole_net eco_clock_sink_whole_net
   retap_test_clock $block
   set clock_sink_slew $eco_clock_sink_slew
+  set clock_sink_whole_net $eco_clock_sink_whole_net
   far_clock_sinks $block
   retap_late_port_leaves $block
 }
@@ -196,10 +202,32 @@ proc eco_clock_repairs {block} {
 # nets were routed.
 set macro_input_slew   0.40
 set macro_input_buffer sg13g2_buf_4
+# The stage buffers SRAM inputs after its hold repair, and an input that a
+# delay cell drives gets a buffer whatever its slew: on trial E8 the hold
+# repair's dlygate4sd3_1 cells, placed about 80 um from bank 6's address
+# pins after the earlier buffering, drove A_ADDR[5] and A_ADDR[3] at 0.755
+# and 0.619 ns once routed.
+set macro_input_weak   {sg13g2_dlygate4sd*}
 
-proc buffer_slow_macro_inputs {block} {
+proc weak_driver {net} {
+  global macro_input_weak
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach pattern $macro_input_weak {
+        if {[string match $pattern [[[$iterm getInst] getMaster] getName]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# New cells and nets are named from prefix.
+proc buffer_slow_macro_inputs {block {prefix eco_macro_input}} {
   global macro_input_slew macro_input_buffer dbu
   set buffered 0
+  set weak 0
   set worst 0.0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -217,7 +245,9 @@ proc buffer_slow_macro_inputs {block} {
       }
       set vertex [lindex [$pin vertices] 0]
       set slew [sta::time_sta_ui [expr {max([$vertex slew rise max], [$vertex slew fall max])}]]
-      if {$slew <= $macro_input_slew} {
+      if {[weak_driver [$iterm getNet]]} {
+        incr weak
+      } elseif {$slew <= $macro_input_slew} {
         continue
       }
       set worst [expr {max($worst, $slew)}]
@@ -225,12 +255,12 @@ proc buffer_slow_macro_inputs {block} {
       set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
       set y [expr {[$box yMin] / double($dbu) - 4.0}]
       insert_buffer -buffer_cell $macro_input_buffer -load_pins [list $name] -location [list $x $y] \
-        -buffer_name eco_macro_input_$buffered -net_name eco_macro_input_net_$buffered
+        -buffer_name ${prefix}_$buffered -net_name ${prefix}_net_$buffered
       incr buffered
     }
   }
-  note macro [format "SRAM inputs over %.2f ns at the slow corner buffered: %d (worst %.3f ns)" \
-    $macro_input_slew $buffered $worst]
+  note macro [format "SRAM inputs over %.2f ns at the slow corner or driven by a delay cell buffered: %d, %d of them by a delay cell (worst %.3f ns)" \
+    $macro_input_slew $buffered $weak $worst]
   return $buffered
 }
 
@@ -252,74 +282,23 @@ set scan_hop_cell      sg13g2_dlygate4sd3_1
 set scan_hop_cells     2
 set scan_input_pin     SCD
 
-# The register that drives a net, through buffers, inverters and delay
-# cells (the hold repair's), or the empty string.
-proc driving_register {net} {
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    if {[[$driver getMaster] isSequential]} {
-      return $driver
-    }
-    if {![regexp {^sg13g2_(buf|inv|dlygate4sd[123])_} [[$driver getMaster] getName]]} {
-      return ""
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
-
-# The functional clock of a register: hclk where hclk reaches its clock
-# pin, clk_core where that does, else the empty string.
-proc register_clock {inst} {
-  set pin "[$inst getName]/$useful_skew::clock_pin"
-  foreach clock {hclk clk_core} {
-    if {[clock_pin_arrival $pin $clock slow] ne ""} {
-      return $clock
-    }
-  }
-  return ""
-}
-
 proc delay_cross_domain_scan_hops {block} {
   global scan_hop_cell scan_hop_cells scan_input_pin
-  set hops {}
-  foreach inst [$block getInsts] {
-    set input [$inst findITerm $scan_input_pin]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      continue
-    }
-    set launch [driving_register [$input getNet]]
-    if {$launch eq ""} {
-      continue
-    }
-    set capture_clock [register_clock $inst]
-    set launch_clock  [register_clock $launch]
-    if {$capture_clock ne "" && $launch_clock ne "" && $capture_clock ne $launch_clock} {
-      lappend hops [list $inst $launch $launch_clock $capture_clock]
-    }
-  }
+  set hops [useful_skew::scan_hops $block]
   set count 0
   foreach hop $hops {
     lassign $hop inst launch launch_clock capture_clock
     set pin "[$inst getName]/$scan_input_pin"
     set box [[$inst findITerm $scan_input_pin] getBBox]
     for {set n 0} {$n < $scan_hop_cells} {incr n} {
-      insert_buffer -buffer_cell $scan_hop_cell -load_pins [list $pin] \
+      insert_buffer -buffer_cell $scan_hop_cell -load_pins [list [sta::find_pin $pin]] \
         -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
         -buffer_name eco_scan_hop_${count}_$n -net_name eco_scan_hop_net_${count}_$n
     }
     note scan [format "hop %s (%s) to %s (%s): %d delay cells" \
-      [$launch getName] $launch_clock [$inst getName] $capture_clock $scan_hop_cells]
+      [$launch getName] [join $launch_clock ,] [$inst getName] [join $capture_clock ,] $scan_hop_cells]
     incr count
   }
-  note scan "scan hops between hclk and clk_core registers delayed: $count"
+  note scan "scan hops between clocks delayed: $count"
   return $count
 }

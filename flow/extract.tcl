@@ -11,8 +11,14 @@
 source flow/load.tcl
 source flow/names.tcl
 
-read_checkpoint $out_dir/droute.odb
+# EXTRACT_NAME names another routed checkpoint of the folder, written to
+# a SPEF of the same name (eco_clock, the ECO's clock stage).
+set name droute
+if {[info exists ::env(EXTRACT_NAME)] && $::env(EXTRACT_NAME) ne ""} {
+  set name $::env(EXTRACT_NAME)
+}
+read_checkpoint $out_dir/$name.odb
 puts "nets and instances renamed: [clean_escaped_names [ord::get_db_block]]"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/droute.spef
+write_spef $out_dir/$name.spef

@@ -49,9 +49,10 @@ set skew_passes       3
 # controls are not port paths in the functional mode.
 set skew_quiet_ports  {clk_core hclk hresetn scan_en test_mode}
 
-# The clock pin of the kit's flip-flops
+# The clock pin and the scan input of the kit's flip-flops
 namespace eval useful_skew {
   variable clock_pin CLK
+  variable scan_pin  SCD
 }
 
 # Leaves of the tree: {buffer_instance {register_instances}}, for each buffer
@@ -60,6 +61,18 @@ namespace eval useful_skew {
 proc useful_skew::leaves {block} {
   set ports [useful_skew::port_registers $block]
   note useful_skew "registers on port paths, left alone: [dict size $ports]"
+  # The capture register of a scan hop between clocks is timed for hold
+  # only in shift mode, which the functional constraints read here do not
+  # describe, so its leaf is left alone as well: on trial E8 three delay
+  # cells (0.89 ns at the slow corner) ahead of u_cfg.response_clk's leaf
+  # set sign-off's shift hold miss of -0.473 ns on the hop from
+  # hold_addr[6] to resp_rdata[0].
+  set hops 0
+  foreach hop [useful_skew::scan_hops $block] {
+    dict set ports [useful_skew::key [[lindex $hop 0] getName]] 1
+    incr hops
+  }
+  note useful_skew "capture registers of scan hops between clocks, left alone: $hops"
   set leaves {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -160,6 +173,73 @@ proc useful_skew::port_registers {block} {
     }
   }
   return $registers
+}
+
+# The register that drives a net, through buffers, inverters and delay
+# cells (the hold repair's), or the empty string.
+proc useful_skew::driving_register {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[[$driver getMaster] isSequential]} {
+      return $driver
+    }
+    if {![regexp {^sg13g2_(buf|inv|dlygate4sd[123])_} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# The names of the clocks that reach a register's clock pin, as the timer
+# propagates them with the constraints read, sorted. The clock arrival
+# search that an earlier version read here returned nothing for a pin
+# until the timer had been updated, so trial E8 found no hop at all.
+proc useful_skew::register_clocks {inst} {
+  set pin [sta::find_pin "[$inst getName]/$useful_skew::clock_pin"]
+  if {$pin eq "NULL" || $pin eq ""} {
+    return {}
+  }
+  set names {}
+  foreach clock [get_property $pin clocks] {
+    lappend names [$clock name]
+  }
+  return [lsort -unique $names]
+}
+
+# Scan hops between clocks: flip-flops whose scan input a register of
+# other clocks drives. Returns {capture launch launch_clocks capture_clocks}
+# for each.
+proc useful_skew::scan_hops {block} {
+  sta::worst_slack_cmd max
+  set hops {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set input [$inst findITerm $useful_skew::scan_pin]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    set launch [useful_skew::driving_register [$input getNet]]
+    if {$launch eq ""} {
+      continue
+    }
+    set capture_clocks [useful_skew::register_clocks $inst]
+    set launch_clocks  [useful_skew::register_clocks $launch]
+    if {[llength $capture_clocks] && [llength $launch_clocks] && $capture_clocks ne $launch_clocks} {
+      lappend hops [list $inst $launch $launch_clocks $capture_clocks]
+    }
+  }
+  return $hops
 }
 
 # Worst slack of a pin over the corners, or the empty string where no path
