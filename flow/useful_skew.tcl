@@ -210,7 +210,7 @@ proc useful_skew::register_clocks {inst} {
   }
   set names {}
   foreach clock [get_property $pin clocks] {
-    lappend names [$clock name]
+    lappend names [sta::get_name $clock]
   }
   return [lsort -unique $names]
 }
