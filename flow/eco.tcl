@@ -56,7 +56,7 @@ repair_timing -hold -hold_margin $eco_hold_margin \
 summary hold
 # SRAM inputs after the hold repair, so that none is left on one of its
 # delay cells (flow/eco_repairs.tcl)
-buffer_slow_macro_inputs $block
+buffer_slow_macro_inputs $block $before
 summary macro
 
 # ----------------------------------------------------------------------------

@@ -203,16 +203,20 @@ proc eco_clock_repairs {block} {
 set macro_input_slew   0.40
 set macro_input_buffer sg13g2_buf_4
 # The stage buffers SRAM inputs after its hold repair, and an input that a
-# delay cell drives gets a buffer whatever its slew: on trial E8 the hold
-# repair's dlygate4sd3_1 cells, placed about 80 um from bank 6's address
-# pins after the earlier buffering, drove A_ADDR[5] and A_ADDR[3] at 0.755
-# and 0.619 ns once routed.
+# delay cell of that repair drives gets a buffer whatever its estimated
+# slew: on trial E8 the hold repair's dlygate4sd3_1 cells, placed about
+# 80 um from bank 6's address pins after the earlier buffering, drove
+# A_ADDR[5] and A_ADDR[3] at 0.755 and 0.619 ns once routed. Delay cells
+# that the routed database already had are timed on the extraction and
+# judged by their slew alone (453 drove SRAM inputs on run R8's route).
 set macro_input_weak   {sg13g2_dlygate4sd*}
 
-proc weak_driver {net} {
+# Whether a delay cell that is not in the cell snapshot before drives the
+# net.
+proc new_weak_driver {net before} {
   global macro_input_weak
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
+    if {[$iterm isOutputSignal] && ![dict exists $before [[$iterm getInst] getName]]} {
       foreach pattern $macro_input_weak {
         if {[string match $pattern [[[$iterm getInst] getMaster] getName]]} {
           return 1
@@ -223,8 +227,9 @@ proc weak_driver {net} {
   return 0
 }
 
-# New cells and nets are named from prefix.
-proc buffer_slow_macro_inputs {block {prefix eco_macro_input}} {
+# before is the stage's cell snapshot (flow/eco_route.tcl); new cells and
+# nets are named from prefix.
+proc buffer_slow_macro_inputs {block before {prefix eco_macro_input}} {
   global macro_input_slew macro_input_buffer dbu
   set buffered 0
   set weak 0
@@ -245,7 +250,7 @@ proc buffer_slow_macro_inputs {block {prefix eco_macro_input}} {
       }
       set vertex [lindex [$pin vertices] 0]
       set slew [sta::time_sta_ui [expr {max([$vertex slew rise max], [$vertex slew fall max])}]]
-      if {[weak_driver [$iterm getNet]]} {
+      if {[new_weak_driver [$iterm getNet] $before]} {
         incr weak
       } elseif {$slew <= $macro_input_slew} {
         continue
@@ -259,7 +264,7 @@ proc buffer_slow_macro_inputs {block {prefix eco_macro_input}} {
       incr buffered
     }
   }
-  note macro [format "SRAM inputs over %.2f ns at the slow corner or driven by a delay cell buffered: %d, %d of them by a delay cell (worst %.3f ns)" \
+  note macro [format "SRAM inputs over %.2f ns at the slow corner or driven by a new delay cell buffered: %d, %d of them by a new delay cell (worst %.3f ns)" \
     $macro_input_slew $buffered $weak $worst]
   return $buffered
 }
