@@ -10,7 +10,7 @@ RTL_LIST     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("
 
 FLOW         ?= build/flow
 DRT_THREADS  ?= 12
-FINAL_INPUT  ?= eco
+FINAL_INPUT  ?= eco_last
 PYTHON_EXE   ?= python3
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -114,6 +114,15 @@ $(FLOW)/eco.sig: $(FLOW)/eco_clock.odb $(FLOW)/eco_clock.spef FORCE
 $(FLOW)/eco_finish.sig: $(FLOW)/eco_routed.odb FORCE
 	$(call signature,$(FLOW)/eco_routed.odb flow/eco_finish.tcl flow/eco_route.tcl flow/config_eco.tcl $(LATE_SETTINGS),$(DRT_THREADS))
 
+$(FLOW)/extract_eco.sig: $(FLOW)/eco.odb FORCE
+	$(call signature,$(FLOW)/eco.odb flow/extract.tcl flow/names.tcl $(SETTINGS),$(THREADS))
+
+$(FLOW)/eco_last.sig: $(FLOW)/eco.odb $(FLOW)/eco.spef FORCE
+	$(call signature,$(FLOW)/eco.odb $(FLOW)/eco.spef flow/eco_last.tcl $(ECO_SCRIPTS) $(LATE_SETTINGS),$(DRT_THREADS))
+
+$(FLOW)/eco_last_finish.sig: $(FLOW)/eco_last_routed.odb FORCE
+	$(call signature,$(FLOW)/eco_last_routed.odb flow/eco_finish.tcl flow/eco_route.tcl flow/config_eco.tcl $(LATE_SETTINGS),$(DRT_THREADS))
+
 $(FLOW)/final.sig: $(FLOW)/$(FINAL_INPUT).odb FORCE
 	$(call signature,$(FLOW)/$(FINAL_INPUT).odb flow/final.tcl flow/names.tcl flow/parasitics.tcl $(LATE_SETTINGS),$(THREADS))
 
@@ -183,6 +192,18 @@ $(FLOW)/eco_routed.odb: $(FLOW)/eco.sig
 $(FLOW)/eco.odb: $(FLOW)/eco_finish.sig
 	$(STAGE_ENV) THREADS=$(DRT_THREADS) FINISH_INPUT=$(FLOW)/eco_routed.odb FINISH_OUTPUT=$@ \
 	  $(OPENROAD) flow/eco_finish.tcl > $(FLOW)/logs/eco_finish.log 2>&1
+
+# The last repair pass on the ECO stage's route: its extraction, sizing for
+# setup, hold, the route of the changed nets, then antenna rounds and fill
+$(FLOW)/eco.spef: $(FLOW)/extract_eco.sig
+	$(STAGE_ENV) EXTRACT_NAME=eco $(OPENROAD) flow/extract.tcl > $(FLOW)/logs/extract_eco.log 2>&1
+
+$(FLOW)/eco_last_routed.odb: $(FLOW)/eco_last.sig
+	$(STAGE_ENV) THREADS=$(DRT_THREADS) $(OPENROAD) flow/eco_last.tcl > $(FLOW)/logs/eco_last.log 2>&1
+
+$(FLOW)/eco_last.odb: $(FLOW)/eco_last_finish.sig
+	$(STAGE_ENV) THREADS=$(DRT_THREADS) FINISH_INPUT=$(FLOW)/eco_last_routed.odb FINISH_OUTPUT=$@ \
+	  $(OPENROAD) flow/eco_finish.tcl > $(FLOW)/logs/eco_last_finish.log 2>&1
 
 $(FLOW)/final.odb: $(FLOW)/final.sig
 	$(STAGE_ENV) FINAL_INPUT=$(FINAL_INPUT).odb $(OPENROAD) flow/final.tcl > $(FLOW)/logs/final.log 2>&1

@@ -1,0 +1,37 @@
+# ----------------------------------------------------------------------------
+# eco_last.tcl: last timing repair on the ECO stage's routed database
+# ----------------------------------------------------------------------------
+
+# Reads eco.odb (the ECO stage after its antenna rounds and fill) and its
+# extraction eco.spef, writes eco_last_routed.odb for another pass of
+# antenna rounds (flow/eco_finish.tcl). The ECO stage's repairs are timed on
+# the placement estimate of the nets that they change, and the route of
+# those nets took back what they gained on the lookups of finding C2: on
+# trial E8 the setup repair ended at +0.144 ns on the estimate and the final
+# extraction read -0.174 ns (3 endpoints). This pass sees that extraction
+# and changes far fewer nets: it only resizes cells for setup, then repairs
+# hold and buffers SRAM inputs as the ECO stage does.
+
+source flow/eco_setup.tcl
+
+eco_open $out_dir/eco.odb $out_dir/eco.spef eco_last $report_dir/eco_last_summary.txt
+summary before
+tee -file $report_dir/eco_last_before.txt -quiet {report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap fanout}}
+tee -file $report_dir/eco_last_before.txt -quiet -append {report_checks -corner fast -path_delay min -group_path_count 5 -fields {slew cap fanout}}
+
+set before [cell_snapshot $block]
+global_route -start_incremental -allow_congestion -congestion_iterations $eco_congestion_iterations
+
+set_dont_use [get_lib_cells [lmap cell $eco_design_dont_use {string cat */ $cell}]]
+repair_design -max_utilization $eco_max_utilization -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+unset_dont_use [get_lib_cells [lmap cell $eco_design_dont_use {string cat */ $cell}]]
+summary design
+repair_timing -setup -sequence sizeup -setup_margin $eco_setup_margin -skip_last_gasp \
+  -max_iterations $eco_max_iterations -repair_tns $eco_repair_tns
+summary setup
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_max_buffer_pct
+summary hold
+buffer_slow_macro_inputs $block $before eco_last_macro_input
+summary macro
+
+eco_route_and_write $before eco_last $out_dir/eco_last_routed.odb
