@@ -190,6 +190,47 @@ proc eco_clock_repairs {block} {
   retap_late_port_leaves $block
 }
 
+# The test clock tap is the tree net that comes closest to the core mean,
+# and the nets lie in steps of about 0.1 ns: on R8's route the chosen tap
+# gives the fabric registers in shift mode 0.115 ns before the core mean at
+# the slow corner, and sign-off's shift mode found output hold -0.015 ns at
+# the fast corner on 11 ahb_hrdata ports on trial E8, whose output budget
+# starts at the mean. Where the fabric would arrive earlier than the mean
+# by more than the smallest delay worth a cell (flow/useful_skew.tcl), the
+# largest delay cell within that gap goes ahead of the test clock branch
+# buffer. The functional mode does not time the multiplexer's test input.
+proc trim_test_clock {block} {
+  global test_clock_mux test_clock_pin skew_min_delay
+  set corner slow
+  set core_mean   [mean_of clk_core $corner]
+  set fabric_mean [mean_of hclk $corner]
+  set at_a0       [clock_pin_arrival "$test_clock_mux/A0" hclk $corner]
+  set at_a1       [clock_pin_arrival "$test_clock_mux/$test_clock_pin" clk_core $corner]
+  if {$at_a0 eq "" || $at_a1 eq ""} {
+    fail "no clock arrival at the fabric clock multiplexer"
+  }
+  set expected [expr {$at_a1 + $fabric_mean - $at_a0}]
+  set early    [expr {($core_mean - $expected) * 1e9}]
+  set mux [$block findInst $test_clock_mux]
+  set branch [[[$mux findITerm $test_clock_pin] getNet] getITerms]
+  set buffer ""
+  foreach iterm $branch {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  set choice [useful_skew::cell_within $early]
+  if {$early < $skew_min_delay || $choice eq "" || $buffer eq ""} {
+    note clock [format "test clock: fabric in shift mode %.3f ns before the core mean, left" $early]
+    return 0
+  }
+  lassign $choice cell delay
+  useful_skew::insert_delay $block $buffer $cell eco_test_clock 0
+  note clock [format "test clock: fabric in shift mode %.3f ns before the core mean, %s (%.2f ns) ahead of %s" \
+    $early $cell $delay [$buffer getName]]
+  return 1
+}
+
 # ----------------------------------------------------------------------------
 # SRAM inputs with a slow edge
 # ----------------------------------------------------------------------------
