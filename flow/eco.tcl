@@ -33,7 +33,7 @@ global_route -start_incremental -allow_congestion -congestion_iterations $eco_co
 set_dont_use [get_lib_cells [lmap cell $eco_design_dont_use {string cat */ $cell}]]
 repair_design -max_utilization $eco_max_utilization -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 unset_dont_use [get_lib_cells [lmap cell $eco_design_dont_use {string cat */ $cell}]]
-delay_cross_domain_scan_hops $block
+delay_clock_hops $block eco_scan_hop
 summary design
 # Useful skew: the routed tree spreads the register arrivals over about
 # 0.9 ns between its leaves (run R8), and the worst paths launch late and

@@ -22,8 +22,10 @@ tee -file $report_dir/eco_last_before.txt -quiet -append {report_checks -corner 
 set before [cell_snapshot $block]
 global_route -start_incremental -allow_congestion -congestion_iterations $eco_congestion_iterations
 
-# The test clock tap's step (flow/eco_repairs.tcl), on the routed clock
+# The test clock tap's step and the hops between clocks that have no delay
+# cell yet (flow/eco_repairs.tcl)
 trim_test_clock $block
+delay_clock_hops $block eco_last_hop
 
 set_dont_use [get_lib_cells [lmap cell $eco_design_dont_use {string cat */ $cell}]]
 repair_design -max_utilization $eco_max_utilization -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin

@@ -311,40 +311,54 @@ proc buffer_slow_macro_inputs {block before {prefix eco_macro_input}} {
 }
 
 # ----------------------------------------------------------------------------
-# Scan hops between the fabric and the core
+# Hops between the fabric and the core
 # ----------------------------------------------------------------------------
 
 # In shift mode the fabric registers are clocked from the core tree through
-# the fabric clock multiplexer, so a scan hop between a fabric register and
-# a core register is timed for hold there. The flow's functional
-# constraints see the hop as a crossing between hclk and clk_core without a
-# hold check, so no hold repair of the flow sees it: on trial E7 the hop
-# from hold_addr[6] to resp_rdata[0] missed hold by 0.462 ns at the slow
-# corner and 0.371 ns at the fast one in sign-off's shift mode. Each such
-# hop gets scan_hop_cells delay cells ahead of its scan input (about 0.5 ns
-# each at the slow corner and 0.25 ns at the fast one); shift runs at 40 ns
-# and the functional bound on the crossing is one core period.
-set scan_hop_cell      sg13g2_dlygate4sd3_1
-set scan_hop_cells     2
-set scan_input_pin     SCD
+# the fabric clock multiplexer, so a hop between a fabric register and a
+# core register, along a scan chain or into a synchronizer, is timed for
+# hold there. The flow's functional constraints see the hop as a crossing
+# between hclk and clk_core without a hold check, so no hold repair of the
+# flow sees it: on trial E7 the scan hop from hold_addr[6] to resp_rdata[0]
+# missed hold by 0.462 ns at the slow corner and 0.371 ns at the fast one
+# in sign-off's shift mode, and on trial E9 the data input of
+# u_cfg.u_sync_req.stage1 by 0.106 ns at the fast one. Each such hop gets
+# hop_delay_cells delay cells ahead of its input (about 0.5 ns each at the
+# slow corner and 0.25 ns at the fast one); shift runs at 40 ns and the
+# functional bound on the crossing is one core period. An input that a
+# delay cell already drives is left as it is, so that the step can run
+# again on a database that has them.
+set hop_delay_cell     sg13g2_dlygate4sd3_1
+set hop_delay_cells    2
 
-proc delay_cross_domain_scan_hops {block} {
-  global scan_hop_cell scan_hop_cells scan_input_pin
-  set hops [useful_skew::scan_hops $block]
+proc delay_clock_hops {block prefix} {
+  global hop_delay_cell hop_delay_cells
   set count 0
-  foreach hop $hops {
-    lassign $hop inst launch launch_clock capture_clock
-    set pin "[$inst getName]/$scan_input_pin"
-    set box [[$inst findITerm $scan_input_pin] getBBox]
-    for {set n 0} {$n < $scan_hop_cells} {incr n} {
-      insert_buffer -buffer_cell $scan_hop_cell -load_pins [list [sta::find_pin $pin]] \
-        -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
-        -buffer_name eco_scan_hop_${count}_$n -net_name eco_scan_hop_net_${count}_$n
+  set kept 0
+  foreach hop [useful_skew::clock_hops $block] {
+    lassign $hop inst launch launch_clocks capture_clocks pin_name
+    set iterm [$inst findITerm $pin_name]
+    set driven_by_delay 0
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal] && [string match sg13g2_dlygate* [[[$other getInst] getMaster] getName]]} {
+        set driven_by_delay 1
+      }
     }
-    note scan [format "hop %s (%s) to %s (%s): %d delay cells" \
-      [$launch getName] [join $launch_clock ,] [$inst getName] [join $capture_clock ,] $scan_hop_cells]
+    if {$driven_by_delay} {
+      incr kept
+      continue
+    }
+    set pin "[$inst getName]/$pin_name"
+    set box [$iterm getBBox]
+    for {set n 0} {$n < $hop_delay_cells} {incr n} {
+      insert_buffer -buffer_cell $hop_delay_cell -load_pins [list [sta::find_pin $pin]] \
+        -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+        -buffer_name ${prefix}_${count}_$n -net_name ${prefix}_net_${count}_$n
+    }
+    note hops [format "hop %s (%s) to %s (%s): %d delay cells" \
+      [$launch getName] [join $launch_clocks ,] $pin [join $capture_clocks ,] $hop_delay_cells]
     incr count
   }
-  note scan "scan hops between clocks delayed: $count"
+  note hops "hops between clocks delayed: $count; already behind a delay cell: $kept"
   return $count
 }

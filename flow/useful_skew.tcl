@@ -49,10 +49,12 @@ set skew_passes       3
 # controls are not port paths in the functional mode.
 set skew_quiet_ports  {clk_core hclk hresetn scan_en test_mode}
 
-# The clock pin and the scan input of the kit's flip-flops
+# The clock pin of the kit's flip-flops, and the inputs at which a register
+# of one clock can drive a register of the other: the scan input along the
+# chains, and the data input of the synchronizers and hold registers
 namespace eval useful_skew {
   variable clock_pin CLK
-  variable scan_pin  SCD
+  variable hop_pins  {SCD D}
 }
 
 # Leaves of the tree: {buffer_instance {register_instances}}, for each buffer
@@ -61,18 +63,18 @@ namespace eval useful_skew {
 proc useful_skew::leaves {block} {
   set ports [useful_skew::port_registers $block]
   note useful_skew "registers on port paths, left alone: [dict size $ports]"
-  # The capture register of a scan hop between clocks is timed for hold
-  # only in shift mode, which the functional constraints read here do not
+  # The capture register of a hop between clocks is timed for hold only in
+  # shift mode, which the functional constraints read here do not
   # describe, so its leaf is left alone as well: on trial E8 three delay
   # cells (0.89 ns at the slow corner) ahead of u_cfg.response_clk's leaf
-  # set sign-off's shift hold miss of -0.473 ns on the hop from
+  # set sign-off's shift hold miss of -0.473 ns on the scan hop from
   # hold_addr[6] to resp_rdata[0].
   set hops 0
-  foreach hop [useful_skew::scan_hops $block] {
+  foreach hop [useful_skew::clock_hops $block] {
     dict set ports [useful_skew::key [[lindex $hop 0] getName]] 1
     incr hops
   }
-  note useful_skew "capture registers of scan hops between clocks, left alone: $hops"
+  note useful_skew "capture registers of hops between clocks, left alone: $hops"
   set leaves {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -215,28 +217,36 @@ proc useful_skew::register_clocks {inst} {
   return [lsort -unique $names]
 }
 
-# Scan hops between clocks: flip-flops whose scan input a register of
-# other clocks drives. Returns {capture launch launch_clocks capture_clocks}
-# for each.
-proc useful_skew::scan_hops {block} {
+# Hops between clocks: flip-flop inputs (hop_pins) that a register of other
+# clocks drives, through buffers, inverters and delay cells only. Returns
+# {capture launch launch_clocks capture_clocks pin} for each. Trial E9's
+# shift mode missed hold by -0.106 ns at the fast corner on the data input
+# of the request synchronizer (req to u_cfg.u_sync_req.stage1), which the
+# scan input alone did not find.
+proc useful_skew::clock_hops {block} {
   sta::worst_slack_cmd max
   set hops {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isSequential]} {
       continue
     }
-    set input [$inst findITerm $useful_skew::scan_pin]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      continue
-    }
-    set launch [useful_skew::driving_register [$input getNet]]
-    if {$launch eq ""} {
-      continue
-    }
-    set capture_clocks [useful_skew::register_clocks $inst]
-    set launch_clocks  [useful_skew::register_clocks $launch]
-    if {[llength $capture_clocks] && [llength $launch_clocks] && $capture_clocks ne $launch_clocks} {
-      lappend hops [list $inst $launch $launch_clocks $capture_clocks]
+    set capture_clocks ""
+    foreach pin $useful_skew::hop_pins {
+      set input [$inst findITerm $pin]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        continue
+      }
+      set launch [useful_skew::driving_register [$input getNet]]
+      if {$launch eq ""} {
+        continue
+      }
+      if {$capture_clocks eq ""} {
+        set capture_clocks [useful_skew::register_clocks $inst]
+      }
+      set launch_clocks [useful_skew::register_clocks $launch]
+      if {[llength $capture_clocks] && [llength $launch_clocks] && $capture_clocks ne $launch_clocks} {
+        lappend hops [list $inst $launch $launch_clocks $capture_clocks $pin]
+      }
     }
   }
   return $hops
