@@ -57,6 +57,12 @@ set eco_skew_cells       300
 # lost to the routed extraction: 0.34 ns of setup in round 1's trial RT1,
 # 0.15 to 0.19 ns in the base's ECO stage (flow/config_eco.tcl), and hold
 # ended 0.02 to 0.04 ns under its margin.
+# SRAM inputs whose slew at the slow corner exceeds this bound get a buffer
+# after the hold repair (flow/eco_repairs.tcl). The base's ECO stage uses
+# 0.40 ns for nets timed on the estimate; a round reads the extraction, and
+# at 0.40 ns round 1 of trial RT3 buffered 137 inputs for their slew where
+# E7's sign-off had found 2 over the SRAM's limit of 0.595 ns.
+set eco_macro_input_slew 0.55
 set eco_setup_margin     0.25
 set eco_hold_margin      0.08
 set eco_passes           5

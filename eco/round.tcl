@@ -271,7 +271,7 @@ summary hold
 # SRAM inputs that the hold repair left on a delay cell, or with a slow
 # edge, get a buffer beside the pin (flow/eco_repairs.tcl), as in the
 # base's ECO stage.
-buffer_slow_macro_inputs $block $before round${round}_macro_input
+buffer_slow_macro_inputs $block $before round${round}_macro_input $eco_macro_input_slew
 summary macro
 
 check_no_register_added $registers

@@ -269,9 +269,12 @@ proc new_weak_driver {net before} {
 }
 
 # before is the stage's cell snapshot (flow/eco_route.tcl); new cells and
-# nets are named from prefix.
-proc buffer_slow_macro_inputs {block before {prefix eco_macro_input}} {
+# nets are named from prefix; bound replaces macro_input_slew.
+proc buffer_slow_macro_inputs {block before {prefix eco_macro_input} {bound ""}} {
   global macro_input_slew macro_input_buffer dbu
+  if {$bound eq ""} {
+    set bound $macro_input_slew
+  }
   set buffered 0
   set weak 0
   set worst 0.0
@@ -293,7 +296,7 @@ proc buffer_slow_macro_inputs {block before {prefix eco_macro_input}} {
       set slew [sta::time_sta_ui [expr {max([$vertex slew rise max], [$vertex slew fall max])}]]
       if {[new_weak_driver [$iterm getNet] $before]} {
         incr weak
-      } elseif {$slew <= $macro_input_slew} {
+      } elseif {$slew <= $bound} {
         continue
       }
       set worst [expr {max($worst, $slew)}]
@@ -306,7 +309,7 @@ proc buffer_slow_macro_inputs {block before {prefix eco_macro_input}} {
     }
   }
   note macro [format "SRAM inputs over %.2f ns at the slow corner or driven by a new delay cell buffered: %d, %d of them by a new delay cell (worst %.3f ns)" \
-    $macro_input_slew $buffered $weak $worst]
+    $bound $buffered $weak $worst]
   return $buffered
 }
 
