@@ -217,8 +217,49 @@ proc useful_skew::register_clocks {inst} {
   return [lsort -unique $names]
 }
 
+# Whether a register's output drives only data inputs of flip-flops, through
+# buffers and inverters: the first stage of a synchronizer.
+proc useful_skew::feeds_registers_only {inst} {
+  set output [$inst findITerm Q]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  set nets [list [$output getNet]]
+  set loads 0
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {[llength [$net getBTerms]]} {
+        return 0
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        set master [$load getMaster]
+        if {[$master isSequential] && [[$iterm getMTerm] getName] in {D SCD}} {
+          incr loads
+        } elseif {[regexp {^sg13g2_(buf|inv|dlygate4sd[123])_} [$master getName]]} {
+          lappend next [[$load findITerm [expr {[string match sg13g2_inv_* [$master getName]] ? "Y" : "X"}]] getNet]
+        } else {
+          return 0
+        }
+      }
+    }
+    set nets $next
+  }
+  return [expr {$loads > 0 && ![llength $nets]}]
+}
+
 # Hops between clocks: flip-flop inputs (hop_pins) that a register of other
-# clocks drives, through buffers, inverters and delay cells only. Returns
+# clocks drives, through buffers, inverters and delay cells only. A data
+# input counts only where the capturing register is a synchronizer's first
+# stage: the configuration registers take their data straight from the
+# fabric's write holding register too, and a search without that limit
+# found 950 hops on trial E10's database and gave them 1,900 delay cells
+# (trial E11, stopped), where E10 missed shift hold on the synchronizer
+# alone. Returns
 # {capture launch launch_clocks capture_clocks pin} for each. Trial E9's
 # shift mode missed hold by -0.106 ns at the fast corner on the data input
 # of the request synchronizer (req to u_cfg.u_sync_req.stage1), which the
@@ -234,6 +275,9 @@ proc useful_skew::clock_hops {block} {
     foreach pin $useful_skew::hop_pins {
       set input [$inst findITerm $pin]
       if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        continue
+      }
+      if {$pin ne "SCD" && ![useful_skew::feeds_registers_only $inst]} {
         continue
       }
       set launch [useful_skew::driving_register [$input getNet]]
