@@ -16,55 +16,64 @@ made it. The run records lie in ``runs/``, listed in ``runs/index.rst``.
 1. Base closure by class
 ========================
 
-The last full sign-off run of the base before this note's trials is run
-R5's. Later runs and trials were judged by sign-off's timing groups
-(parasitics, corners, slack, clocks, electrical) or by the flow's own
-reports on the scaled extraction, which read within 0.01 ns of sign-off on
-R5's route. The best base is trial E7: run R8's route (commit 57c1d80 to
-its detailed route) with the ECO stage of commit 69610bf, built by make.
+The last full sign-off runs of the base are run R5's, trial E7's and
+trial E9's (see below). Trial E10 was judged by sign-off's timing groups
+(slack, clocks, electrical), which read the same extraction and corners as
+the full run. The best base is trial E10: run R8's route (commit 57c1d80 to
+its detailed route) with the ECO clock and data stages of commit 953dead
+(E9) and the last pass of commit 989dbb8, built by make (record
+``runs/closure-e9.rst``).
 
 =================== ========================= ========================= ===============================
-Class               R5, full sign-off         E7, sign-off's groups     Cause and fix
+Class               R5, full sign-off         E10, sign-off's groups    Cause and fix
 =================== ========================= ========================= ===============================
-Setup, slow         -3.015 ns, 408 endpoints  -0.210 ns, 5 endpoints,   Estimates before the route
-                                              TNS -0.583 ns (R8:        missed the extraction (C1);
-                                              -0.620 ns, E6: -0.324)    repair on the routed database
+Setup, slow         -3.015 ns, 408 endpoints  -0.041 ns, 2 endpoints,   Estimates before the route
+                                              TNS -0.049 ns (E7:        missed the extraction (C1);
+                                              -0.210 ns, E9: -0.235)    repair on the routed database
                                                                         (C3); useful skew between the
                                                                         routed tree's leaves (E6);
-                                                                        margins from measured losses.
-                                                                        Left: the logarithm lookups
-                                                                        (C2), 0.30 ns lost from the
-                                                                        estimate to the route
-Hold, func          -0.370 ns slow,           -0.031 ns slow, -0.092    ECO hold repair on the scaled
-                    -0.208 ns fast            ns fast (9 endpoints)     extraction. Left: a scan hop
-                                                                        behind a far clock branch that
-                                                                        the route of the ECO's clock
-                                                                        repair slowed
-Hold, shift         -2.235 ns, removal        AHB inputs and removal    Test clock tap set again on
-                    -2.265 ns                 met (R8: -0.364 and       the extraction (E7). Left: one
-                                              -0.409 ns); -0.462 ns on  scan hop from a fabric register
-                                              one scan hop              to a core register, which the
-                                                                        flow's constraints do not time
-                                                                        for hold
-Port skew           0.874 ns func,            0.684 ns func             Port leaves moved to an
-                    2.331 ns shift            (``pix_out_data[2]``)     earlier tap (E7). Left: the
-                                                                        search for output registers
-                                                                        found none, so useful skew
-                                                                        delayed that leaf; fixed in
-                                                                        384da83, not yet run
-Clock slew          921 ps at typical         308 ps at typical, 17     Leaf buffers for trunk
-                                              pins (R8: 199 ps)         registers (R8). Left: a gated
-                                                                        branch whose buffer lies 490
-                                                                        um from its registers
-Slew, capacitance   94 and 9 at slow          2 and 0 at slow (bank 6   ECO repair_design with margins
-                                              address pins)             and no buf_1; a buffer beside
-                                                                        each slow SRAM input (E7)
+                                                                        a last pass that resizes on
+                                                                        the ECO route's extraction
+                                                                        (E10: 0.027 ns lost to the
+                                                                        route, against 0.394 ns in
+                                                                        E9's data stage). Left: two
+                                                                        logarithm lookups (C2)
+Hold, func          -0.370 ns slow,           met: +0.103 ns slow,      Clock repairs routed and
+                    -0.208 ns fast            +0.050 ns fast            extracted before the hold
+                                                                        repair (E9); hold repair again
+                                                                        in the last pass (E10)
+Hold, shift         -2.235 ns, removal        -0.076 ns at fast, 1      Test clock tap on the
+                    -2.265 ns                 endpoint; removal and     extraction (E7) and trimmed by
+                                              output hold met (E7:      a delay cell (E10); scan hops
+                                              -0.462 ns, E9: -0.106)    between clocks found from the
+                                                                        timer's clocks and delayed,
+                                                                        their capture leaves kept out
+                                                                        of useful skew (E9). Left: the
+                                                                        request synchronizer's data
+                                                                        input, found by the hop search
+                                                                        of cdeda6e (trial E12 started)
+Port skew           0.874 ns func,            met: 0.263 ns func        Port leaves moved to an
+                    2.331 ns shift                                      earlier tap (E7); output
+                                                                        registers found by tracing
+                                                                        back from the ports (E8)
+Clock slew          921 ps at typical         met: 146.00 ps            Leaf buffers for trunk
+                                                                        registers (R8); every far
+                                                                        register of a slow clock net
+                                                                        buffered, routed before the
+                                                                        data repairs (E9)
+Slew, capacitance   94 and 9 at slow          met: none at any corner   ECO repair_design with margins
+                                                                        and no buf_1; SRAM inputs
+                                                                        buffered after the hold repair
+                                                                        and wherever its delay cells
+                                                                        drive them (E9)
 =================== ========================= ========================= ===============================
 
-The full sign-off run of E7 (``runs/signoff-e7.rst``) ends SIGNOFF OPEN:
-25 checks pass, among them DRC, LVS, antenna, routing, equivalence, the
-RTL comparison, both benches, power (79.25 mW) and IR drop (0.40% VDD,
-0.27% VSS); slack, clocks and electrical are open with the figures above.
+The full sign-off run of E9 (``runs/signoff-e9.rst``) ends SIGNOFF OPEN:
+27 checks pass, among them clocks, electrical, DRC, LVS, antenna, routing,
+equivalence, the RTL comparison, both benches, power (79.34 mW) and IR drop
+(0.39% VDD, 0.27% VSS); slack is open (setup -0.235 ns, func hold -0.027
+ns fast, shift hold -0.106 ns fast). E10 differs from E9 only by the last
+pass; its full run has not been made.
 
 2. ECO rounds to 120 MHz
 ========================
@@ -75,30 +84,40 @@ its extraction at 8.333 ns, spend a share of the 4% budget each (1.5%, then
 their own. Each round's moves are, in order: ``repair_design`` (ECO margins,
 no ``buf_1``), useful skew (a delay cell ahead of clock leaves whose
 registers miss the margin), sizing and pin swaps (round 1), then buffering
-and cloning (rounds 2 and 3), and hold repair. No round has yet run on a
-base that passes sign-off; rounds 2 and 3 have not run. Round 1 ran end to
-end twice as a trial (records in ``runs/closure-r8.rst``):
+and cloning (rounds 2 and 3), hold repair, and a buffer beside each SRAM
+input that a new delay cell drives or whose slew is high. No round has yet
+run on a base that passes sign-off, and rounds 2 and 3 have not run to the
+end. Round 1 ran end to end three times as a trial (records in
+``runs/closure-r8.rst`` and ``runs/closure-e9.rst``):
 
-=============================== =========== =========== =========== ===========
-Figure, slow corner, 8.333 ns   E4 (base)   RT1         E6 (base)   RT2
-=============================== =========== =========== =========== ===========
-Setup WNS                       -3.639 ns   -1.428 ns   -0.686 ns   -0.284 ns
-Setup TNS, endpoints            -210.0, 274 -54.9, 198  -15.9, 89   -0.687, 6
-Hold WNS, slow / fast           .029/.048   .051/.028   .009/.013   -.041/-.070
-Slew / capacitance misses       196 / 26    5 / 13      19 / 3      5 / 2
-Resized                         --          345         --          77
-Cells added                     --          81          --          799
-Disturbed, running total        0           426         0           876
-                                            (0.690%)                (1.408%)
-=============================== =========== =========== =========== ===========
+=============================== =========== =========== =========== =========== =========== ===========
+Figure, slow corner, 8.333 ns   E4 (base)   RT1         E6 (base)   RT2         E7 (base)   RT3
+=============================== =========== =========== =========== =========== =========== ===========
+Setup WNS                       -3.639 ns   -1.428 ns   -0.686 ns   -0.284 ns   -0.572 ns   -0.188 ns
+Setup TNS, endpoints            -210.0, 274 -54.9, 198  -15.9, 89   -0.687, 6   -14.3, 78   -0.422, 4
+Hold WNS, slow / fast           .029/.048   .051/.028   .009/.013   -.041/-.070 -.031/-.092 -.128/-.075
+Slew / capacitance misses       196 / 26    5 / 13      19 / 3      5 / 2       2 / 0       0 / 0
+Resized                         --          345         --          77          --          106
+Cells added                     --          81          --          799         --          680
+Disturbed, running total        0           426         0           876         0           786
+                                            (0.690%)                (1.408%)                (1.260%)
+Equivalence (sign-off)          --          not run     --          not run     --          pass
+=============================== =========== =========== =========== =========== =========== ===========
 
 RT1 ran commit 02f1d2f on trial E4's final database; RT2 ran commit 2aad061,
-with useful skew, on trial E6's. Of RT2's 799 cells, 300 are useful-skew
+with useful skew, on trial E6's; RT3 ran commit 953dead on trial E7's, and
+sign-off's equivalence check (eco variant, ``--only equiv``) proved its
+121 outputs, 4,839 registers and 2,888 macro inputs equal to the
+synthesised netlist, with ``scan_en`` and ``test_mode`` at 0. RT3's round 2
+was stopped during its route to free cores for E9's full sign-off. Of RT2's 799 cells, 300 are useful-skew
 delay cells and 489 hold buffers, most of them for the hold that the skew
-step gave up. Sign-off's equivalence check against the frozen netlist was
-not run on either trial. What limits round 1 now: the hclk to clk_core
-crossings bounded by one core period without clock latency (RT2's worst,
--0.28 ns, which skew cannot help), hold after the route of the changes
-(-0.070 ns at fast), and the ``buf_1`` chains that its ``repair_design``
-placed before commit 13eca5e (setup -0.686 to -1.225 ns before any setup
-move).
+step gave up. Sign-off's equivalence check was not run on RT1 or RT2. What
+limits round 1 now: the hclk to clk_core crossings into the read data,
+bounded by one core period without clock latency (RT2's worst, -0.28 ns;
+RT3's, -0.19 ns, carries a hold delay cell of the base), which skew cannot
+help; hold after the route of the changes (RT3: -0.128 ns at slow, -0.075
+ns at fast); and pin swaps, which lost 0.564 ns of TNS on RT3's estimate
+and which the round keeps. The ``buf_1`` chains of the rounds'
+``repair_design`` are gone since commit 13eca5e. From commit c8840b1 the
+rounds buffer SRAM inputs over 0.55 ns rather than 0.40 ns (RT3 buffered
+137 for their slew).

@@ -173,15 +173,26 @@ C4    Serious   Clock tree: registers on trunk nets (clock slew 921 ps),     Tes
                                                                                                                                           output leaf that useful skew delayed, fixed in
                                                                                                                                           384da83), clock slew 308 ps on a gated branch;
                                                                                                                                           open
+                                                                                                                                          E9 in sign-off's groups: port skew 0.266 ns,
+                                                                                                                                          clock slew 145.58 ps; met (clock repairs
+                                                                                                                                          routed and extracted before the data repairs,
+                                                                                                                                          every far register of a slow net buffered)
 C5    Minor     Hold at bank 0's address inputs (slow), the bist_dout scan   Hold repair in the ECO stage on the scaled extraction,       Trial E4 in sign-off: func hold met at every
                 hops (fast) and shift-mode removal from hresetn              margin 0.05 ns; shift mode through the F8 fix                corner, shift hold -0.049 ns, removal -0.077
                                                                                                                                           E7 in sign-off: shift AHB hold and removal met
                                                                                                                                           (test clock tap on the extraction); func hold
                                                                                                                                           -0.092 ns fast, shift -0.462 ns on a scan hop
+                                                                                                                                          E9 in sign-off's groups: func hold -0.027 ns
+                                                                                                                                          fast (2 scan hops), shift -0.106 ns on the
+                                                                                                                                          request synchronizer's data input; scan hops
+                                                                                                                                          between clocks found and delayed (953dead),
+                                                                                                                                          data inputs in cdeda6e, not yet routed
 C6    Minor     94 slew and 9 capacitance misses at slow on long nets        repair_design in the ECO stage on the scaled extraction      Trial E4 in sign-off: 196 slew, 26 capacitance
                 between the islands and at bank 7's BIST address pins                                                                     misses at slow, the worst on the ECO's buffers
                                                                                                                                           E7 in sign-off: 2 slew misses (bank 6
                                                                                                                                           address), no capacitance miss
+                                                                                                                                          E9 in sign-off's groups: no slew, capacitance
+                                                                                                                                          or fanout miss; met
 C7    Minor     CI took 40 to 72 minutes against 20                          CI stops at global placement with the early sign-off and     Clean clone of 9ebe6b2: 10 min 35 s, 5 passed
                                                                              the target check there; the bench's AHB transfers run in     (964c7ff, before the bench change: 32 min)
                                                                              driver processes, so a bench build takes 3.5 minutes

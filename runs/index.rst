@@ -56,6 +56,15 @@ E7    69610bf   final            -0.210     -0.58      -0.092 --         0     s
 E7    69610bf   sign-off         -0.210     -0.583     -0.462 0          0     3,896,148 die ``signoff-e7.rst``
 E8    ce4f9e1   final            -0.174     -0.375     -0.177 --         0     see record    ``closure-r8.rst``
 RT2   2aad061   ECO round 1      -0.284     -0.687     -0.070 185        0     see record    ``closure-r8.rst``
+E9    646f5a3   ECO clock stage  -0.642     -9.57      -0.596 90         0     --            ``closure-e9.rst``
+E9    953dead   ECO route        +0.159     0          0.081  554        0     --            ``closure-e9.rst``
+E9    953dead   final            -0.235     -0.82      -0.027 --         0     see record    ``closure-e9.rst``
+E9    953dead   sign-off groups  -0.235     -0.823     -0.106 --         --    --            ``closure-e9.rst``
+E9    953dead   sign-off         -0.235     -0.823     -0.106 0          0     3,896,148 die ``signoff-e9.rst``
+RT3   953dead   ECO round 1      -0.188     -0.422     -0.075 199        0     see record    ``closure-e9.rst``
+E10   989dbb8   last pass route  -0.014     -0.014     0.081  13         0     --            ``closure-e9.rst``
+E10   989dbb8   final            -0.041     -0.049     0.050  --         0     see record    ``closure-e9.rst``
+E10   989dbb8   sign-off groups  -0.041     -0.049     -0.076 --         --    --            ``closure-e9.rst``
 ===== ========= ================ ========== ========== ====== ========== ===== ============= ======================
 
 Continuous integration on a clean clone (``bash .ci/run`` with an empty home

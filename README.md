@@ -8,81 +8,83 @@ weighted by window length, and presents the Anscombe-transformed pair exactly
 52 cycles later. The block is one flat level with eight 512x64 window-state
 banks and two 256x32 line buffers.
 
-![Routed layout of trial E7](runs/final-e7.png)
+![Routed layout of trial E10](runs/final-e10.png)
 
 ## Status
 
 The design is not signed off. The RTL is frozen at commit aa36270. The flow
-runs from RTL to a GDS by make, with the ECO stage's repair on the extracted
-route in the chain to the final stage. `doc/closure.rst` gives the closure
+runs from RTL to a GDS by make. After the detailed route, the ECO runs in
+three stages, each on the extraction of the database before it: clock
+repairs, routed and extracted before anything else; electrical, setup and
+hold repairs; and a last pass that resizes cells for setup and repairs
+hold on the extraction of that route. `doc/closure.rst` gives the closure
 by class and the ECO rounds so far; `signoff/pending` lists every open
 check and why.
 
-The best base is trial E7: run R8's route (commit 57c1d80 through its
-detailed route) with the ECO stage of commit 69610bf, built by make in one
-folder (record `runs/closure-r8.rst`). The ECO stage now sets the clock
-again on the extraction (the fabric test clock tap, buffers beside far
-clock sinks, late port leaves), gives clock leaves whose registers miss
-setup a delay cell (useful skew, commit 43709e7), repairs slew and
-capacitance with margins and without `buf_1`, buffers slow SRAM inputs, and
-uses setup and hold margins set from the losses measured on R8 and E6.
-Sign-off's timing groups on E7, against run R8's final database with the
-ECO stage of commit 32f9e62:
+The best base is trial E10: run R8's route (commit 57c1d80 through its
+detailed route) with the ECO clock and data stages of commit 953dead
+(trial E9) and the last pass of commit 989dbb8, built by make (record
+`runs/closure-e9.rst`). Only three endpoints miss in sign-off's timing
+groups; clocks and electrical pass:
 
-| Item | R8 | E7 |
-|---|---|---|
-| Setup, slow | -0.620 ns, 28 endpoints | -0.210 ns, 5 endpoints, TNS -0.583 ns |
-| Hold, func | met | -0.031 ns slow, -0.092 ns fast (scan hop behind a far gated clock branch) |
-| Hold and removal, shift | -0.364 ns, removal -0.409 ns | AHB inputs and removal met; -0.462 ns on one fabric-to-core scan hop |
-| Port skew, func | 0.588 ns | 0.684 ns (`pix_out_data[2]`, whose leaf useful skew delayed) |
-| Clock slew, typical | 198.55 ps | 308.39 ps (17 pins on a gated branch) |
-| Slew / capacitance, slow | 4 / 4 pins | 2 / 0 pins |
-| Setup at 8.333 ns | -0.982 ns | -0.572 ns |
+| Item | E7 | E9 | E10 |
+|---|---|---|---|
+| Setup, slow | -0.210 ns, 5 endpoints | -0.235 ns, 7 endpoints | -0.041 ns, 2 endpoints, TNS -0.049 ns |
+| Hold, func | -0.031 ns slow, -0.092 ns fast | -0.027 ns fast | met (+0.050 ns fast) |
+| Hold, shift | -0.462 ns (scan hop) | -0.106 ns fast (request synchronizer) | -0.076 ns fast, 1 endpoint (request synchronizer) |
+| Port skew, func | 0.684 ns | 0.266 ns | 0.263 ns |
+| Clock slew, typical | 308.39 ps | 145.58 ps | 146.00 ps |
+| Slew / capacitance, slow | 2 / 0 pins | 0 / 0 | 0 / 0 |
+| Setup at 8.333 ns | -0.572 ns | -0.597 ns | -0.403 ns, 59 endpoints |
 
-Each remaining miss has a cause found on E7's database and listed under
-open items; the output-register search that let useful skew delay a port
-leaf is fixed (commit 384da83; met in trial E8's clock group). The full sign-off run on
-E7 (`runs/signoff-e7.rst`, 81 minutes) ends `SIGNOFF OPEN`: 25 checks pass,
-among them DRC, LVS, equivalence, the RTL comparison, the bench and the
-gate-level bench, power (79.25 mW), static IR drop (0.40% VDD, 0.27% VSS),
-antenna, routing, coverage and mutants, and slack, clocks and electrical
-are open as above. It rewrote `runs/signoff.csv`.
+The setup misses are logarithm lookups of finding C2. The shift hold miss
+is the data input of the request synchronizer's first stage, a crossing
+from hclk to clk_core that the functional constraints do not time for
+hold; the hop search delays it like the scan hops since commit fbba614,
+limited to synchronizer stages by commit cdeda6e after trial E11 (stopped)
+found 950 hops with the first version. Trial E12, a second last pass on
+E10 with commit cdeda6e, was started to test it.
 
-Trial E8 (commit ce4f9e1, the output-register fix, more far-sink and SRAM
-input buffers) closed port skew in sign-off's groups and reads setup
--0.174 ns (3 endpoints), but hold -0.177 ns at fast (97 endpoints) and clock
-slew 299 ps: the route of its new clock nets made scan hops' capture clocks
-later than the estimate that its hold repair read. E7 stays the base of
-record.
+The full sign-off run on E9 (`runs/signoff-e9.rst`, 89 minutes) ends
+`SIGNOFF OPEN`: 27 checks pass, among them clocks and electrical for the
+first time, DRC, LVS, equivalence, the RTL comparison, the bench and the
+gate-level bench, power (79.34 mW), static IR drop (0.39% VDD, 0.27% VSS),
+antenna, routing, coverage and mutants; slack is open as in the table. It
+rewrote `runs/signoff.csv`. No full run has been made on E10.
 
-ECO round 1 at 8.333 ns ran as a trial on E6's final database (RT2,
-commit 2aad061): setup -0.686 to -0.284 ns (6 endpoints), hold -0.070 ns at
-fast after its route, 876 instances disturbed (1.408% against 4%).
-Sign-off's equivalence check was not run on it, and rounds 2 and 3 have not
-run.
+ECO round 1 at 8.333 ns ran as a trial on E7's final database (RT3,
+commit 953dead): setup -0.572 to -0.188 ns (4 endpoints), hold -0.075 ns
+at fast and -0.128 ns at slow after its route, 786 instances disturbed
+(1.260% against 4%), and sign-off's equivalence check passes on its
+database (121 outputs, 4,839 registers, 2,888 macro inputs). Round 2 was
+started and stopped during its route, so rounds 2 and 3 have still not run
+to the end, and no round has run on E10. `make views` built the base
+stepping's views from E9's final database (both timing models, both SPEF,
+LEF, netlist and both modes' SDC, about 6 minutes).
 
 CI passed on a clean clone of a9a65df in 11 min 8 s (`bash .ci/run`, 5
-passed), beside trial E8's antenna rounds; on 69610bf in 11 min 23 s. Figures below come from the runs
+passed); the run on this session's last commit is recorded in
+`runs/index.rst`. Figures below come from the runs
 named in `runs/index.rst`, on commits aa36270 (RTL), 303c447 (bench,
 coverage and mutants), a8f52b5 (run R5's sign-off), 57c1d80 (run R8 through
-its detailed route), 32f9e62 (R8's ECO stage), 43709e7 (trial E6), 69610bf
-(trial E7) and 2aad061 (trial RT2).
+its detailed route), 69610bf (trial E7), 953dead (trials E9 and RT3) and
+989dbb8 (trial E10).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput | 2 pixels per cycle | 2.0 (RTL); every bench test passes on the final netlist | sign-off bench and gatesim, E7 |
-| Latency | 52 cycles | 52 (RTL); every bench test passes on the final netlist | sign-off bench and gatesim, E7 |
+| Throughput | 2 pixels per cycle | 2.0 (RTL); every bench test passes on the final netlist | sign-off bench and gatesim, E9 (953dead) |
+| Latency | 52 cycles | 52 (RTL); every bench test passes on the final netlist | sign-off bench and gatesim, E9 (953dead) |
 | Coverage | 90% of lines and branches | 99.3% lines, 98.0% branches | sign-off coverage, 303c447 |
 | Mutants | 85% all, 70% control | 100%, 95%; one survivor, listed below | sign-off mutants, 303c447 |
 | Size | about 32,000 cells (estimate) | 45,341 logic cells at NSCALES 2, the smallest scale count; the estimate is corrected to about 45,000, not a miss | S1 |
-| Core clock, base | 115 MHz (8.695 ns) | WNS -0.210 ns at the slow corner in sign-off's timing groups (5 endpoints, TNS -0.583 ns); R5's full sign-off: -3.015 ns | E7 (69610bf); R5 (a8f52b5) |
-| Core clock, ECO | 120 MHz (8.333 ns) | no ECO round on a signed-off base. E7's final database at 8.333 ns: -0.572 ns (78 endpoints); round 1 on E6's final database: -0.686 to -0.284 ns (6 endpoints), 1.408% disturbed, equivalence not run | E7 (69610bf); RT2 (2aad061) |
-| Hold | 0 ns at every corner | E7: func -0.031 ns slow, -0.092 ns fast; shift -0.462 ns on one scan hop, shift removal met. R5: func -0.370 ns, shift -2.235 ns, removal -2.265 ns | E7 (69610bf); R5 (a8f52b5) |
+| Core clock, base | 115 MHz (8.695 ns) | WNS -0.041 ns at the slow corner in sign-off's timing groups (2 endpoints, TNS -0.049 ns); E9's full sign-off: -0.235 ns; R5's: -3.015 ns | E10 (989dbb8); E9 (953dead); R5 (a8f52b5) |
+| Core clock, ECO | 120 MHz (8.333 ns) | no ECO round on a signed-off base. E10's final database at 8.333 ns: -0.403 ns (59 endpoints); round 1 on E7's final database: -0.572 to -0.188 ns (4 endpoints), 1.260% disturbed, sign-off's equivalence check passes | E10 (989dbb8); RT3 (953dead) |
+| Hold | 0 ns at every corner | E10: func met at every corner (+0.050 ns fast); shift -0.076 ns at fast on one endpoint, removal and output hold met. R5: func -0.370 ns, shift -2.235 ns, removal -2.265 ns | E10 (989dbb8); R5 (a8f52b5) |
 | Macro clock lead | 0.4 to 0.6 ns | 0.411 to 0.589 ns after the tree (C3); 0.218 to 0.722 ns on the routed base at slow, 16 of 24 macro clock pins outside | C3; R5 (`make clock-report`, a4f6acd) |
 | Outline | about 2:1, 53% start | 2,758.08 x 1,379.70 um core, 53.00% | P3, R5 |
-| Routing | no overflow, no DRC | global route: no overflow; detailed route: 0 router violations, 5.85 m of wire, 0 antenna nets; sign-off DRC and LVS pass | R8, E7 |
-| Static IR drop | 2.5% per rail | 0.40% VDD, 0.27% VSS | E7 |
-| Sign-off at each target | SIGNOFF PASS | base: SIGNOFF OPEN, 25 checks pass, slack, clocks and electrical open (pending list); eco variant not run | E7 (69610bf) |
+| Routing | no overflow, no DRC | global route: no overflow; detailed route: 0 router violations, 5.86 m of wire, 0 antenna nets; sign-off DRC and LVS pass | R8, E9 |
+| Static IR drop | 2.5% per rail | 0.39% VDD, 0.27% VSS | E9 |
+| Sign-off at each target | SIGNOFF PASS | base: SIGNOFF OPEN on E9, 27 checks pass, slack open (pending list); E10's timing groups: clocks and electrical pass, slack open on 3 endpoints; eco variant: equivalence only, on RT3's round 1 | E9 (953dead); E10 (989dbb8); RT3 |
 
 ## Layout of the repository
 
@@ -114,7 +116,7 @@ kit in `$PDK_ROOT` with the OpenROAD flow platform files and utilities in
 | `bash .ci/run` | The test command: `make ci` after installing what it needs |
 | `make ci` | Lock, design, bench, coverage and mutants in one sign-off run, scale check, flow to global placement, target check and early sign-off on it |
 | `make place` | Flow through detailed placement, with timing at 8.695 and 8.333 ns |
-| `make cts`, `groute`, `droute`, `eco`, `final`, `gds` | Flow through each later stage; `eco` is the repair on the extracted route, and `final` also reports setup at 8.333 ns |
+| `make cts`, `groute`, `droute`, `eco`, `final`, `gds` | Flow through each later stage; `eco` is the ECO's clock stage and its data stage, each on the extraction of the route before it, and `final` runs the last repair pass on the extraction of the ECO's route before the final database, and reports setup at 8.333 ns |
 | `make eco-rounds` | The timing ECO rounds at 8.333 ns on the final database, with the count of disturbed instances |
 | `make eco-disturbed` | Instances that the ECO rounds added, resized, moved or removed, against the 4% limit |
 | `make clock-report` | Insertion delay and skew within each clock at slow and fast, trunk registers and the SRAM clock lead |
@@ -133,42 +135,43 @@ script across a hierarchy is needed.
 
 ## Open items
 
-- The base is not signed off. On trial E7, sign-off's timing groups leave
-  setup -0.210 ns (5 endpoints), func hold -0.092 ns at fast, one shift
-  scan hop at -0.462 ns, port skew 0.684 ns, clock slew 308 ps and 2 slew
-  misses at bank 6's address pins (`runs/closure-r8.rst`).
+- The base is not signed off. On trial E10, sign-off's timing groups leave
+  setup -0.041 ns (2 endpoints) and shift hold -0.076 ns at fast (1
+  endpoint); clocks and electrical pass (`runs/closure-e9.rst`). No full
+  sign-off has run on E10; the last full run is E9's.
 - Setup: the worst endpoints are the window test's logarithm lookups
   (finding C2): each lane and scale reads its 64 table entries through a
-  64:1 multiplexer and a 13-bit adder in one stage. The RTL is not changed.
-  E7's worst path lost 0.30 ns from the ECO's estimate to the extraction.
-- Port skew: the search for registers on port paths found no output
-  register on E6 and E7, so useful skew delayed `pix_out_data[2]`'s leaf.
-  Commit 384da83 traces each output back to its register; it has not run
-  through the ECO stage.
-- Clock slew and fast hold: registers behind the `g_log[32]` clock gate
-  hang on a branch buffer 490 um away. The ECO's far-sink repair buffered
-  part of that net, and the route of the changed net left the rest slower
-  than its estimate (308 ps at typical).
-- Shift hold: a scan hop from a fabric register (`hold_addr[6]`) to a core
-  register (`resp_rdata[0]`). The flow times the functional constraints,
-  where this hop crosses from hclk to clk_core with no hold check, so no
-  repair of the flow sees it; it needs the shift mode timed in the ECO, or
-  the chain order changed.
-- Bank 6's `A_ADDR[3]` and `A_ADDR[4]` read a slew of 0.82 and 0.71 ns at
-  the slow corner on E7, against the SRAM's 0.595 ns.
-- The 120 MHz rounds have run only as trials (round 1 on E4 and on E6);
-  rounds 2 and 3 have not run, and sign-off's equivalence check has not
-  run on any round. RT2's worst path is an hclk to clk_core crossing bounded
-  by one core period without clock latency (-0.28 ns at 8.333 ns).
+  64:1 multiplexer, whose select fans out through small buffers at 0.8 ns
+  of slew. The RTL is not changed. The last pass took E9's -0.235 ns to
+  E10's -0.041 ns by resizing on the extraction.
+- Shift hold: the data input of `u_cfg.u_sync_req.stage1` from `req`, a
+  crossing from hclk to clk_core that the flow's functional constraints do
+  not time for hold. The hop search of commit cdeda6e finds it and gives
+  it two delay cells, in the ECO stage and in the last pass; trial E12 (a
+  second last pass on E10 with that commit) was started to show it.
+- The ECO's data stage loses about 0.4 ns between its estimate and the
+  extraction (E9), so the base relies on the last pass; in the rounds the
+  same loss applies, and hold after a round's route missed (RT3: -0.128 ns
+  at slow).
+- The 120 MHz rounds have run only as trials (round 1 on E4, E6 and E7);
+  rounds 2 and 3 have not run to the end, and no round has run on E10.
+  Sign-off's equivalence check passes on round 1 of RT3. RT3's worst path
+  is an hclk to clk_core crossing bounded by one core period without clock
+  latency (-0.19 ns at 8.333 ns).
+- Views: `make views` built the base stepping's views from E9's final
+  database; the ECO stepping's views (`make eco-views`) need a round 3
+  database and have not been built.
 - The detailed router writes short non-orthogonal segments to off-grid SRAM
   and block pins and refuses them when it reads them back (DRT-1010), so
   every route on a routed database routes those nets again (6,600 nets in
   trial E5).
 - No `make signoff` has run from a clean checkout. Run R8's stages alone
   took 23 minutes (detailed placement), 36 (clock tree), 22 (global
-  route), 3 h 11 min (detailed route with its antenna rounds, ten router
-  threads) and 1 h 21 min for the ECO stage and its antenna
-  rounds (E7); the three ECO rounds come on top (RT2: 1 h 43 min for one).
+  route) and 3 h 11 min (detailed route with its antenna rounds, ten router
+  threads); the ECO stages took 2 h 25 min (E9) and the last pass 1 h 24
+  min (E10), and the three ECO rounds come on top (RT3: 2 h 4 min for one
+  at five router threads). That is more than one working session, so the
+  run has to be resumed by make from its checkpoints.
 - One mutant survives: `u_seq.seq_valid` without reset. It cannot be shown at
   the ports, because the clock clears the flop during any core reset of the
   specified minimum length (mutant run on 303c447).
