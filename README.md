@@ -62,9 +62,9 @@ to the end, and no round has run on E10. `make views` built the base
 stepping's views from E9's final database (both timing models, both SPEF,
 LEF, netlist and both modes' SDC, about 6 minutes).
 
-CI passed on a clean clone of a9a65df in 11 min 8 s (`bash .ci/run`, 5
-passed); the run on this session's last commit is recorded in
-`runs/index.rst`. Figures below come from the runs
+CI passed on a clean clone of 6f5d424 in 11 min 11 s (`bash .ci/run`, 5
+passed), beside trial E12's route; all later commits change records only.
+Figures below come from the runs
 named in `runs/index.rst`, on commits aa36270 (RTL), 303c447 (bench,
 coverage and mutants), a8f52b5 (run R5's sign-off), 57c1d80 (run R8 through
 its detailed route), 69610bf (trial E7), 953dead (trials E9 and RT3) and
