@@ -10,7 +10,7 @@ RTL_LIST     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("
 
 FLOW         ?= build/flow
 DRT_THREADS  ?= 12
-FINAL_INPUT  ?= eco_last
+FINAL_INPUT  ?= eco_last2
 PYTHON_EXE   ?= python3
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -123,6 +123,15 @@ $(FLOW)/eco_last.sig: $(FLOW)/eco.odb $(FLOW)/eco.spef FORCE
 $(FLOW)/eco_last_finish.sig: $(FLOW)/eco_last_routed.odb FORCE
 	$(call signature,$(FLOW)/eco_last_routed.odb flow/eco_finish.tcl flow/eco_route.tcl flow/config_eco.tcl $(LATE_SETTINGS),$(DRT_THREADS))
 
+$(FLOW)/extract_last.sig: $(FLOW)/eco_last.odb FORCE
+	$(call signature,$(FLOW)/eco_last.odb flow/extract.tcl flow/names.tcl $(SETTINGS),$(THREADS))
+
+$(FLOW)/eco_last2.sig: $(FLOW)/eco_last.odb $(FLOW)/eco_last.spef FORCE
+	$(call signature,$(FLOW)/eco_last.odb $(FLOW)/eco_last.spef flow/eco_last.tcl $(ECO_SCRIPTS) $(LATE_SETTINGS),$(DRT_THREADS))
+
+$(FLOW)/eco_last2_finish.sig: $(FLOW)/eco_last2_routed.odb FORCE
+	$(call signature,$(FLOW)/eco_last2_routed.odb flow/eco_finish.tcl flow/eco_route.tcl flow/config_eco.tcl $(LATE_SETTINGS),$(DRT_THREADS))
+
 $(FLOW)/final.sig: $(FLOW)/$(FINAL_INPUT).odb FORCE
 	$(call signature,$(FLOW)/$(FINAL_INPUT).odb flow/final.tcl flow/names.tcl flow/parasitics.tcl $(LATE_SETTINGS),$(THREADS))
 
@@ -193,8 +202,9 @@ $(FLOW)/eco.odb: $(FLOW)/eco_finish.sig
 	$(STAGE_ENV) THREADS=$(DRT_THREADS) FINISH_INPUT=$(FLOW)/eco_routed.odb FINISH_OUTPUT=$@ \
 	  $(OPENROAD) flow/eco_finish.tcl > $(FLOW)/logs/eco_finish.log 2>&1
 
-# The last repair pass on the ECO stage's route: its extraction, sizing for
-# setup, hold, the route of the changed nets, then antenna rounds and fill
+# The last repair passes on the ECO stage's route: its extraction, sizing for
+# setup, hold, the route of the changed nets, then antenna rounds and fill;
+# twice
 $(FLOW)/eco.spef: $(FLOW)/extract_eco.sig
 	$(STAGE_ENV) EXTRACT_NAME=eco $(OPENROAD) flow/extract.tcl > $(FLOW)/logs/extract_eco.log 2>&1
 
@@ -204,6 +214,17 @@ $(FLOW)/eco_last_routed.odb: $(FLOW)/eco_last.sig
 $(FLOW)/eco_last.odb: $(FLOW)/eco_last_finish.sig
 	$(STAGE_ENV) THREADS=$(DRT_THREADS) FINISH_INPUT=$(FLOW)/eco_last_routed.odb FINISH_OUTPUT=$@ \
 	  $(OPENROAD) flow/eco_finish.tcl > $(FLOW)/logs/eco_last_finish.log 2>&1
+
+# A second pass on the first one's route and extraction
+$(FLOW)/eco_last.spef: $(FLOW)/extract_last.sig
+	$(STAGE_ENV) EXTRACT_NAME=eco_last $(OPENROAD) flow/extract.tcl > $(FLOW)/logs/extract_last.log 2>&1
+
+$(FLOW)/eco_last2_routed.odb: $(FLOW)/eco_last2.sig
+	$(STAGE_ENV) THREADS=$(DRT_THREADS) LAST_INPUT=eco_last LAST_OUTPUT=eco_last2 $(OPENROAD) flow/eco_last.tcl > $(FLOW)/logs/eco_last2.log 2>&1
+
+$(FLOW)/eco_last2.odb: $(FLOW)/eco_last2_finish.sig
+	$(STAGE_ENV) THREADS=$(DRT_THREADS) FINISH_INPUT=$(FLOW)/eco_last2_routed.odb FINISH_OUTPUT=$@ \
+	  $(OPENROAD) flow/eco_finish.tcl > $(FLOW)/logs/eco_last2_finish.log 2>&1
 
 $(FLOW)/final.odb: $(FLOW)/final.sig
 	$(STAGE_ENV) FINAL_INPUT=$(FINAL_INPUT).odb $(OPENROAD) flow/final.tcl > $(FLOW)/logs/final.log 2>&1

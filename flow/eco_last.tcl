@@ -2,9 +2,12 @@
 # eco_last.tcl: last timing repair on the ECO stage's routed database
 # ----------------------------------------------------------------------------
 
-# Reads eco.odb (the ECO stage after its antenna rounds and fill) and its
-# extraction eco.spef, writes eco_last_routed.odb for another pass of
-# antenna rounds (flow/eco_finish.tcl). The ECO stage's repairs are timed on
+# Reads LAST_INPUT.odb (eco.odb, the ECO stage after its antenna rounds and
+# fill, or the pass before) and its extraction LAST_INPUT.spef, writes
+# LAST_OUTPUT_routed.odb for another pass of antenna rounds
+# (flow/eco_finish.tcl); report files and new cells are named from
+# LAST_OUTPUT. The flow runs two passes: on trial E10 one pass left setup
+# at -0.041 ns, and a second on its database (trial E12) met it. The ECO stage's repairs are timed on
 # the placement estimate of the nets that they change, and the route of
 # those nets took back what they gained on the lookups of finding C2: on
 # trial E8 the setup repair ended at +0.144 ns on the estimate and the final
@@ -14,18 +17,27 @@
 
 source flow/eco_setup.tcl
 
-eco_open $out_dir/eco.odb $out_dir/eco.spef eco_last $report_dir/eco_last_summary.txt
+set input  eco
+set output eco_last
+if {[info exists ::env(LAST_INPUT)] && $::env(LAST_INPUT) ne ""} {
+  set input $::env(LAST_INPUT)
+}
+if {[info exists ::env(LAST_OUTPUT)] && $::env(LAST_OUTPUT) ne ""} {
+  set output $::env(LAST_OUTPUT)
+}
+
+eco_open $out_dir/$input.odb $out_dir/$input.spef $output $report_dir/${output}_summary.txt
 summary before
-tee -file $report_dir/eco_last_before.txt -quiet {report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap fanout}}
-tee -file $report_dir/eco_last_before.txt -quiet -append {report_checks -corner fast -path_delay min -group_path_count 5 -fields {slew cap fanout}}
+tee -file $report_dir/${output}_before.txt -quiet {report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap fanout}}
+tee -file $report_dir/${output}_before.txt -quiet -append {report_checks -corner fast -path_delay min -group_path_count 5 -fields {slew cap fanout}}
 
 set before [cell_snapshot $block]
 global_route -start_incremental -allow_congestion -congestion_iterations $eco_congestion_iterations
 
 # The test clock tap's step and the hops between clocks that have no delay
 # cell yet (flow/eco_repairs.tcl)
-trim_test_clock $block
-delay_clock_hops $block eco_last_hop
+trim_test_clock $block ${output}_test_clock
+delay_clock_hops $block ${output}_hop
 
 set_dont_use [get_lib_cells [lmap cell $eco_design_dont_use {string cat */ $cell}]]
 repair_design -max_utilization $eco_max_utilization -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
@@ -36,7 +48,7 @@ repair_timing -setup -sequence sizeup -setup_margin $eco_setup_margin -skip_last
 summary setup
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_max_buffer_pct
 summary hold
-buffer_slow_macro_inputs $block $before eco_last_macro_input
+buffer_slow_macro_inputs $block $before ${output}_macro_input
 summary macro
 
-eco_route_and_write $before eco_last $out_dir/eco_last_routed.odb
+eco_route_and_write $before $output $out_dir/${output}_routed.odb

@@ -199,7 +199,7 @@ proc eco_clock_repairs {block} {
 # by more than the smallest delay worth a cell (flow/useful_skew.tcl), the
 # largest delay cell within that gap goes ahead of the test clock branch
 # buffer. The functional mode does not time the multiplexer's test input.
-proc trim_test_clock {block} {
+proc trim_test_clock {block {prefix eco_test_clock}} {
   global test_clock_mux test_clock_pin skew_min_delay
   set corner slow
   set core_mean   [mean_of clk_core $corner]
@@ -225,7 +225,7 @@ proc trim_test_clock {block} {
     return 0
   }
   lassign $choice cell delay
-  useful_skew::insert_delay $block $buffer $cell eco_test_clock 0
+  useful_skew::insert_delay $block $buffer $cell $prefix 0
   note clock [format "test clock: fabric in shift mode %.3f ns before the core mean, %s (%.2f ns) ahead of %s" \
     $early $cell $delay [$buffer getName]]
   return 1
