@@ -17,46 +17,45 @@ made it. The run records lie in ``runs/``, listed in ``runs/index.rst``.
 ========================
 
 The last full sign-off runs of the base are run R5's, trial E7's and
-trial E9's (see below). Trial E10 was judged by sign-off's timing groups
-(slack, clocks, electrical), which read the same extraction and corners as
-the full run. The best base is trial E10: run R8's route (commit 57c1d80 to
-its detailed route) with the ECO clock and data stages of commit 953dead
-(E9) and the last pass of commit 989dbb8, built by make (record
+trial E9's (see below). Trials E10 and E12 were judged by sign-off's
+timing groups (slack, clocks, electrical), which read the same extraction
+and corners as the full run. The best base is trial E12: run R8's route
+(commit 57c1d80 to its detailed route) with the ECO clock and data stages
+of commit 953dead (E9), a last pass of commit 989dbb8 (E10) and a second
+last pass of commit cdeda6e, built by make in steps (record
 ``runs/closure-e9.rst``).
 
 =================== ========================= ========================= ===============================
-Class               R5, full sign-off         E10, sign-off's groups    Cause and fix
+Class               R5, full sign-off         E12, sign-off's groups    Cause and fix
 =================== ========================= ========================= ===============================
-Setup, slow         -3.015 ns, 408 endpoints  -0.041 ns, 2 endpoints,   Estimates before the route
-                                              TNS -0.049 ns (E7:        missed the extraction (C1);
-                                              -0.210 ns, E9: -0.235)    repair on the routed database
+Setup, slow         -3.015 ns, 408 endpoints  met: +0.123 ns (E7:       Estimates before the route
+                                              -0.210 ns, E9: -0.235,    missed the extraction (C1);
+                                              E10: -0.041)              repair on the routed database
                                                                         (C3); useful skew between the
                                                                         routed tree's leaves (E6);
-                                                                        a last pass that resizes on
-                                                                        the ECO route's extraction
-                                                                        (E10: 0.027 ns lost to the
-                                                                        route, against 0.394 ns in
-                                                                        E9's data stage). Left: two
-                                                                        logarithm lookups (C2)
-Hold, func          -0.370 ns slow,           met: +0.103 ns slow,      Clock repairs routed and
+                                                                        two last passes that resize on
+                                                                        the extraction of the route
+                                                                        before them (E10, E12: 0.027
+                                                                        ns lost to the route, against
+                                                                        0.394 ns in E9's data stage)
+Hold, func          -0.370 ns slow,           met: +0.133 ns slow,      Clock repairs routed and
                     -0.208 ns fast            +0.050 ns fast            extracted before the hold
                                                                         repair (E9); hold repair again
-                                                                        in the last pass (E10)
-Hold, shift         -2.235 ns, removal        -0.076 ns at fast, 1      Test clock tap on the
-                    -2.265 ns                 endpoint; removal and     extraction (E7) and trimmed by
-                                              output hold met (E7:      a delay cell (E10); scan hops
-                                              -0.462 ns, E9: -0.106)    between clocks found from the
-                                                                        timer's clocks and delayed,
-                                                                        their capture leaves kept out
-                                                                        of useful skew (E9). Left: the
-                                                                        request synchronizer's data
-                                                                        input, found by the hop search
-                                                                        of cdeda6e (trial E12 started)
+                                                                        in each last pass (E10, E12)
+Hold, shift         -2.235 ns, removal        met: +0.006 ns at fast;   Test clock tap on the
+                    -2.265 ns                 removal and output hold   extraction (E7) and trimmed by
+                                              met (E7: -0.462 ns, E9:   a delay cell (E10); hops
+                                              -0.106, E10: -0.076)      between clocks (scan inputs
+                                                                        and synchronizer stages) found
+                                                                        from the timer's clocks and
+                                                                        delayed, their capture leaves
+                                                                        kept out of useful skew (E9,
+                                                                        E12)
 Port skew           0.874 ns func,            met: 0.263 ns func        Port leaves moved to an
                     2.331 ns shift                                      earlier tap (E7); output
                                                                         registers found by tracing
                                                                         back from the ports (E8)
-Clock slew          921 ps at typical         met: 146.00 ps            Leaf buffers for trunk
+Clock slew          921 ps at typical         met: 145.38 ps            Leaf buffers for trunk
                                                                         registers (R8); every far
                                                                         register of a slow clock net
                                                                         buffered, routed before the
@@ -67,6 +66,12 @@ Slew, capacitance   94 and 9 at slow          met: none at any corner   ECO repa
                                                                         and wherever its delay cells
                                                                         drive them (E9)
 =================== ========================= ========================= ===============================
+
+The margins left are thin: shift hold +0.006 ns at fast, clock slew 145.38
+against 150 ps, setup +0.123 ns.
+
+A full sign-off run on E12 was started after its timing groups; its result
+is recorded in ``runs/closure-e9.rst``.
 
 The full sign-off run of E9 (``runs/signoff-e9.rst``) ends SIGNOFF OPEN:
 27 checks pass, among them clocks, electrical, DRC, LVS, antenna, routing,

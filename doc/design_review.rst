@@ -161,6 +161,10 @@ C1    Serious   Placement, global route and sign-off disagreed by 3 ns on    Rou
                 Metal5 capacitance is 2.6 times below the extraction's
 C2    Serious   The logarithm lookups (a 64:1 multiplexer of 10 bits for     Open: judged on run R7's extraction after C1 and C3, no      Open
                 each lane and scale) hold the worst setup paths              RTL change so far
+                                                                                                                                          E12 in sign-off's groups: setup +0.123 ns,
+                                                                                                                                          met by the two last passes without an RTL
+                                                                                                                                          change; the full run on E12 is recorded in
+                                                                                                                                          runs/closure-e9.rst
 C3    Serious   No timing repair reached the routed database: the ECO        The ECO stage routes its changed nets with Metal5 open over  Trial E3 on R5's route: 6,185 nets routed again,
                 stage's route of the changed nets stalled on guides across   the banks, reads the scaled extraction, and joins the chain  29,152 to 0 violations in six passes (E2
                 the macros (trial E2)                                        to the final stage                                           stalled at 360); trial E4 on R7's first route:
@@ -187,6 +191,8 @@ C5    Minor     Hold at bank 0's address inputs (slow), the bist_dout scan   Hol
                                                                                                                                           request synchronizer's data input; scan hops
                                                                                                                                           between clocks found and delayed (953dead),
                                                                                                                                           data inputs in cdeda6e, not yet routed
+                                                                                                                                          E12 in sign-off's groups: func and shift hold
+                                                                                                                                          met (+0.050 and +0.006 ns at fast)
 C6    Minor     94 slew and 9 capacitance misses at slow on long nets        repair_design in the ECO stage on the scaled extraction      Trial E4 in sign-off: 196 slew, 26 capacitance
                 between the islands and at bank 7's BIST address pins                                                                     misses at slow, the worst on the ECO's buffers
                                                                                                                                           E7 in sign-off: 2 slew misses (bank 6

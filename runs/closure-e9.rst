@@ -283,9 +283,50 @@ hops, which already have their delay cells, and the data inputs of
 ``u_cfg.u_sync_req.stage1`` and ``u_ahb.u_sync_ack.stage1``. No trial has
 run it through a route.
 
-Trial E12 (started)
-===================
+Trial E12
+=========
 
 The same second last pass on E10's database as E11, in the same folder
 (``build/flow_r11``, set up again from E10's), with commit cdeda6e and its
-limited hop search; started at the end of this record's runs.
+limited hop search (make, ten router threads, 33 min from the extraction
+to the GDS):
+
+- extraction of E10's last-pass database, 1 min;
+- second last pass, 27 min: the fabric 0.025 ns before the core mean in
+  shift mode, left; the data inputs of ``u_cfg.u_sync_req.stage1`` and
+  ``u_ahb.u_sync_ack.stage1`` two delay cells each (the 36 scan hops
+  already had theirs); sizing for setup, -0.041 to +0.122 ns on the
+  estimate; hold repair to +0.081 ns; 3 SRAM inputs buffered. 18 cells
+  added; the route of 2,889 nets went 4442 645 420 9 6 6 0;
+- no antenna round was needed; fill, final stage and GDS, 5 min.
+
+The final database reads setup +0.123 ns and hold +0.050 ns, and -0.239 ns
+(49 endpoints) at 8.333 ns. Sign-off's timing groups on E12 (``--only
+slack,clocks,electrical -j 4 --out build/signoff_e12``, 7 min, with the
+pending rows of commit 88721bb):
+
+=============================== ========================= =========================
+Item                            E10                       E12
+=============================== ========================= =========================
+setup, func, slow               -0.041 ns, 2 endpoints    +0.123 ns
+hold, func, slow / typ / fast   +0.103 / +0.102 / +0.050  +0.133 / +0.105 / +0.050
+hold, shift, slow / typ / fast  +0.103 / +0.023 / -0.076  +0.149 / +0.101 / +0.006
+removal and output hold, shift  met                       met (+0.097, +0.048 ns
+                                                          at fast)
+port skew, func                 0.263 ns                  0.263 ns
+clock slew, typical             146.00 ps                 145.38 ps
+slew / capacitance / fanout     0 / 0 / 0                 0 / 0 / 0
+=============================== ========================= =========================
+
+Every item of slack, clocks and electrical passes; the only failing item
+was sign-off's own demand that the pending slack row go, since nothing
+fails under it. The margins are thin: shift hold at fast +0.006 ns
+(``hold_wdata[14]`` to ``cx_table[239]``, a configuration register's data
+input from the fabric's write holding register), clock slew 145.38 against
+150 ps (``trials_log[119]``), setup +0.123 ns
+(``runs/e12-worst-paths.txt``).
+
+E12 was built in steps that the flow at one commit does not repeat: R8's
+route (57c1d80), the ECO stages of 953dead, a first last pass of 989dbb8
+and a second of cdeda6e. Commit bffb4a4 puts two last passes into the
+flow's chain; a make of the whole chain at one commit has not run.

@@ -65,6 +65,9 @@ RT3   953dead   ECO round 1      -0.188     -0.422     -0.075 199        0     s
 E10   989dbb8   last pass route  -0.014     -0.014     0.081  13         0     --            ``closure-e9.rst``
 E10   989dbb8   final            -0.041     -0.049     0.050  --         0     see record    ``closure-e9.rst``
 E10   989dbb8   sign-off groups  -0.041     -0.049     -0.076 --         --    --            ``closure-e9.rst``
+E12   cdeda6e   last pass route  +0.122     0          0.081  5          0     --            ``closure-e9.rst``
+E12   cdeda6e   final            +0.123     0          0.050  --         0     see record    ``closure-e9.rst``
+E12   cdeda6e   sign-off groups  +0.123     0          +0.006 --         --    --            ``closure-e9.rst``
 ===== ========= ================ ========== ========== ====== ========== ===== ============= ======================
 
 Continuous integration on a clean clone (``bash .ci/run`` with an empty home

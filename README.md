@@ -8,7 +8,7 @@ weighted by window length, and presents the Anscombe-transformed pair exactly
 52 cycles later. The block is one flat level with eight 512x64 window-state
 banks and two 256x32 line buffers.
 
-![Routed layout of trial E10](runs/final-e10.png)
+![Routed layout of trial E12](runs/final-e12.png)
 
 ## Status
 
@@ -21,29 +21,37 @@ hold on the extraction of that route. `doc/closure.rst` gives the closure
 by class and the ECO rounds so far; `signoff/pending` lists every open
 check and why.
 
-The best base is trial E10: run R8's route (commit 57c1d80 through its
+The best base is trial E12: run R8's route (commit 57c1d80 through its
 detailed route) with the ECO clock and data stages of commit 953dead
-(trial E9) and the last pass of commit 989dbb8, built by make (record
-`runs/closure-e9.rst`). Only three endpoints miss in sign-off's timing
-groups; clocks and electrical pass:
+(trial E9), a last pass of commit 989dbb8 (trial E10) and a second last
+pass of commit cdeda6e, built by make in steps (record
+`runs/closure-e9.rst`). Commit bffb4a4 puts both last passes into the
+flow's chain; a make of the whole chain at one commit has not run. In
+sign-off's timing groups every slack, clock and electrical item passes on
+E12:
 
-| Item | E7 | E9 | E10 |
+| Item | E9 | E10 | E12 |
 |---|---|---|---|
-| Setup, slow | -0.210 ns, 5 endpoints | -0.235 ns, 7 endpoints | -0.041 ns, 2 endpoints, TNS -0.049 ns |
-| Hold, func | -0.031 ns slow, -0.092 ns fast | -0.027 ns fast | met (+0.050 ns fast) |
-| Hold, shift | -0.462 ns (scan hop) | -0.106 ns fast (request synchronizer) | -0.076 ns fast, 1 endpoint (request synchronizer) |
-| Port skew, func | 0.684 ns | 0.266 ns | 0.263 ns |
-| Clock slew, typical | 308.39 ps | 145.58 ps | 146.00 ps |
-| Slew / capacitance, slow | 2 / 0 pins | 0 / 0 | 0 / 0 |
-| Setup at 8.333 ns | -0.572 ns | -0.597 ns | -0.403 ns, 59 endpoints |
+| Setup, slow | -0.235 ns, 7 endpoints | -0.041 ns, 2 endpoints | +0.123 ns |
+| Hold, func | -0.027 ns fast | met (+0.050 ns fast) | met (+0.050 ns fast) |
+| Hold, shift | -0.106 ns fast (request synchronizer) | -0.076 ns fast, 1 endpoint | met (+0.006 ns fast) |
+| Port skew, func | 0.266 ns | 0.263 ns | 0.263 ns |
+| Clock slew, typical | 145.58 ps | 146.00 ps | 145.38 ps |
+| Slew / capacitance, slow | 0 / 0 | 0 / 0 | 0 / 0 |
+| Setup at 8.333 ns | -0.597 ns | -0.403 ns, 59 endpoints | -0.239 ns, 49 endpoints |
 
-The setup misses are logarithm lookups of finding C2. The shift hold miss
-is the data input of the request synchronizer's first stage, a crossing
-from hclk to clk_core that the functional constraints do not time for
-hold; the hop search delays it like the scan hops since commit fbba614,
-limited to synchronizer stages by commit cdeda6e after trial E11 (stopped)
-found 950 hops with the first version. Trial E12, a second last pass on
-E10 with commit cdeda6e, was started to test it.
+The margins are thin: shift hold +0.006 ns at fast on a configuration
+register's data input from the fabric, clock slew 145.38 against 150 ps.
+The last passes resize cells and add few nets, so they lose little to the
+route (E10: 0.027 ns), where the ECO's data stage lost 0.394 ns (E9). The
+data input of the request synchronizer, a crossing from hclk to clk_core
+that the functional constraints do not time for hold, now gets two delay
+cells like the scan hops (commit cdeda6e, limited to synchronizer stages
+after trial E11, stopped, found 950 hops with the first version).
+
+A full sign-off run on E12 (`-j 4 --record`, with the slack row removed
+from the pending list) was started after its timing groups; its result is
+recorded in `runs/closure-e9.rst` when it ends.
 
 The full sign-off run on E9 (`runs/signoff-e9.rst`, 89 minutes) ends
 `SIGNOFF OPEN`: 27 checks pass, among them clocks and electrical for the
@@ -58,17 +66,18 @@ at fast and -0.128 ns at slow after its route, 786 instances disturbed
 (1.260% against 4%), and sign-off's equivalence check passes on its
 database (121 outputs, 4,839 registers, 2,888 macro inputs). Round 2 was
 started and stopped during its route, so rounds 2 and 3 have still not run
-to the end, and no round has run on E10. `make views` built the base
-stepping's views from E9's final database (both timing models, both SPEF,
-LEF, netlist and both modes' SDC, about 6 minutes).
+to the end, and no round has run on E10 or E12. `make views` built the
+base stepping's views from E9's and E10's final databases (both timing
+models, each corner in a session of its own, both SPEF, LEF, netlist and
+both modes' SDC, about 6 minutes each); not yet from E12's.
 
 CI passed on a clean clone of 6f5d424 in 11 min 11 s (`bash .ci/run`, 5
 passed), beside trial E12's route; all later commits change records only.
 Figures below come from the runs
 named in `runs/index.rst`, on commits aa36270 (RTL), 303c447 (bench,
 coverage and mutants), a8f52b5 (run R5's sign-off), 57c1d80 (run R8 through
-its detailed route), 69610bf (trial E7), 953dead (trials E9 and RT3) and
-989dbb8 (trial E10).
+its detailed route), 69610bf (trial E7), 953dead (trials E9 and RT3),
+989dbb8 (trial E10) and cdeda6e (trial E12).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
