@@ -14,10 +14,10 @@ banks and two 256x32 line buffers.
 
 The design is not signed off. The RTL is frozen at commit aa36270. The flow
 runs from RTL to a GDS by make. After the detailed route, the ECO runs in
-three stages, each on the extraction of the database before it: clock
+four stages, each on the extraction of the database before it: clock
 repairs, routed and extracted before anything else; electrical, setup and
-hold repairs; and a last pass that resizes cells for setup and repairs
-hold on the extraction of that route. `doc/closure.rst` gives the closure
+hold repairs; and two last passes that resize cells for setup and repair
+hold on the extraction of the route before them. `doc/closure.rst` gives the closure
 by class and the ECO rounds so far; `signoff/pending` lists every open
 check and why.
 
@@ -125,7 +125,7 @@ kit in `$PDK_ROOT` with the OpenROAD flow platform files and utilities in
 | `bash .ci/run` | The test command: `make ci` after installing what it needs |
 | `make ci` | Lock, design, bench, coverage and mutants in one sign-off run, scale check, flow to global placement, target check and early sign-off on it |
 | `make place` | Flow through detailed placement, with timing at 8.695 and 8.333 ns |
-| `make cts`, `groute`, `droute`, `eco`, `final`, `gds` | Flow through each later stage; `eco` is the ECO's clock stage and its data stage, each on the extraction of the route before it, and `final` runs the last repair pass on the extraction of the ECO's route before the final database, and reports setup at 8.333 ns |
+| `make cts`, `groute`, `droute`, `eco`, `final`, `gds` | Flow through each later stage; `eco` is the ECO's clock stage and its data stage, each on the extraction of the route before it, and `final` runs the two last repair passes, each on the extraction of the route before it, before the final database, and reports setup at 8.333 ns |
 | `make eco-rounds` | The timing ECO rounds at 8.333 ns on the final database, with the count of disturbed instances |
 | `make eco-disturbed` | Instances that the ECO rounds added, resized, moved or removed, against the 4% limit |
 | `make clock-report` | Insertion delay and skew within each clock at slow and fast, trunk registers and the SRAM clock lead |
@@ -144,32 +144,31 @@ script across a hierarchy is needed.
 
 ## Open items
 
-- The base is not signed off. On trial E10, sign-off's timing groups leave
-  setup -0.041 ns (2 endpoints) and shift hold -0.076 ns at fast (1
-  endpoint); clocks and electrical pass (`runs/closure-e9.rst`). No full
-  sign-off has run on E10; the last full run is E9's.
-- Setup: the worst endpoints are the window test's logarithm lookups
-  (finding C2): each lane and scale reads its 64 table entries through a
-  64:1 multiplexer, whose select fans out through small buffers at 0.8 ns
-  of slew. The RTL is not changed. The last pass took E9's -0.235 ns to
-  E10's -0.041 ns by resizing on the extraction.
+- The base's sign-off: on trial E12 every item of sign-off's slack, clocks
+  and electrical groups passes, with thin margins (shift hold +0.006 ns at
+  fast, clock slew 145.38 against 150 ps). E12 was built in steps across
+  commits (R8's route, the ECO stages of 953dead, last passes of 989dbb8
+  and cdeda6e); the flow at commit bffb4a4 has both last passes in its
+  chain, but no make of the whole chain at one commit has run.
+- Setup: the window test's logarithm lookups (finding C2) set the worst
+  paths until the second last pass; the RTL is not changed. E12 meets
+  setup at +0.123 ns.
 - Shift hold: the data input of `u_cfg.u_sync_req.stage1` from `req`, a
   crossing from hclk to clk_core that the flow's functional constraints do
-  not time for hold. The hop search of commit cdeda6e finds it and gives
-  it two delay cells, in the ECO stage and in the last pass; trial E12 (a
-  second last pass on E10 with that commit) was started to show it.
+  not time for hold, gets two delay cells since commit cdeda6e (met on
+  E12). Hops are found by structure, not timed in shift mode by the flow.
 - The ECO's data stage loses about 0.4 ns between its estimate and the
   extraction (E9), so the base relies on the last pass; in the rounds the
   same loss applies, and hold after a round's route missed (RT3: -0.128 ns
   at slow).
 - The 120 MHz rounds have run only as trials (round 1 on E4, E6 and E7);
-  rounds 2 and 3 have not run to the end, and no round has run on E10.
+  rounds 2 and 3 have not run to the end, and no round has run on E12.
   Sign-off's equivalence check passes on round 1 of RT3. RT3's worst path
   is an hclk to clk_core crossing bounded by one core period without clock
   latency (-0.19 ns at 8.333 ns).
-- Views: `make views` built the base stepping's views from E9's final
-  database; the ECO stepping's views (`make eco-views`) need a round 3
-  database and have not been built.
+- Views: `make views` built the base stepping's views from E9's, E10's
+  and E12's final databases; the ECO stepping's views (`make eco-views`)
+  need a round 3 database and have not been built.
 - The detailed router writes short non-orthogonal segments to off-grid SRAM
   and block pins and refuses them when it reads them back (DRT-1010), so
   every route on a routed database routes those nets again (6,600 nets in
@@ -177,8 +176,8 @@ script across a hierarchy is needed.
 - No `make signoff` has run from a clean checkout. Run R8's stages alone
   took 23 minutes (detailed placement), 36 (clock tree), 22 (global
   route) and 3 h 11 min (detailed route with its antenna rounds, ten router
-  threads); the ECO stages took 2 h 25 min (E9) and the last pass 1 h 24
-  min (E10), and the three ECO rounds come on top (RT3: 2 h 4 min for one
+  threads); the ECO stages took 2 h 25 min (E9) and the last passes 1 h
+  24 min (E10) and 33 min (E12), and the three ECO rounds come on top (RT3: 2 h 4 min for one
   at five router threads). That is more than one working session, so the
   run has to be resumed by make from its checkpoints.
 - One mutant survives: `u_seq.seq_valid` without reset. It cannot be shown at
