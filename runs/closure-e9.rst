@@ -330,3 +330,11 @@ E12 was built in steps that the flow at one commit does not repeat: R8's
 route (57c1d80), the ECO stages of 953dead, a first last pass of 989dbb8
 and a second of cdeda6e. Commit bffb4a4 puts two last passes into the
 flow's chain; a make of the whole chain at one commit has not run.
+
+The project's clock report on E12's final database (``make clock-report``
+with ``CLOCK_DB`` and ``CLOCK_SPEF`` of ``build/flow_r11``, commit
+cdeda6e): clk_core registers 2.807 to 4.059 ns at slow (mean 3.136 ns,
+standard deviation 0.193 ns, 1.250 ns across leaves, 0.056 ns within one
+leaf), 19 registers on trunk nets; hclk 0.740 to 0.759 ns; SRAM clock lead
+0.181 to 0.757 ns at slow, 14 of 24 macro clock pins outside the review's
+0.4 to 0.6 ns.

@@ -90,7 +90,7 @@ its detailed route), 69610bf (trial E7), 953dead (trials E9 and RT3),
 | Core clock, base | 115 MHz (8.695 ns) | WNS -0.041 ns at the slow corner in sign-off's timing groups (2 endpoints, TNS -0.049 ns); E9's full sign-off: -0.235 ns; R5's: -3.015 ns | E10 (989dbb8); E9 (953dead); R5 (a8f52b5) |
 | Core clock, ECO | 120 MHz (8.333 ns) | no ECO round on a signed-off base. E10's final database at 8.333 ns: -0.403 ns (59 endpoints); round 1 on E7's final database: -0.572 to -0.188 ns (4 endpoints), 1.260% disturbed, sign-off's equivalence check passes | E10 (989dbb8); RT3 (953dead) |
 | Hold | 0 ns at every corner | E10: func met at every corner (+0.050 ns fast); shift -0.076 ns at fast on one endpoint, removal and output hold met. R5: func -0.370 ns, shift -2.235 ns, removal -2.265 ns | E10 (989dbb8); R5 (a8f52b5) |
-| Macro clock lead | 0.4 to 0.6 ns | 0.411 to 0.589 ns after the tree (C3); 0.218 to 0.722 ns on the routed base at slow, 16 of 24 macro clock pins outside | C3; R5 (`make clock-report`, a4f6acd) |
+| Macro clock lead | 0.4 to 0.6 ns | 0.411 to 0.589 ns after the tree (C3); on E12's final database at slow 0.181 to 0.757 ns, 14 of 24 macro clock pins outside (R5: 16 of 24) | C3; E12 (`make clock-report`, cdeda6e) |
 | Outline | about 2:1, 53% start | 2,758.08 x 1,379.70 um core, 53.00% | P3, R5 |
 | Routing | no overflow, no DRC | global route: no overflow; detailed route: 0 router violations, 5.86 m of wire, 0 antenna nets; sign-off DRC and LVS pass | R8, E9 |
 | Static IR drop | 2.5% per rail | 0.39% VDD, 0.27% VSS | E9 |
@@ -158,6 +158,10 @@ script across a hierarchy is needed.
   crossing from hclk to clk_core that the flow's functional constraints do
   not time for hold, gets two delay cells since commit cdeda6e (met on
   E12). Hops are found by structure, not timed in shift mode by the flow.
+- Macro clock lead: 14 of E12's 24 SRAM clock pins lie outside the 0.4 to
+  0.6 ns lead that the design review asked for (0.181 to 0.757 ns at slow,
+  `make clock-report`); sign-off's clock group passes, and the SRAM paths
+  meet setup and hold, but the lead is not held after the route.
 - The ECO's data stage loses about 0.4 ns between its estimate and the
   extraction (E9), so the base relies on the last pass; in the rounds the
   same loss applies, and hold after a round's route missed (RT3: -0.128 ns
