@@ -338,3 +338,15 @@ standard deviation 0.193 ns, 1.250 ns across leaves, 0.056 ns within one
 leaf), 19 registers on trunk nets; hclk 0.740 to 0.759 ns; SRAM clock lead
 0.181 to 0.757 ns at slow, 14 of 24 macro clock pins outside the review's
 0.4 to 0.6 ns.
+
+Full sign-off run on E10
+========================
+
+``signoff run signoff/chowan_dnr.toml -D flow=build/flow_r10 -j 4
+--record --out build/signoff_e10_full`` from a checkout of commit 989dbb8
+with the pending rows of commit 88721bb, beside trial E12 and E12's full
+run, 86 minutes: ``SIGNOFF OPEN``, 27 checks passed (among them clocks,
+electrical, DRC, LVS, equivalence, rtl, bench, gatesim, coverage, mutants,
+antenna, routing, power 79.37 mW, IR drop 0.39% VDD and 0.27% VSS); slack
+open with the figures of E10's timing groups (setup -0.041 ns, shift hold
+-0.076 ns at fast). Its ``runs/signoff.csv`` is not the one committed.
