@@ -9,7 +9,8 @@ Chowan-DNR timing closure
 Chowan-DNR is signed off in two steppings: the base at 115 MHz (8.695 ns)
 and the ECO stepping at 120 MHz (8.333 ns), made from the routed base by
 timing ECO rounds that may disturb at most 4% of its instances. Neither
-stepping is signed off yet. This note gives the base's closure by class of
+stepping is signed off yet from a clean checkout; the base's trial E12
+passes a full sign-off run. This note gives the base's closure by class of
 violation and the ECO rounds' changes and figures, each with the run that
 made it. The run records lie in ``runs/``, listed in ``runs/index.rst``.
 
@@ -70,8 +71,11 @@ Slew, capacitance   94 and 9 at slow          met: none at any corner   ECO repa
 The margins left are thin: shift hold +0.006 ns at fast, clock slew 145.38
 against 150 ps, setup +0.123 ns.
 
-A full sign-off run on E12 was started after its timing groups; its result
-is recorded in ``runs/closure-e9.rst``.
+The full sign-off run of E12 (``runs/signoff-e12.rst``, 92 minutes, an
+empty pending list) ends SIGNOFF PASS. E12 was built in steps across
+commits; the flow at commit bffb4a4 chains the same stages, but no make of
+the whole chain at one commit, and no clean-checkout ``make signoff``, has
+run.
 
 The full sign-off run of E9 (``runs/signoff-e9.rst``) ends SIGNOFF OPEN:
 27 checks pass, among them clocks, electrical, DRC, LVS, antenna, routing,

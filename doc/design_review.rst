@@ -163,8 +163,8 @@ C2    Serious   The logarithm lookups (a 64:1 multiplexer of 10 bits for     Ope
                 each lane and scale) hold the worst setup paths              RTL change so far
                                                                                                                                           E12 in sign-off's groups: setup +0.123 ns,
                                                                                                                                           met by the two last passes without an RTL
-                                                                                                                                          change; the full run on E12 is recorded in
-                                                                                                                                          runs/closure-e9.rst
+                                                                                                                                          change; E12's full run: SIGNOFF PASS
+                                                                                                                                          (runs/signoff-e12.rst)
 C3    Serious   No timing repair reached the routed database: the ECO        The ECO stage routes its changed nets with Metal5 open over  Trial E3 on R5's route: 6,185 nets routed again,
                 stage's route of the changed nets stalled on guides across   the banks, reads the scaled extraction, and joins the chain  29,152 to 0 violations in six passes (E2
                 the macros (trial E2)                                        to the final stage                                           stalled at 360); trial E4 on R7's first route:

@@ -350,3 +350,12 @@ electrical, DRC, LVS, equivalence, rtl, bench, gatesim, coverage, mutants,
 antenna, routing, power 79.37 mW, IR drop 0.39% VDD and 0.27% VSS); slack
 open with the figures of E10's timing groups (setup -0.041 ns, shift hold
 -0.076 ns at fast). Its ``runs/signoff.csv`` is not the one committed.
+
+Full sign-off run on E12
+========================
+
+``signoff run signoff/chowan_dnr.toml -D flow=build/flow_r11 -j 4
+--record --out build/signoff_e12_full`` from a checkout of commit cdeda6e
+with an empty pending list, 92 minutes: ``SIGNOFF PASS``, 28 checks passed
+(``runs/signoff-e12.rst``). The pending list of the project is empty from
+this record on.

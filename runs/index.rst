@@ -68,6 +68,7 @@ E10   989dbb8   sign-off groups  -0.041     -0.049     -0.076 --         --    -
 E12   cdeda6e   last pass route  +0.122     0          0.081  5          0     --            ``closure-e9.rst``
 E12   cdeda6e   final            +0.123     0          0.050  --         0     see record    ``closure-e9.rst``
 E12   cdeda6e   sign-off groups  +0.123     0          +0.006 --         --    --            ``closure-e9.rst``
+E12   cdeda6e   sign-off         +0.123     0          +0.006 0          0     3,896,148 die ``signoff-e12.rst``
 ===== ========= ================ ========== ========== ====== ========== ===== ============= ======================
 
 Continuous integration on a clean clone (``bash .ci/run`` with an empty home

@@ -12,7 +12,11 @@ banks and two 256x32 line buffers.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit aa36270. The flow
+The base passes sign-off on trial E12: a full run ends `SIGNOFF PASS`
+(`runs/signoff-e12.rst`). E12 was built in steps across commits, and no
+`make signoff` from a clean checkout has run, so the result is not yet
+reproduced by the flow at one commit; the ECO stepping is not signed off.
+The RTL is frozen at commit aa36270. The flow
 runs from RTL to a GDS by make. After the detailed route, the ECO runs in
 four stages, each on the extraction of the database before it: clock
 repairs, routed and extracted before anything else; electrical, setup and
@@ -49,9 +53,11 @@ that the functional constraints do not time for hold, now gets two delay
 cells like the scan hops (commit cdeda6e, limited to synchronizer stages
 after trial E11, stopped, found 950 hops with the first version).
 
-A full sign-off run on E12 (`-j 4 --record`, with the slack row removed
-from the pending list) was started after its timing groups; its result is
-recorded in `runs/closure-e9.rst` when it ends.
+The full sign-off run on E12 (`-j 4 --record`, 92 minutes, with an
+empty pending list) ends `SIGNOFF PASS`: every check passes, among them
+DRC, LVS, equivalence, the RTL comparison, the bench and the gate-level
+bench, coverage, mutants, power, IR drop, antenna, routing, slack, clocks
+and electrical. It rewrote `runs/signoff.csv`.
 
 The full sign-off run on E9 (`runs/signoff-e9.rst`, 89 minutes) ends
 `SIGNOFF OPEN`: 27 checks pass, among them clocks and electrical for the
@@ -82,19 +88,19 @@ its detailed route), 69610bf (trial E7), 953dead (trials E9 and RT3),
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput | 2 pixels per cycle | 2.0 (RTL); every bench test passes on the final netlist | sign-off bench and gatesim, E9 (953dead) |
-| Latency | 52 cycles | 52 (RTL); every bench test passes on the final netlist | sign-off bench and gatesim, E9 (953dead) |
+| Throughput | 2 pixels per cycle | 2.0 (RTL); every bench test passes on the final netlist | sign-off bench and gatesim, E12 (cdeda6e) |
+| Latency | 52 cycles | 52 (RTL); every bench test passes on the final netlist | sign-off bench and gatesim, E12 (cdeda6e) |
 | Coverage | 90% of lines and branches | 99.3% lines, 98.0% branches | sign-off coverage, 303c447 |
 | Mutants | 85% all, 70% control | 100%, 95%; one survivor, listed below | sign-off mutants, 303c447 |
 | Size | about 32,000 cells (estimate) | 45,341 logic cells at NSCALES 2, the smallest scale count; the estimate is corrected to about 45,000, not a miss | S1 |
-| Core clock, base | 115 MHz (8.695 ns) | WNS -0.041 ns at the slow corner in sign-off's timing groups (2 endpoints, TNS -0.049 ns); E9's full sign-off: -0.235 ns; R5's: -3.015 ns | E10 (989dbb8); E9 (953dead); R5 (a8f52b5) |
+| Core clock, base | 115 MHz (8.695 ns) | met: setup +0.123 ns at the slow corner in E12's full sign-off; E9's: -0.235 ns; R5's: -3.015 ns | E12 (cdeda6e); E9 (953dead); R5 (a8f52b5) |
 | Core clock, ECO | 120 MHz (8.333 ns) | no ECO round on a signed-off base. E10's final database at 8.333 ns: -0.403 ns (59 endpoints); round 1 on E7's final database: -0.572 to -0.188 ns (4 endpoints), 1.260% disturbed, sign-off's equivalence check passes | E10 (989dbb8); RT3 (953dead) |
-| Hold | 0 ns at every corner | E10: func met at every corner (+0.050 ns fast); shift -0.076 ns at fast on one endpoint, removal and output hold met. R5: func -0.370 ns, shift -2.235 ns, removal -2.265 ns | E10 (989dbb8); R5 (a8f52b5) |
+| Hold | 0 ns at every corner | met on E12: func +0.050 ns, shift +0.006 ns at fast; removal and output hold met. R5: func -0.370 ns, shift -2.235 ns, removal -2.265 ns | E12 (cdeda6e); R5 (a8f52b5) |
 | Macro clock lead | 0.4 to 0.6 ns | 0.411 to 0.589 ns after the tree (C3); on E12's final database at slow 0.181 to 0.757 ns, 14 of 24 macro clock pins outside (R5: 16 of 24) | C3; E12 (`make clock-report`, cdeda6e) |
 | Outline | about 2:1, 53% start | 2,758.08 x 1,379.70 um core, 53.00% | P3, R5 |
 | Routing | no overflow, no DRC | global route: no overflow; detailed route: 0 router violations, 5.86 m of wire, 0 antenna nets; sign-off DRC and LVS pass | R8, E9 |
 | Static IR drop | 2.5% per rail | 0.39% VDD, 0.27% VSS | E9 |
-| Sign-off at each target | SIGNOFF PASS | base: SIGNOFF OPEN on E9, 27 checks pass, slack open (pending list); E10's timing groups: clocks and electrical pass, slack open on 3 endpoints; eco variant: equivalence only, on RT3's round 1 | E9 (953dead); E10 (989dbb8); RT3 |
+| Sign-off at each target | SIGNOFF PASS | base: SIGNOFF PASS on E12, built in steps (no clean-checkout `make signoff` yet); eco variant: equivalence only, on RT3's round 1 | E12 (cdeda6e); RT3 |
 
 ## Layout of the repository
 
@@ -145,9 +151,9 @@ script across a hierarchy is needed.
 
 ## Open items
 
-- The base's sign-off: on trial E12 every item of sign-off's slack, clocks
-  and electrical groups passes, with thin margins (shift hold +0.006 ns at
-  fast, clock slew 145.38 against 150 ps). E12 was built in steps across
+- The base's sign-off: trial E12 ends `SIGNOFF PASS` in a full run, with
+  thin margins (shift hold +0.006 ns at fast, clock slew 145.38 against
+  150 ps). E12 was built in steps across
   commits (R8's route, the ECO stages of 953dead, last passes of 989dbb8
   and cdeda6e); the flow at commit bffb4a4 has both last passes in its
   chain, but no make of the whole chain at one commit has run.
