@@ -77,9 +77,9 @@ base stepping's views from E9's and E10's final databases (both timing
 models, each corner in a session of its own, both SPEF, LEF, netlist and
 both modes' SDC, about 6 minutes each); not yet from E12's.
 
-CI passed on a clean clone of bffb4a4 (the last commit that changes the
-flow) in 11 min 56 s (`bash .ci/run`, 5 passed), beside the full sign-off
-runs of E10 and E12; the commits after it change records only.
+CI passed on a clean clone of fbf5e6c (the empty pending list; the flow
+last changed in bffb4a4) in 9 min 3 s (`bash .ci/run`, 5 passed); the
+commits after it change records only.
 Figures below come from the runs
 named in `runs/index.rst`, on commits aa36270 (RTL), 303c447 (bench,
 coverage and mutants), a8f52b5 (run R5's sign-off), 57c1d80 (run R8 through
