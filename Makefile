@@ -9,7 +9,9 @@ TOP          ?= chowan_dnr
 RTL_LIST     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 FLOW         ?= build/flow
-DRT_THREADS  ?= 12
+# The router's thread count is part of every routed stage's signature: the
+# route repeats exactly only at a fixed count. Trials R8 to E12 used 10.
+DRT_THREADS  ?= 10
 FINAL_INPUT  ?= eco_last2
 PYTHON_EXE   ?= python3
 
