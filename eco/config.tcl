@@ -39,10 +39,15 @@ set eco_route_reserve    0.10
 # Buffering and cloning wait until a round can see the extracted result of
 # the sizing. No round removes buffers (see the setup moves in
 # eco/round.tcl). A move that has no cost below stops the round.
+#
+# No round swaps pins: in round 1 of trial RT3 the swap step lost 0.564 ns
+# of TNS and took the worst slack from -0.139 to -0.190 ns on the estimate,
+# and repair_timing kept the swaps. Round 3 is the last before sign-off and
+# only sizes, as the base's last repair passes do (trial E12).
 set eco_round_moves {
-  1 {sizeup swap}
-  2 {sizeup swap {buffer split}}
-  3 {sizeup swap {buffer split} clone}
+  1 {sizeup}
+  2 {sizeup {buffer split}}
+  3 {sizeup}
 }
 
 # Instances that one move can disturb at most; a rebuffer may place a short
@@ -52,6 +57,11 @@ set eco_move_cost        {sizeup 1 swap 0 buffer 4 split 1 clone 1}
 # Delay cells ahead of clock leaves (flow/useful_skew.tcl) that a round may
 # place before its setup moves
 set eco_skew_cells       300
+
+# Rounds that run useful skew. In round 2 of trial RT3, on round 1's
+# extraction, three skew passes took setup from -0.253 to -0.521 ns and hold
+# at slow from -0.128 to -0.250 ns, so only round 1 runs it.
+set eco_skew_rounds      {1}
 
 # Margins over the estimate of the changed nets, from what the estimate
 # lost to the routed extraction: 0.34 ns of setup in round 1's trial RT1,

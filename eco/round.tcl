@@ -190,7 +190,9 @@ summary design
 # of the setup moves' budget. The hold repair below mends what the hold
 # floor lets go.
 set skew_room [expr {min($eco_skew_cells, $setup_cap - [disturbed_now $block $base])}]
-if {$skew_room > 0} {
+if {$round ni $eco_skew_rounds} {
+  note skew "useful skew is not run in round $round (eco_skew_rounds)"
+} elseif {$skew_room > 0} {
   placement_estimate skew
   useful_skew::run $block $eco_setup_margin $skew_room $report_dir/round${round}_skew.txt skew
 } else {
