@@ -34,7 +34,7 @@ LATE_SETTINGS := $(SETTINGS) flow/config_route.tcl flow/repair.tcl
 REPORT_PERIODS := 8.695 8.333
 
 .PHONY: synth floorplan pins scan pdn global-place place place-ci cts groute droute final gds views \
-        check-floorplan check-targets path-report eco-disturbed gate-sims congestion model-check signoff ci clean FORCE
+        check-floorplan check-targets path-report eco-disturbed eco-disturbed-cases gate-sims congestion model-check signoff ci clean FORCE
 
 synth:          $(FLOW)/synth.v
 floorplan:      $(FLOW)/floorplan.odb
@@ -404,6 +404,26 @@ eco-disturbed:
 	ECO_BASE_DB=$(ECO_BASE_DB) ECO_DB=$(ECO_DB) ECO_REPORT=$(FLOW)/reports/eco_disturbed.txt \
 	  $(OPENROAD) scripts/eco_disturbed.tcl
 
+# The count itself on two copies of the base with cells resized: at the
+# limit it must pass, one cell over it must fail. Neither copy is a stepping.
+DISTURBED_CASES := $(FLOW)/disturbed_cases
+
+eco-disturbed-cases: $(ECO_BASE_DB)
+	@mkdir -p $(DISTURBED_CASES)
+	ECO_BASE_DB=$(ECO_BASE_DB) CASE_DIR=$(DISTURBED_CASES) $(OPENROAD) tests/eco_disturbed_cases.tcl \
+	  > $(DISTURBED_CASES)/cases.log 2>&1 || { tail -5 $(DISTURBED_CASES)/cases.log; exit 1; }
+	ECO_BASE_DB=$(ECO_BASE_DB) ECO_DB=$(DISTURBED_CASES)/at_limit.odb ECO_REPORT=$(DISTURBED_CASES)/at_limit.txt \
+	  $(OPENROAD) scripts/eco_disturbed.tcl > $(DISTURBED_CASES)/at_limit.log 2>&1 \
+	  && grep -q "^result  *PASS$$" $(DISTURBED_CASES)/at_limit.txt \
+	  || { echo "eco-disturbed-cases: the count did not pass at the limit"; exit 1; }
+	if ECO_BASE_DB=$(ECO_BASE_DB) ECO_DB=$(DISTURBED_CASES)/over_limit.odb ECO_REPORT=$(DISTURBED_CASES)/over_limit.txt \
+	  $(OPENROAD) scripts/eco_disturbed.tcl > $(DISTURBED_CASES)/over_limit.log 2>&1; then \
+	  echo "eco-disturbed-cases: the count passed one cell over the limit"; exit 1; fi
+	grep -q "^result  *FAIL$$" $(DISTURBED_CASES)/over_limit.txt \
+	  || { echo "eco-disturbed-cases: no FAIL line one cell over the limit"; exit 1; }
+	@sed -n '/^base instances/,/^result/p' $(DISTURBED_CASES)/at_limit.txt $(DISTURBED_CASES)/over_limit.txt
+	@echo "eco-disturbed-cases: PASS at the limit, FAIL one cell over it"
+
 # The worst ten setup paths of the extracted detailed route, before the ECO
 # stage's repairs, read again after the tree and after the global route, side
 # by side. The extraction is read as scaled for the slow corner by the ECO
@@ -523,7 +543,7 @@ ci:
 # stage nor the sign-off command.
 SIGNOFF_DIR   := build/signoff-run
 SIGNOFF_GOALS := final views check-targets gate-sims signoff-base \
-                 eco-rounds eco-views eco-gate-sims signoff-eco
+                 eco-rounds eco-disturbed-cases eco-views eco-gate-sims signoff-eco
 
 .PHONY: signoff-base signoff-eco eco-gate-sims
 
