@@ -283,7 +283,7 @@ ECO_ROUNDS   := 1 2 3
 .PHONY: eco-rounds
 
 eco-rounds: $(ECO_DIR)/final.odb $(ECO_DIR)/final.v $(ECO_DIR)/final.def $(ECO_DIR)/final.gds \
-            $(foreach round,$(ECO_ROUNDS),$(ECO_DIR)/reports/round$(round)_timing.txt)
+            $(foreach round,$(ECO_ROUNDS),$(ECO_DIR)/reports/round$(round)_timing.txt $(ECO_DIR)/reports/round$(round)_shift.txt)
 	$(MAKE) eco-disturbed ECO_DB=$(ECO_DIR)/final.odb
 
 # Each folder is a target of its own: an existing logs folder left the
@@ -327,6 +327,11 @@ $(ECO_DIR)/timing%.sig: $(ECO_DIR)/round%.spef FORCE | $(ECO_DIR)/logs $(ECO_DIR
 $(ECO_DIR)/reports/round%_timing.txt: $(ECO_DIR)/timing%.sig
 	$(ECO_ENV) ECO_INPUT=$(ECO_DIR)/round$*.odb ECO_SPEF=$(ECO_DIR)/round$*.spef ECO_REPORT=$@ \
 	  $(OPENROAD) eco/report.tcl > $(ECO_DIR)/logs/timing$*.log 2>&1
+
+# The same route timed in the shift mode, which the rounds do not repair
+$(ECO_DIR)/reports/round%_shift.txt: $(ECO_DIR)/timing%.sig constraints/chowan_dnr_shift.sdc
+	$(ECO_ENV) ECO_MODE=shift ECO_INPUT=$(ECO_DIR)/round$*.odb ECO_SPEF=$(ECO_DIR)/round$*.spef ECO_REPORT=$@ \
+	  $(OPENROAD) eco/report.tcl > $(ECO_DIR)/logs/shift$*.log 2>&1
 
 # The final stage of the base, on the last round and at the raised clock
 $(ECO_DIR)/final.sig: $(ECO_DIR)/round3.odb FORCE | $(ECO_DIR)/logs $(ECO_DIR)/reports

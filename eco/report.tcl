@@ -26,26 +26,43 @@ if {$::env(CORE_PERIOD) != $eco_period} {
 set prefix [file rootname $report_file]
 file delete -force $report_file
 
+# ECO_MODE=shift times the scan shift mode instead of the functional one.
+# The rounds repair in the functional mode only; this report shows what
+# they did to shift hold, where crossings from hclk to clk_core that the
+# functional constraints leave untimed share one clock.
+set mode func
+if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) ne ""} {
+  set mode $::env(ECO_MODE)
+}
+switch -- $mode {
+  func    { set sdc $sdc_func }
+  shift   { set sdc $sdc_shift }
+  default { fail "ECO_MODE is $mode, not func or shift" }
+}
+
 # ----------------------------------------------------------------------------
 # Database, constraints and parasitics
 # ----------------------------------------------------------------------------
 
-# Functional capture with scan_en held, as the raise report times the base.
-# The extraction ran on names cleaned in its own session, so they are
+# Functional capture with scan_en held, as the raise report times the base,
+# or the shift mode. The extraction ran on names cleaned in its own session, so they are
 # cleaned here the same way.
 read_checkpoint $input
 puts "nets and instances renamed: [clean_escaped_names [ord::get_db_block]]"
 set ::clock_tree_built 1
-read_constraints $sdc_func ${prefix}_sdc.log
+read_constraints $sdc ${prefix}_sdc.log
 read_corner_spef $spef $out_dir/[file tail $prefix]
-read_constraints $sdc_func ${prefix}_sdc_spef.log
+read_constraints $sdc ${prefix}_sdc_spef.log
 
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
 set report [open $report_file w]
-puts $report [format "%-26s %9.3f ns" "period" $eco_period]
+puts $report [format "%-26s %s" "mode" $mode]
+if {$mode eq "func"} {
+  puts $report [format "%-26s %9.3f ns" "period" $eco_period]
+}
 puts $report [format "%-26s %9.3f ns" "setup wns slow" [sta::worst_slack -max -corner slow]]
 puts $report [format "%-26s %9.3f ns" "setup tns slow" [sta::total_negative_slack -max -corner slow]]
 puts $report [format "%-26s %9d" "setup endpoints" [sta::endpoint_violation_count max]]
