@@ -62,6 +62,8 @@ set eco_skew_cells       300
 # extraction, three skew passes took setup from -0.253 to -0.521 ns and hold
 # at slow from -0.128 to -0.250 ns, so only round 1 runs it.
 set eco_skew_rounds      {1}
+# Hold slack that a delayed leaf's registers may be left with (eco/skew.tcl)
+set eco_skew_hold_floor  0.0
 
 # Margins over the estimate of the changed nets, from what the estimate
 # lost to the routed extraction: 0.34 ns of setup in round 1's trial RT1,

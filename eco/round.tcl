@@ -12,6 +12,7 @@ source flow/parasitics.tcl
 source eco/config.tcl
 source eco/budget.tcl
 source flow/useful_skew.tcl
+source eco/skew.tcl
 source flow/eco_repairs.tcl
 
 foreach variable {ECO_ROUND ECO_INPUT ECO_SPEF ECO_OUTPUT ECO_BASE_DB CORE_PERIOD} {
@@ -93,6 +94,13 @@ read_corner_spef $spef $out_dir/round${round}_input
 # read before them, the reference register comes from a timing without
 # wires, 0.49 ns from the mean on the balanced tree (flow/cts.tcl).
 read_constraints $sdc_func $report_dir/round${round}_sdc_spef.log
+# scan_en is left free so that the hold repair sees the scan paths, but
+# sign-off's functional mode holds it at 0 and the shift mode times it at
+# 40 ns, so no setup path from it is timed at the raised clock. Left in,
+# those paths (scan_en to the SCE pins of the fabric's hold registers,
+# -0.16 ns, a tree of buf_16 cells) were round 1's worst in trial RT4, and
+# sizing spent its passes on them.
+set_false_path -setup -from [get_ports scan_en]
 # Nets that the repairs add or change get a placement estimate with the
 # fitted wire RC at each corner; every other net keeps its extraction.
 # Without it the new nets had no wire, and the base's ECO stage placed
@@ -194,7 +202,7 @@ if {$round ni $eco_skew_rounds} {
   note skew "useful skew is not run in round $round (eco_skew_rounds)"
 } elseif {$skew_room > 0} {
   placement_estimate skew
-  useful_skew::run $block $eco_setup_margin $skew_room $report_dir/round${round}_skew.txt skew
+  useful_skew::run_checked $block $eco_setup_margin $skew_room $report_dir/round${round}_skew.txt skew
 } else {
   note skew "no budget left for useful skew"
 }
