@@ -45,24 +45,48 @@ vias to every TopMetal1 strap of the same net that they cross. The static IR
 drop of the block is analyzed with those crossings as ideal feed points
 (``scripts/power_sources.tcl`` writes them for sign-off), so the drop that the
 chip's own grid adds up to the TopMetal2 straps comes on top. The requirement
-of 2.5% per rail is for the whole path, and the share of the block is given
-in the run table.
+of 2.5% per rail is for the whole path. On trial E12's final database the
+full sign-off run read a static drop of 0.39% on ``VDD`` and 0.27% on
+``VSS`` from those feed points, at 79.37 mW (``runs/signoff-e12.rst``), so
+the chip's grid up to the TopMetal2 straps may add up to about 2.1% per rail.
 
 3. Clocks and resets
 ====================
 
 ``clk_core`` is the readout's pixel clock at 115 MHz (120 MHz on the second
 stepping) and ``hclk`` the fabric clock at 50 MHz. The two are asynchronous.
-The block's clock trees start at the two clock pins, and their insertion delay
-at the slow corner is given in the run table, so that the chip can balance the
-readout and formatter registers against it. Port budgets are given from the
+The block's clock trees start at the two clock pins. The chip balances the
+readout and formatter registers against their insertion delay, which the
+project's clock report read on trial E12's final database and its
+extraction as the table gives (register clock pins, ns).
+
+============== ====== ========= ======= ======= ======= =====
+Clock          Corner Registers Minimum Mean    Maximum Skew
+============== ====== ========= ======= ======= ======= =====
+``clk_core``   slow   4,788     2.807   3.136   4.059   1.252
+``clk_core``   fast   4,788     1.276   1.460   1.872   0.596
+``hclk``       slow   51        0.740   0.747   0.759   0.019
+``hclk``       fast   51        0.316   0.319   0.324   0.008
+============== ====== ========= ======= ======= ======= =====
+
+The spread of ``clk_core`` is intended: useful skew delays the leaves of
+registers that capture long paths. The timing models carry the insertion
+delay of each corner, and the port budgets are referred to the mean. Port budgets are given from the
 mean clock arrival at the block's registers, so the chip must provide the
 stated input delay and output delay measured from that arrival.
 
 ``rst_core_n`` may be asserted and released at any time; the block
 synchronizes it. ``hresetn`` must be released synchronously to ``hclk``, as AHB
-requires. The minimum reset lengths are given in the specification
-(Chowan-DNR specification, section 8.2).
+requires. The minimum lengths, from the specification (Chowan-DNR
+specification, section 8.2), with both clocks running:
+
+=============== =================================================
+Reset           Minimum length
+=============== =================================================
+``rst_core_n``  four ``hclk`` periods (80 ns) and three ``clk_core``
+                periods
+``hresetn``     two ``hclk`` periods (40 ns)
+=============== =================================================
 
 4. Test
 =======
@@ -70,8 +94,12 @@ requires. The minimum reset lengths are given in the specification
 In test mode (``test_mode`` high) the fabric registers run on ``clk_core``, the
 core reset synchronizer is bypassed, and every register lies on one of eight
 scan chains from ``scan_in[k]`` to ``scan_out[k]``. Shift runs at 25 MHz with
-``scan_en`` high. The SRAM macros are tested through the BIST port on the north
-edge, synchronous to ``clk_core``, while the block is idle.
+``scan_en`` high. The 4,839 scan flops lie on chains of 604 and 605 flops
+(trial E12's scan stage), so a load takes 605 shift cycles. The functional
+mode holds ``test_mode`` and ``scan_en`` at 0, and the timing models are of
+that mode. The SRAM macros are tested through the BIST port on the north
+edge, synchronous to ``clk_core``, while the block is idle; the macro
+wrappers hold the SRAM enables low while ``test_mode`` is high.
 
 5. Hand-off views
 =================
@@ -163,3 +191,17 @@ func   ``views/chowan_dnr_func.sdc``    0             0           ``clk_core`` a
                                                                   period, ``hclk`` at 20 ns
 shift  ``views/chowan_dnr_shift.sdc``   1             1           ``clk_core`` at 40 ns
 ====== ================================ ============= =========== ==============================
+
+6. Steppings
+============
+
+The ECO stepping is the base's routed database changed by timing ECO rounds
+at 8.333 ns. It keeps the base's outline, pins, supply straps and clock
+tree trunk, and its logic is proven equal to the frozen netlist by
+sign-off's equivalence check. The rounds resize cells, add buffers and
+delay cells ahead of clock leaves, and route the changed nets; they may
+change at most 4% of the base's instances. The chip therefore uses the
+same LEF footprint and pin positions for both, but the timing models, SPEF,
+netlist and GDS of the stepping that it builds, since insertion delay and
+arcs differ. The functional SDC of the ECO stepping sets ``clk_core`` to
+8.333 ns; the shift SDC is the same for both.
