@@ -42,12 +42,14 @@ set eco_route_reserve    0.10
 #
 # No round swaps pins: in round 1 of trial RT3 the swap step lost 0.564 ns
 # of TNS and took the worst slack from -0.139 to -0.190 ns on the estimate,
-# and repair_timing kept the swaps. Round 3 is the last before sign-off and
-# only sizes, as the base's last repair passes do (trial E12).
+# and repair_timing kept the swaps. Round 3 buffers as well: after round
+# 2's route in trial RT5 the one endpoint left (-0.087 ns) ends on an
+# xnor2_1, the kit's only XNOR2, driving 0.07 pF to its register, which no
+# resizing can mend.
 set eco_round_moves {
   1 {sizeup}
   2 {sizeup {buffer split}}
-  3 {sizeup}
+  3 {sizeup {buffer split}}
 }
 
 # Instances that one move can disturb at most; a rebuffer may place a short
