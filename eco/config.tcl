@@ -56,17 +56,6 @@ set eco_round_moves {
 # chain. A pin swap changes only the wires, so it spends no budget.
 set eco_move_cost        {sizeup 1 swap 0 buffer 4 split 1 clone 1}
 
-# Delay cells ahead of clock leaves (flow/useful_skew.tcl) that a round may
-# place before its setup moves
-set eco_skew_cells       300
-
-# Rounds that run useful skew. In round 2 of trial RT3, on round 1's
-# extraction, three skew passes took setup from -0.253 to -0.521 ns and hold
-# at slow from -0.128 to -0.250 ns, so only round 1 runs it.
-set eco_skew_rounds      {1}
-# Hold slack that a delayed leaf's registers may be left with (eco/skew.tcl)
-set eco_skew_hold_floor  0.0
-
 # Margins over the estimate of the changed nets, from what the estimate
 # lost to the routed extraction: 0.34 ns of setup in round 1's trial RT1,
 # 0.15 to 0.19 ns in the base's ECO stage (flow/config_eco.tcl), and hold

@@ -12,7 +12,6 @@ source flow/parasitics.tcl
 source eco/config.tcl
 source eco/budget.tcl
 source flow/useful_skew.tcl
-source eco/skew.tcl
 source flow/eco_repairs.tcl
 
 foreach variable {ECO_ROUND ECO_INPUT ECO_SPEF ECO_OUTPUT ECO_BASE_DB CORE_PERIOD} {
@@ -189,24 +188,10 @@ repair_design -max_utilization $eco_max_utilization -slew_margin $eco_slew_margi
 unset_dont_use [get_lib_cells [lmap cell $eco_design_dont_use {string cat */ $cell}]]
 summary design
 
-# ----------------------------------------------------------------------------
-# Useful skew
-# ----------------------------------------------------------------------------
-
-# Leaves of the clock tree whose registers miss the setup margin get a delay
-# cell ahead of their buffer (flow/useful_skew.tcl), one instance each, out
-# of the setup moves' budget. The hold repair below mends what the hold
-# floor lets go.
-set skew_room [expr {min($eco_skew_cells, $setup_cap - [disturbed_now $block $base])}]
-if {$round ni $eco_skew_rounds} {
-  note skew "useful skew is not run in round $round (eco_skew_rounds)"
-} elseif {$skew_room > 0} {
-  placement_estimate skew
-  useful_skew::run_checked $block $eco_setup_margin $skew_room $report_dir/round${round}_skew.txt skew
-} else {
-  note skew "no budget left for useful skew"
-}
-summary skew
+# The clock tree stays as the base has it: the specification freezes its
+# structure for the clock raise, and the ECO variant's sign-off keeps it
+# (frozen clock_tree). So no round delays clock leaves for useful skew,
+# although round 1 of trial RT5 gained 0.043 ns and 1.49 ns of TNS by it.
 
 # ----------------------------------------------------------------------------
 # Setup moves

@@ -12,7 +12,7 @@ gds   = "$eco/final.gds"
 
 [frozen]
 start  = "$flow/final.odb"
-keep   = ["logic", "pins", "outline"]
+keep   = ["logic", "pins", "outline", "clock_tree"]
 reason = "the clock raise is done by timing ECO rounds on the frozen base"
 
 # ----------------------------------------------------------------------------
