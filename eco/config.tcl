@@ -71,3 +71,4 @@ set eco_hold_margin      0.08
 set eco_passes           5
 set eco_max_chunks       12
 set eco_min_gain         0.5
+set eco_min_wns_gain     0.01

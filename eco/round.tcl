@@ -233,16 +233,22 @@ foreach sequence [dict get $eco_round_moves $round] {
       break
     }
 
+    # Once every endpoint passes, TNS stays at 0 while the worst slack may
+    # still climb to the margin, so a chunk counts as a gain in either.
+    # Judged on TNS alone, round 2 of trial RT5 stopped at +0.088 ns of the
+    # 0.25 ns margin, and its route then took 0.175 ns.
     set tns [sta::total_negative_slack -max -corner slow]
+    set wns [sta::worst_slack -max -corner slow]
     placement_estimate $label
     repair_timing -setup -sequence $sequence -setup_margin $eco_setup_margin {*}$passes \
       -repair_tns [expr {100.0 * $endpoints / $violators}] -skip_buffer_removal \
       -skip_last_gasp -skip_crit_vt_swap -max_utilization $eco_max_utilization
     set gain [expr {[sta::total_negative_slack -max -corner slow] - $tns}]
-    note $label [format "chunk %d: %d of %d endpoints, tns gain %.3f ns, %d disturbed before" \
-      $chunk $endpoints $violators $gain $disturbed]
-    if {$gain < $eco_min_gain} {
-      set stop "gain below $eco_min_gain ns"
+    set wns_gain [expr {[sta::worst_slack -max -corner slow] - $wns}]
+    note $label [format "chunk %d: %d of %d endpoints, tns gain %.3f ns, wns gain %.3f ns, %d disturbed before" \
+      $chunk $endpoints $violators $gain $wns_gain $disturbed]
+    if {$gain < $eco_min_gain && $wns_gain < $eco_min_wns_gain} {
+      set stop "gain below $eco_min_gain ns of TNS and $eco_min_wns_gain ns of WNS"
       break
     }
   }
