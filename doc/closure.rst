@@ -73,9 +73,12 @@ against 150 ps, setup +0.123 ns.
 
 The full sign-off run of E12 (``runs/signoff-e12.rst``, 92 minutes, an
 empty pending list) ends SIGNOFF PASS. E12 was built in steps across
-commits; the flow at commit bffb4a4 chains the same stages, but no make of
-the whole chain at one commit, and no clean-checkout ``make signoff``, has
-run.
+commits; the flow at commit bffb4a4 chains the same stages. Run M1,
+``make signoff`` from a clean clone of commit 691c2d4, rebuilt run R8's
+databases exactly through the detailed route (its extraction matches R8's
+line for line) and was in its ECO stages when this note was written; trial
+E13 runs the same chain ahead of it and read -0.060 ns after the first
+last pass, where E10 read -0.041 ns (``runs/rounds-e12.rst``).
 
 The full sign-off run of E9 (``runs/signoff-e9.rst``) ends SIGNOFF OPEN:
 27 checks pass, among them clocks, electrical, DRC, LVS, antenna, routing,
@@ -89,44 +92,44 @@ pass; its full run has not been made.
 
 The rounds (``eco/round.tcl``, ``make eco-rounds``) read the routed base and
 its extraction at 8.333 ns, spend a share of the 4% budget each (1.5%, then
-1.5%, then 1%), route their changed nets, and are extracted in a session of
-their own. Each round's moves are, in order: ``repair_design`` (ECO margins,
-no ``buf_1``), useful skew (a delay cell ahead of clock leaves whose
-registers miss the margin), sizing and pin swaps (round 1), then buffering
-and cloning (rounds 2 and 3), hold repair, and a buffer beside each SRAM
-input that a new delay cell drives or whose slew is high. No round has yet
-run on a base that passes sign-off, and rounds 2 and 3 have not run to the
-end. Round 1 ran end to end three times as a trial (records in
-``runs/closure-r8.rst`` and ``runs/closure-e9.rst``):
+1.5%, then 1%), route their changed nets, and are extracted and timed in
+both modes in sessions of their own. Each round runs, in order,
+``repair_design`` (ECO margins, no ``buf_1``), sizing (round 1), sizing and
+buffering (rounds 2 and 3), hold repair, and a buffer beside each SRAM input
+that a new delay cell drives or whose slew is high. The rounds keep the
+base's clock tree, pins, outline and logic, and the ECO variant's sign-off
+holds all four in its frozen table. No round has yet run on a base that
+make rebuilt from a clean checkout, and no round chain has reached its final
+database. The round trials so far, each at the slow corner and 8.333 ns on
+the extraction of its route:
 
 =============================== =========== =========== =========== =========== =========== ===========
-Figure, slow corner, 8.333 ns   E4 (base)   RT1         E6 (base)   RT2         E7 (base)   RT3
+Figure                          E7 (base)   RT3 r1      E12 (base)  RT5 r1      RT5 r2      RT6 r1
 =============================== =========== =========== =========== =========== =========== ===========
-Setup WNS                       -3.639 ns   -1.428 ns   -0.686 ns   -0.284 ns   -0.572 ns   -0.188 ns
-Setup TNS, endpoints            -210.0, 274 -54.9, 198  -15.9, 89   -0.687, 6   -14.3, 78   -0.422, 4
-Hold WNS, slow / fast           .029/.048   .051/.028   .009/.013   -.041/-.070 -.031/-.092 -.128/-.075
-Slew / capacitance misses       196 / 26    5 / 13      19 / 3      5 / 2       2 / 0       0 / 0
-Resized                         --          345         --          77          --          106
-Cells added                     --          81          --          799         --          680
-Disturbed, running total        0           426         0           876         0           786
-                                            (0.690%)                (1.408%)                (1.260%)
-Equivalence (sign-off)          --          not run     --          not run     --          pass
+Setup WNS                       -0.572 ns   -0.188 ns   -0.239 ns   -0.246 ns   -0.087 ns   -0.230 ns
+Setup TNS, endpoints            -14.3, 78   -0.422, 4   -2.486, 49  -0.748, 6   -0.087, 1   -0.779, 11
+Hold WNS, slow / fast           -.031/-.092 -.128/-.075 .133/.050   .110/.056   .108/.053   .119/.053
+Shift hold WNS, fast            --          --          +0.006      +0.008      +0.008      +0.009
+Slew / capacitance misses       2 / 0       0 / 0       0 / 0       0 / 0       0 / 0       0 / 0
+Disturbed, running total        0           786         0           317         427         298
+                                            (1.260%)                (0.504%)    (0.679%)    (0.474%)
+Equivalence (sign-off)          --          pass        --          pass        not run     not run
 =============================== =========== =========== =========== =========== =========== ===========
 
-RT1 ran commit 02f1d2f on trial E4's final database; RT2 ran commit 2aad061,
-with useful skew, on trial E6's; RT3 ran commit 953dead on trial E7's, and
-sign-off's equivalence check (eco variant, ``--only equiv``) proved its
-121 outputs, 4,839 registers and 2,888 macro inputs equal to the
-synthesised netlist, with ``scan_en`` and ``test_mode`` at 0. RT3's round 2
-was stopped during its route to free cores for E9's full sign-off. Of RT2's 799 cells, 300 are useful-skew
-delay cells and 489 hold buffers, most of them for the hold that the skew
-step gave up. Sign-off's equivalence check was not run on RT1 or RT2. What
-limits round 1 now: the hclk to clk_core crossings into the read data,
-bounded by one core period without clock latency (RT2's worst, -0.28 ns;
-RT3's, -0.19 ns, carries a hold delay cell of the base), which skew cannot
-help; hold after the route of the changes (RT3: -0.128 ns at slow, -0.075
-ns at fast); and pin swaps, which lost 0.564 ns of TNS on RT3's estimate
-and which the round keeps. The ``buf_1`` chains of the rounds'
-``repair_design`` are gone since commit 13eca5e. From commit c8840b1 the
-rounds buffer SRAM inputs over 0.55 ns rather than 0.40 ns (RT3 buffered
-137 for their slew).
+RT3 ran commit 953dead on trial E7's final database, with useful skew and
+pin swaps, and its round 2 was stopped. RT5 ran commit 65c6323 on E12's,
+with useful skew in round 1 only and no pin swaps, and reached -0.087 ns
+after round 2 on one endpoint, an ``sg13g2_xnor2_1`` (the kit's only XNOR2)
+driving 0.07 pF. Its skew cells, 104 delay cells ahead of clock leaves,
+change the clock tree, which the specification freezes for the clock raise:
+sign-off's frozen check with ``clock_tree`` kept fails on RT5's round 1
+with 170 changes. RT6 (commit ecc8cb5, rounds 2 and 3 with 80cd71e) runs
+the rounds without skew. Records: ``runs/closure-e9.rst`` for RT3,
+``runs/rounds-e12.rst`` for RT4 to RT6.
+
+What limits the rounds: the route of the changed nets takes back part of
+what the estimate showed (RT5: 0.05 ns in round 1, 0.175 ns in round 2),
+so each round works on the extraction of the one before; the neighbor
+products' last XNOR stage needs a buffer, not a size; and the logarithm
+lookups of finding C2 come back after each route. Pin swaps lost 0.564 ns
+of TNS on RT3's estimate and are not used.

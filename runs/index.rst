@@ -69,6 +69,11 @@ E12   cdeda6e   last pass route  +0.122     0          0.081  5          0     -
 E12   cdeda6e   final            +0.123     0          0.050  --         0     see record    ``closure-e9.rst``
 E12   cdeda6e   sign-off groups  +0.123     0          +0.006 --         --    --            ``closure-e9.rst``
 E12   cdeda6e   sign-off         +0.123     0          +0.006 0          0     3,896,148 die ``signoff-e12.rst``
+M1    691c2d4   detailed route   --         --         --     --         0     same as R8    ``rounds-e12.rst``
+RT5   65c6323   ECO round 1      -0.246     -0.748     0.056  99         0     see record    ``rounds-e12.rst``
+RT5   65c6323   ECO round 2      -0.087     -0.087     0.053  11         0     see record    ``rounds-e12.rst``
+E13   691c2d4   first last pass  -0.060     -0.088     0.050  --         0     see record    ``rounds-e12.rst``
+RT6   ecc8cb5   ECO round 1      -0.230     -0.779     0.053  258        0     see record    ``rounds-e12.rst``
 ===== ========= ================ ========== ========== ====== ========== ===== ============= ======================
 
 Continuous integration on a clean clone (``bash .ci/run`` with an empty home
