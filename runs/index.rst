@@ -85,5 +85,6 @@ commit 69610bf beside trial E7's ECO stage and round trial RT2, and
 11 min 8 s on commit a9a65df beside trial E8's antenna rounds, and 11 min
 11 s on commit 6f5d424 beside trial E12's route, and 11 min 56 s on
 commit bffb4a4 beside the full sign-off runs of E10 and E12, and 9 min 3 s
-on commit fbf5e6c (the empty pending list); each ended ``ci: 5 passed, 0
-failed``.
+on commit fbf5e6c (the empty pending list), and 12 min 50 s on commit
+e719275 beside run M1's ECO clock stage and trials E13 and RT6; each ended
+``ci: 5 passed, 0 failed``.

@@ -70,9 +70,8 @@ reads -0.230 ns (11 endpoints) on its extraction, with hold met at both
 corners and shift hold +0.009 ns at fast, 298 instances disturbed (0.474%);
 its round 2 was running when these figures were taken.
 
-CI passed on a clean clone of fbf5e6c in 9 min 3 s (`bash .ci/run`,
-5 passed); the run on this session's last code commit is in
-`runs/index.rst`.
+CI passed on a clean clone of e719275 in 12 min 50 s (`bash .ci/run`,
+5 passed, beside three flow runs); later commits change records only.
 
 ## Layout of the repository
 
