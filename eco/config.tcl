@@ -46,15 +46,25 @@ set eco_route_reserve    0.10
 # 2's route in trial RT5 the one endpoint left (-0.087 ns) ends on an
 # xnor2_1, the kit's only XNOR2, driving 0.07 pF to its register, which no
 # resizing can mend.
+#
+# Each round starts with the weak stages (eco/wire.tcl): a cell that has no
+# larger size and drives a long wire gets a buffer beside it. Run alone on
+# round 1 of trial RT6 (not routed), its first buffer took
+# u_nbr.down_even_products[0][79] from -0.230 to +0.370 ns, and its 53
+# buffers took the worst slack from -0.230 to -0.043 ns and TNS from -0.779
+# to -0.114 ns on the estimate, in 4 s.
 set eco_round_moves {
-  1 {sizeup}
-  2 {sizeup {buffer split}}
-  3 {sizeup {buffer split}}
+  1 {wire sizeup}
+  2 {wire sizeup {buffer split}}
+  3 {wire sizeup {buffer split}}
 }
 
 # Instances that one move can disturb at most; a rebuffer may place a short
 # chain. A pin swap changes only the wires, so it spends no budget.
-set eco_move_cost        {sizeup 1 swap 0 buffer 4 split 1 clone 1}
+set eco_move_cost        {wire 1 sizeup 1 swap 0 buffer 4 split 1 clone 1}
+
+# Weak-stage buffers that one round may place at most
+set eco_wire_buffers     100
 
 # Margins over the estimate of the changed nets, from what the estimate
 # lost to the routed extraction: 0.34 ns of setup in round 1's trial RT1,

@@ -13,6 +13,7 @@ source eco/config.tcl
 source eco/budget.tcl
 source flow/useful_skew.tcl
 source flow/eco_repairs.tcl
+source eco/wire.tcl
 
 foreach variable {ECO_ROUND ECO_INPUT ECO_SPEF ECO_OUTPUT ECO_BASE_DB CORE_PERIOD} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
@@ -209,6 +210,17 @@ summary design
 # and takes them back only when it ends an endpoint for lack of gain.
 foreach sequence [dict get $eco_round_moves $round] {
   set label [join $sequence +]
+  if {$sequence eq "wire"} {
+    placement_estimate wire
+    set room [expr {min($eco_wire_buffers, $setup_cap - [disturbed_now $block $base])}]
+    if {$room > 0} {
+      buffer_weak_stages $block $eco_setup_margin $room eco_round${round}_wire
+    } else {
+      note wire "no budget left"
+    }
+    summary wire
+    continue
+  }
   set cost  0
   foreach move $sequence {
     set cost [expr {max($cost, [dict get $eco_move_cost $move])}]

@@ -1,0 +1,165 @@
+# ----------------------------------------------------------------------------
+# wire.tcl: a buffer beside a weak driver of a long wire on a setup path
+# ----------------------------------------------------------------------------
+
+# repair_timing resizes a driver and rebuffers or splits a net of several
+# loads, but leaves a cell that has no larger size and drives one far load
+# as it is. After round 2's route in trial RT5, and after round 1's route in
+# trial RT6, the worst endpoint (u_nbr.down_even_products[0][79], -0.087
+# and -0.230 ns) ends on an xnor2_1, the kit's only XNOR2, driving 0.07 pF
+# of wire with a slew of 0.95 ns at the slow corner, which also costs the
+# register 0.55 ns of setup time. Such a stage gets a buffer beside its
+# driver that drives the wire, and the buffer stays only where the
+# endpoint's slack rose on the estimate of the two new nets; a buffer that
+# gained less is taken out again and the net joined as it was.
+
+# Drivers whose slew at the slow corner is over wire_slew and whose net has
+# at most wire_fanout loads, on paths below the setup margin.
+set wire_slew      0.45
+set wire_fanout    4
+set wire_buffer    sg13g2_buf_4
+# A buffer stays only where it raised its endpoint's slack by this much, in
+# ns; an endpoint is left once its slack reaches the margin.
+set wire_min_gain  0.005
+
+# Worst slew at the slow corner of a pin, in ns
+proc pin_slew {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  return [sta::time_sta_ui [expr {max([$vertex slew rise max], [$vertex slew fall max])}]]
+}
+
+# Worst setup slack at the slow corner of an endpoint, in ns
+proc endpoint_slack {name} {
+  set ends [find_timing_paths -path_delay max -corner slow -to [sta::find_pin $name] \
+    -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    return 1e9
+  }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
+# The load instance terminals of a net, the driver excluded
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Takes out the buffer that buffer_weak_stages placed on a driver's net
+# and joins the buffer's loads to that net again.
+proc unbuffer_stage {driver} {
+  set in_net [$driver getNet]
+  set loads  [net_loads $in_net]
+  if {[llength $loads] != 1} {
+    fail "[[$driver getInst] getName]: [llength $loads] loads after its buffer, not 1"
+  }
+  set inst    [[lindex $loads 0] getInst]
+  set out_net [[$inst findITerm X] getNet]
+  foreach iterm [net_loads $out_net] {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+
+# Buffers the weak stages of the paths below margin, at most max_buffers,
+# worst endpoint first; each new cell and net is named from prefix. Returns
+# the number of buffers kept.
+proc buffer_weak_stages {block margin max_buffers prefix} {
+  global wire_slew wire_fanout wire_buffer wire_min_gain dbu
+  set ends [find_timing_paths -path_delay max -corner slow -slack_max $margin \
+    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
+  set endpoints {}
+  foreach end $ends {
+    lappend endpoints [get_full_name [[$end path] pin]]
+  }
+  set kept 0
+  set tried 0
+  set seen [dict create]
+  foreach endpoint $endpoints {
+    if {$kept >= $max_buffers} {
+      break
+    }
+    set ends [find_timing_paths -path_delay max -corner slow -to [sta::find_pin $endpoint] \
+      -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+      continue
+    }
+    set slack [sta::time_sta_ui [[lindex $ends 0] slack]]
+    if {$slack >= $margin} {
+      continue
+    }
+    foreach pin [[[lindex $ends 0] path] pins] {
+      if {$kept >= $max_buffers} {
+        break
+      }
+      if {![$pin is_driver] || [$pin is_top_level_port]} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        continue
+      }
+      set inst  [$iterm getInst]
+      set name  "[$inst getName]/[[$iterm getMTerm] getName]"
+      set net   [$iterm getNet]
+      # The path's pins run from the endpoint back through the launch
+      # register into the clock tree, which stays as it is: the launch
+      # register's output is the last stage looked at.
+      set start [[$inst getMaster] isSequential]
+      if {[dict exists $seen $name] || [pin_slew $pin] <= $wire_slew} {
+        if {$start} {
+          break
+        }
+        continue
+      }
+      dict set seen $name 1
+      set slew [pin_slew $pin]
+      set loads {}
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        set loads [net_loads $net]
+      }
+      if {[llength $loads] == 0 || [llength $loads] > $wire_fanout} {
+        if {$start} {
+          break
+        }
+        continue
+      }
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set buffer ${prefix}_$tried
+      insert_buffer -buffer_cell $wire_buffer -net [$net getName] -location [list $x $y] \
+        -buffer_name $buffer -net_name ${prefix}_net_$tried
+      incr tried
+      set placed [net_loads [$iterm getNet]]
+      if {[llength $placed] != 1 || [[[[lindex $placed 0] getInst] getMaster] getName] ne $wire_buffer} {
+        fail "$name: no $wire_buffer on its net after insert_buffer"
+      }
+      set buffer [[[lindex $placed 0] getInst] getName]
+      set after [endpoint_slack $endpoint]
+      if {$after >= $slack + $wire_min_gain} {
+        note wire [format "%s: %s, %d loads, slew %.3f ns; %s slack %.3f -> %.3f ns" \
+          $buffer $name [llength $loads] $slew $endpoint $slack $after]
+        set slack $after
+        incr kept
+        if {$slack >= $margin} {
+          break
+        }
+      } else {
+        unbuffer_stage $iterm
+        note wire [format "%s: %s, slack %.3f -> %.3f ns, taken out" $buffer $name $slack $after]
+      }
+      if {$start} {
+        break
+      }
+    }
+  }
+  note wire "buffers kept $kept of $tried tried, at most $max_buffers"
+  return $kept
+}
