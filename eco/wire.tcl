@@ -49,8 +49,13 @@ proc net_loads {net} {
   return $loads
 }
 
-# Takes out the buffer that buffer_weak_stages placed on a driver's net
-# and joins the buffer's loads to that net again.
+# Takes out the buffer that buffer_weak_stages placed on a driver's net:
+# the driver goes back to the buffer's output net, which is the original
+# net with its name and its routed wires, and the buffer and the short net
+# to it are removed. Joining the loads to the new net instead, as trial
+# RT7's round 2 did, renamed the original net and left it to be routed
+# again: stage _085452_ on the path to g_lane[0]...ln_misses[11] went from
+# 0.06 to 0.07 pF and from 0.71 to 0.85 ns on round 2's extraction.
 proc unbuffer_stage {driver} {
   set in_net [$driver getNet]
   set loads  [net_loads $in_net]
@@ -59,12 +64,10 @@ proc unbuffer_stage {driver} {
   }
   set inst    [[lindex $loads 0] getInst]
   set out_net [[$inst findITerm X] getNet]
-  foreach iterm [net_loads $out_net] {
-    $iterm disconnect
-    $iterm connect $in_net
-  }
   odb::dbInst_destroy $inst
-  odb::dbNet_destroy $out_net
+  $driver disconnect
+  odb::dbNet_destroy $in_net
+  $driver connect $out_net
 }
 
 # Buffers the weak stages of the paths below margin, at most max_buffers,
