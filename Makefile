@@ -263,7 +263,7 @@ $(FLOW)/reports/place.done: $(FLOW)/report.sig
 # Timing ECO rounds
 # ----------------------------------------------------------------------------
 
-# Three rounds take the routed base to 120 MHz. Each reads the database
+# Four rounds take the routed base to 120 MHz. Each reads the database
 # before it and that database's extraction; round 1 reads the base's final
 # database as make builds it, and the base is never written. ECO_INPUT_1
 # may name another routed database and its extraction without the suffix
@@ -278,7 +278,9 @@ ECO_SOURCES  := eco/round.tcl eco/config.tcl eco/budget.tcl eco/wire.tcl flow/us
 ECO_INPUT_1  ?= $(FLOW)/final
 ECO_INPUT_2   = $(ECO_DIR)/round1
 ECO_INPUT_3   = $(ECO_DIR)/round2
-ECO_ROUNDS   := 1 2 3
+ECO_INPUT_4   = $(ECO_DIR)/round3
+ECO_ROUNDS   := 1 2 3 4
+ECO_LAST     := 4
 
 .PHONY: eco-rounds
 
@@ -294,6 +296,7 @@ $(ECO_DIR)/logs $(ECO_DIR)/reports:
 $(ECO_DIR)/round1.sig: $(ECO_INPUT_1).odb
 $(ECO_DIR)/round2.sig: $(ECO_DIR)/round1.odb $(ECO_DIR)/round1.spef
 $(ECO_DIR)/round3.sig: $(ECO_DIR)/round2.odb $(ECO_DIR)/round2.spef
+$(ECO_DIR)/round4.sig: $(ECO_DIR)/round3.odb $(ECO_DIR)/round3.spef
 
 $(ECO_DIR)/round%.sig: FORCE | $(ECO_DIR)/logs $(ECO_DIR)/reports
 	$(call signature,$(ECO_INPUT_$*).odb $(ECO_INPUT_$*).spef $(ECO_BASE_DB) $(ECO_SOURCES),$* $(ECO_PERIOD) $(DRT_THREADS))
@@ -334,11 +337,11 @@ $(ECO_DIR)/reports/round%_shift.txt: $(ECO_DIR)/timing%.sig constraints/chowan_d
 	  $(OPENROAD) eco/report.tcl > $(ECO_DIR)/logs/shift$*.log 2>&1
 
 # The final stage of the base, on the last round and at the raised clock
-$(ECO_DIR)/final.sig: $(ECO_DIR)/round3.odb FORCE | $(ECO_DIR)/logs $(ECO_DIR)/reports
-	$(call signature,$(ECO_DIR)/round3.odb flow/final.tcl flow/names.tcl flow/parasitics.tcl $(LATE_SETTINGS),$(ECO_PERIOD) $(THREADS))
+$(ECO_DIR)/final.sig: $(ECO_DIR)/round$(ECO_LAST).odb FORCE | $(ECO_DIR)/logs $(ECO_DIR)/reports
+	$(call signature,$(ECO_DIR)/round$(ECO_LAST).odb flow/final.tcl flow/names.tcl flow/parasitics.tcl $(LATE_SETTINGS),$(ECO_PERIOD) $(THREADS))
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/final.sig
-	$(ECO_ENV) FINAL_INPUT=round3.odb $(OPENROAD) flow/final.tcl > $(ECO_DIR)/logs/final.log 2>&1
+	$(ECO_ENV) FINAL_INPUT=round$(ECO_LAST).odb $(OPENROAD) flow/final.tcl > $(ECO_DIR)/logs/final.log 2>&1
 
 $(ECO_DIR)/final.v $(ECO_DIR)/final.def: $(ECO_DIR)/final.odb ;
 

@@ -20,9 +20,11 @@ set eco_limit_percent    4.0
 # route (trial E3 at 8.695 ns: 1,267 resized cells and 466 pin swaps took
 # setup from -3.02 to -1.00 ns), and the hold repair of the base. Round 2
 # gets as much again, because it works on the first extraction of round 1's
-# changes and is the first to buffer. Round 3 keeps the last 1% for what
-# round 2's route gives back.
-set eco_round_share      {1 1.5 2 1.5 3 1.0}
+# changes and is the first to buffer. Rounds 3 and 4 share the last 1% for
+# what the route before each gives back: in trial RT7 (rounds 1 to 3 with
+# 1.5, 1.5 and 1%) round 3 read +0.181 ns on its estimate and -0.018 ns,
+# two endpoints, on its extraction, with 0.905% spent.
+set eco_round_share      {1 1.5 2 1.5 3 0.5 4 0.5}
 
 # Part of each round's budget held back from the setup moves: the hold
 # repair's delay cells (214 on trial E3) and the antenna diodes of the route
@@ -57,6 +59,7 @@ set eco_round_moves {
   1 {wire sizeup}
   2 {wire sizeup {buffer split}}
   3 {wire sizeup {buffer split}}
+  4 {wire sizeup {buffer split}}
 }
 
 # Instances that one move can disturb at most; a rebuffer may place a short
