@@ -317,6 +317,11 @@ $(ECO_DIR)/round%.odb: $(ECO_DIR)/round%.sig
 $(ECO_DIR)/extract%.sig: $(ECO_DIR)/round%.odb FORCE | $(ECO_DIR)/logs $(ECO_DIR)/reports
 	$(call signature,$(ECO_DIR)/round$*.odb eco/extract.tcl flow/names.tcl $(SETTINGS),$(THREADS))
 
+# Each round's database and extraction are the next round's input, so make
+# keeps them: make removed round 3's extraction of trial RT7 as an
+# intermediate file once the final stage had read round 3.
+.PRECIOUS: $(ECO_DIR)/round%.odb $(ECO_DIR)/round%.spef
+
 # Parasitics of each round's route, in a process of their own
 $(ECO_DIR)/round%.spef: $(ECO_DIR)/extract%.sig
 	$(ECO_ENV) ECO_INPUT=$(ECO_DIR)/round$*.odb ECO_SPEF=$@ $(OPENROAD) eco/extract.tcl > $(ECO_DIR)/logs/extract$*.log 2>&1
