@@ -263,7 +263,7 @@ $(FLOW)/reports/place.done: $(FLOW)/report.sig
 # Timing ECO rounds
 # ----------------------------------------------------------------------------
 
-# Four rounds take the routed base to 120 MHz. Each reads the database
+# Five rounds take the routed base to 120 MHz. Each reads the database
 # before it and that database's extraction; round 1 reads the base's final
 # database as make builds it, and the base is never written. ECO_INPUT_1
 # may name another routed database and its extraction without the suffix
@@ -279,8 +279,9 @@ ECO_INPUT_1  ?= $(FLOW)/final
 ECO_INPUT_2   = $(ECO_DIR)/round1
 ECO_INPUT_3   = $(ECO_DIR)/round2
 ECO_INPUT_4   = $(ECO_DIR)/round3
-ECO_ROUNDS   := 1 2 3 4
-ECO_LAST     := 4
+ECO_INPUT_5   = $(ECO_DIR)/round4
+ECO_ROUNDS   := 1 2 3 4 5
+ECO_LAST     := 5
 
 .PHONY: eco-rounds
 
@@ -297,6 +298,7 @@ $(ECO_DIR)/round1.sig: $(ECO_INPUT_1).odb
 $(ECO_DIR)/round2.sig: $(ECO_DIR)/round1.odb $(ECO_DIR)/round1.spef
 $(ECO_DIR)/round3.sig: $(ECO_DIR)/round2.odb $(ECO_DIR)/round2.spef
 $(ECO_DIR)/round4.sig: $(ECO_DIR)/round3.odb $(ECO_DIR)/round3.spef
+$(ECO_DIR)/round5.sig: $(ECO_DIR)/round4.odb $(ECO_DIR)/round4.spef
 
 $(ECO_DIR)/round%.sig: FORCE | $(ECO_DIR)/logs $(ECO_DIR)/reports
 	$(call signature,$(ECO_INPUT_$*).odb $(ECO_INPUT_$*).spef $(ECO_BASE_DB) $(ECO_SOURCES),$* $(ECO_PERIOD) $(DRT_THREADS))

@@ -20,11 +20,12 @@ set eco_limit_percent    4.0
 # route (trial E3 at 8.695 ns: 1,267 resized cells and 466 pin swaps took
 # setup from -3.02 to -1.00 ns), and the hold repair of the base. Round 2
 # gets as much again, because it works on the first extraction of round 1's
-# changes and is the first to buffer. Rounds 3 and 4 share the last 1% for
+# changes and is the first to buffer. Rounds 3 to 5 share the last 1% for
 # what the route before each gives back: in trial RT7 (rounds 1 to 3 with
 # 1.5, 1.5 and 1%) round 3 read +0.181 ns on its estimate and -0.018 ns,
-# two endpoints, on its extraction, with 0.905% spent.
-set eco_round_share      {1 1.5 2 1.5 3 0.5 4 0.5}
+# two endpoints, on its extraction, with 0.905% spent, and round 4 +0.252
+# and -0.032 ns, with 0.945% spent.
+set eco_round_share      {1 1.5 2 1.5 3 0.5 4 0.25 5 0.25}
 
 # Part of each round's budget held back from the setup moves: the hold
 # repair's delay cells (214 on trial E3) and the antenna diodes of the route
@@ -60,6 +61,7 @@ set eco_round_moves {
   2 {wire sizeup {buffer split}}
   3 {wire sizeup {buffer split}}
   4 {wire sizeup {buffer split}}
+  5 {wire sizeup {buffer split}}
 }
 
 # Instances that one move can disturb at most; a rebuffer may place a short

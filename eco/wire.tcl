@@ -14,13 +14,21 @@
 # gained less is taken out again and the net joined as it was.
 
 # Drivers whose slew at the slow corner is over wire_slew and whose net has
-# at most wire_fanout loads, on paths below the setup margin.
+# at most wire_fanout loads, on paths below the setup margin. Buffers and
+# inverters are left to the sizing, which has larger sizes for them: in
+# round 4 of trial RT7 the step put a buf_4 behind round 3's buf_4 to drive
+# a net of four loads and 0.44 pF, the worst path of its extraction
+# (-0.032 ns). Each buffer is tried in the sizes of wire_buffers and kept in
+# the best.
 set wire_slew      0.45
-set wire_fanout    4
-set wire_buffer    sg13g2_buf_4
+set wire_fanout    2
+set wire_buffers   {sg13g2_buf_4 sg13g2_buf_8}
+set wire_skip      {sg13g2_buf_* sg13g2_inv_*}
 # A buffer stays only where it raised its endpoint's slack by this much, in
-# ns; an endpoint is left once its slack reaches the margin.
-set wire_min_gain  0.005
+# ns; an endpoint is left once its slack reaches the margin. Each round's
+# route took back 0.2 to 0.36 ns of the estimate in trial RT7, so a gain
+# of a few picoseconds on the estimate is not worth a cell.
+set wire_min_gain  0.02
 
 # Worst slew at the slow corner of a pin, in ns
 proc pin_slew {pin} {
@@ -74,7 +82,7 @@ proc unbuffer_stage {driver} {
 # worst endpoint first; each new cell and net is named from prefix. Returns
 # the number of buffers kept.
 proc buffer_weak_stages {block margin max_buffers prefix} {
-  global wire_slew wire_fanout wire_buffer wire_min_gain dbu
+  global wire_slew wire_fanout wire_buffers wire_skip wire_min_gain dbu
   set ends [find_timing_paths -path_delay max -corner slow -slack_max $margin \
     -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
   set endpoints {}
@@ -122,6 +130,15 @@ proc buffer_weak_stages {block margin max_buffers prefix} {
         continue
       }
       dict set seen $name 1
+      set skip 0
+      foreach pattern $wire_skip {
+        if {[string match $pattern [[$inst getMaster] getName]]} {
+          set skip 1
+        }
+      }
+      if {$skip} {
+        continue
+      }
       set slew [pin_slew $pin]
       set loads {}
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
@@ -137,18 +154,31 @@ proc buffer_weak_stages {block margin max_buffers prefix} {
       set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
       set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
       set buffer ${prefix}_$tried
-      insert_buffer -buffer_cell $wire_buffer -net [$net getName] -location [list $x $y] \
+      set first [lindex $wire_buffers 0]
+      insert_buffer -buffer_cell $first -net [$net getName] -location [list $x $y] \
         -buffer_name $buffer -net_name ${prefix}_net_$tried
       incr tried
       set placed [net_loads [$iterm getNet]]
-      if {[llength $placed] != 1 || [[[[lindex $placed 0] getInst] getMaster] getName] ne $wire_buffer} {
-        fail "$name: no $wire_buffer on its net after insert_buffer"
+      if {[llength $placed] != 1 || [[[[lindex $placed 0] getInst] getMaster] getName] ne $first} {
+        fail "$name: no $first on its net after insert_buffer"
       }
       set buffer [[[lindex $placed 0] getInst] getName]
       set after [endpoint_slack $endpoint]
+      set best  $first
+      foreach cell [lrange $wire_buffers 1 end] {
+        replace_cell $buffer $cell
+        set trial [endpoint_slack $endpoint]
+        if {$trial > $after} {
+          set after $trial
+          set best  $cell
+        }
+      }
+      if {[[[[lindex $placed 0] getInst] getMaster] getName] ne $best} {
+        replace_cell $buffer $best
+      }
       if {$after >= $slack + $wire_min_gain} {
-        note wire [format "%s: %s, %d loads, slew %.3f ns; %s slack %.3f -> %.3f ns" \
-          $buffer $name [llength $loads] $slew $endpoint $slack $after]
+        note wire [format "%s (%s): %s, %d loads, slew %.3f ns; %s slack %.3f -> %.3f ns" \
+          $buffer $best $name [llength $loads] $slew $endpoint $slack $after]
         set slack $after
         incr kept
         if {$slack >= $margin} {
