@@ -33,3 +33,12 @@ vars = { CORE_PERIOD = "8.333" }
 [[mode]]
 name = "shift"
 sdc  = ["constraints/chowan_dnr_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The workload runs the core clock at the raised period; the bench reads
+# +period_ns, and the first such argument is the one it takes.
+[power]
+workload = "test=workload +period_ns=8.333"
