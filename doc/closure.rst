@@ -76,9 +76,12 @@ empty pending list) ends SIGNOFF PASS. E12 was built in steps across
 commits; the flow at commit bffb4a4 chains the same stages. Run M1,
 ``make signoff`` from a clean clone of commit 691c2d4, rebuilt run R8's
 databases exactly through the detailed route (its extraction matches R8's
-line for line) and was in its ECO stages when this note was written; trial
-E13 runs the same chain ahead of it and read -0.060 ns after the first
-last pass, where E10 read -0.041 ns (``runs/rounds-e12.rst``).
+line for line) and was in its ECO stages when this note was written. Trial
+E13 ran the same chain at the same commit on a copy of R8's route ahead of
+M1: sign-off's timing groups pass on its final database (electrical 19 of
+19, slack 42 of 42, clocks 13 of 13), with setup +0.146 ns at slow, func
+hold +0.051 ns and shift hold +0.043 ns at fast (``runs/rounds-e12.rst``),
+so the chain at one commit meets timing with more margin than E12.
 
 The full sign-off run of E9 (``runs/signoff-e9.rst``) ends SIGNOFF OPEN:
 27 checks pass, among them clocks, electrical, DRC, LVS, antenna, routing,
@@ -92,44 +95,53 @@ pass; its full run has not been made.
 
 The rounds (``eco/round.tcl``, ``make eco-rounds``) read the routed base and
 its extraction at 8.333 ns, spend a share of the 4% budget each (1.5%, then
-1.5%, then 1%), route their changed nets, and are extracted and timed in
-both modes in sessions of their own. Each round runs, in order,
-``repair_design`` (ECO margins, no ``buf_1``), sizing (round 1), sizing and
-buffering (rounds 2 and 3), hold repair, and a buffer beside each SRAM input
-that a new delay cell drives or whose slew is high. The rounds keep the
-base's clock tree, pins, outline and logic, and the ECO variant's sign-off
-holds all four in its frozen table. No round has yet run on a base that
-make rebuilt from a clean checkout, and no round chain has reached its final
-database. The round trials so far, each at the slow corner and 8.333 ns on
-the extraction of its route:
+1.5%, then 0.5%, 0.25% and 0.25%), route their changed nets, and are
+extracted and timed in both modes in sessions of their own. Each round runs,
+in order, ``repair_design`` (ECO margins, no ``buf_1``), a buffer beside
+each weak driver of a long wire on the paths below the margin
+(``eco/wire.tcl``), sizing (every round), buffering and load splitting
+(rounds 2 to 5), hold repair, and a buffer beside each SRAM input that a new
+delay cell drives or whose slew is high. The rounds keep the base's clock
+tree, pins, outline and logic, and the ECO variant's sign-off holds all four
+in its frozen table. No round has yet run on a base that make rebuilt from a
+clean checkout. The round trials so far, each at the slow corner and 8.333
+ns on the extraction of its route:
 
-=============================== =========== =========== =========== =========== =========== ===========
-Figure                          E7 (base)   RT3 r1      E12 (base)  RT5 r1      RT5 r2      RT6 r1
-=============================== =========== =========== =========== =========== =========== ===========
-Setup WNS                       -0.572 ns   -0.188 ns   -0.239 ns   -0.246 ns   -0.087 ns   -0.230 ns
-Setup TNS, endpoints            -14.3, 78   -0.422, 4   -2.486, 49  -0.748, 6   -0.087, 1   -0.779, 11
-Hold WNS, slow / fast           -.031/-.092 -.128/-.075 .133/.050   .110/.056   .108/.053   .119/.053
-Shift hold WNS, fast            --          --          +0.006      +0.008      +0.008      +0.009
-Slew / capacitance misses       2 / 0       0 / 0       0 / 0       0 / 0       0 / 0       0 / 0
-Disturbed, running total        0           786         0           317         427         298
-                                            (1.260%)                (0.504%)    (0.679%)    (0.474%)
-Equivalence (sign-off)          --          pass        --          pass        not run     not run
-=============================== =========== =========== =========== =========== =========== ===========
+=============================== =========== =========== =========== =========== =========== =========== ===========
+Figure                          E12 (base)  RT5 r2      RT6/RT7 r1  RT7 r2      RT7 r3      RT7 r4      RT7 r5
+=============================== =========== =========== =========== =========== =========== =========== ===========
+Setup WNS                       -0.239 ns   -0.087 ns   -0.230 ns   -0.117 ns   -0.018 ns   -0.032 ns   +0.245 ns
+Setup TNS, endpoints            -2.486, 49  -0.087, 1   -0.779, 11  -0.258, 4   -0.028, 2   -0.040, 2   0, 0
+Hold WNS, slow / fast           .133/.050   .108/.053   .119/.053   .114/.051   .115/.053   .114/.053   .114/.051
+Shift hold WNS, fast            +0.006      +0.008      +0.009      +0.007      +0.008      +0.008      +0.006
+Slew / capacitance misses       0 / 0       0 / 0       0 / 0       0 / 0       0 / 0       0 / 0       0 / 0
+Disturbed, running total        0           427         298         478         569         594         601
+                                            (0.679%)    (0.474%)    (0.760%)    (0.905%)    (0.945%)    (0.956%)
+Equivalence, frozen (sign-off)  --          eq. r1 only --          pass, pass  pass, pass  pass, pass  pass, pass
+=============================== =========== =========== =========== =========== =========== =========== ===========
 
-RT3 ran commit 953dead on trial E7's final database, with useful skew and
-pin swaps, and its round 2 was stopped. RT5 ran commit 65c6323 on E12's,
-with useful skew in round 1 only and no pin swaps, and reached -0.087 ns
-after round 2 on one endpoint, an ``sg13g2_xnor2_1`` (the kit's only XNOR2)
-driving 0.07 pF. Its skew cells, 104 delay cells ahead of clock leaves,
-change the clock tree, which the specification freezes for the clock raise:
-sign-off's frozen check with ``clock_tree`` kept fails on RT5's round 1
-with 170 changes. RT6 (commit ecc8cb5, rounds 2 and 3 with 80cd71e) runs
-the rounds without skew. Records: ``runs/closure-e9.rst`` for RT3,
-``runs/rounds-e12.rst`` for RT4 to RT6.
+RT5 (commit 65c6323) used useful skew, whose 104 delay cells ahead of clock
+leaves change the clock tree that the specification freezes for the clock
+raise: sign-off's frozen check with ``clock_tree`` kept fails on RT5's
+round 1 with 170 changes, so RT5 is not a valid stepping, and the rounds
+run without skew from commit ecc8cb5. RT6 (ecc8cb5) sized only in round 1
+and could not mend the neighbor products' last stage, an ``sg13g2_xnor2_1``
+(the kit's only XNOR2) driving 0.07 pF with a slew of 0.95 ns. RT7 takes
+RT6's round 1 on with the weak-stage buffers of commit 7dcdaea in rounds 2
+and 3, round 4 of commit e3bb6ed and round 5 of commit 51daa6a, and meets
+setup at 120 MHz after round 5 with 0.956% of the base's instances
+disturbed. Records: ``runs/closure-e9.rst`` for
+RT3, ``runs/rounds-e12.rst`` for RT4 to RT7.
 
-What limits the rounds: the route of the changed nets takes back part of
-what the estimate showed (RT5: 0.05 ns in round 1, 0.175 ns in round 2),
-so each round works on the extraction of the one before; the neighbor
-products' last XNOR stage needs a buffer, not a size; and the logarithm
-lookups of finding C2 come back after each route. Pin swaps lost 0.564 ns
-of TNS on RT3's estimate and are not used.
+What limited the rounds: the route of the changed nets takes back part of
+what the estimate showed (RT5: 0.05 and 0.175 ns; RT7: 0.357 ns in round 2,
+of which part came from ten nets that the weak-stage step renamed when it
+took a buffer out, mended in commit 75d017f, 0.199 ns in round 3, 0.284 ns
+in round 4, whose worst path ran through a buffer that the step had put
+behind round 3's buffer to drive 0.44 pF, left to the sizing from commit
+51daa6a, and 0.006 ns in round 5, which changed 7 cells), so each round
+works on the extraction of the one before; the last endpoints were the
+logarithm lookups of finding C2 (lane 0, scales 0 and 2). Pin swaps lost
+0.564 ns of TNS on RT3's estimate and are not used. The ECO stepping's
+full sign-off is recorded in ``runs/rounds-e12.rst``.
+

@@ -197,11 +197,32 @@ shift  ``views/chowan_dnr_shift.sdc``   1             1           ``clk_core`` a
 
 The ECO stepping is the base's routed database changed by timing ECO rounds
 at 8.333 ns. It keeps the base's outline, pins, supply straps and clock
-tree trunk, and its logic is proven equal to the frozen netlist by
-sign-off's equivalence check. The rounds resize cells, add buffers and
-delay cells ahead of clock leaves, and route the changed nets; they may
-change at most 4% of the base's instances. The chip therefore uses the
-same LEF footprint and pin positions for both, but the timing models, SPEF,
-netlist and GDS of the stepping that it builds, since insertion delay and
-arcs differ. The functional SDC of the ECO stepping sets ``clk_core`` to
-8.333 ns; the shift SDC is the same for both.
+tree, and its logic is proven equal to the frozen netlist by sign-off's
+equivalence check; sign-off's frozen check holds the logic, pins, outline
+and clock tree against the base's final database. The rounds resize cells,
+add buffers, split loads and add hold delay cells on data paths, and route
+the changed nets; they may change at most 4% of the base's instances. The
+chip therefore uses the same LEF footprint and pin positions for both, but
+the timing models, SPEF, netlist and GDS of the stepping that it builds,
+since arcs differ. The functional SDC of the ECO stepping sets
+``clk_core`` to 8.333 ns; the shift SDC is the same for both.
+
+================================ ======================== ========================
+Figure                           Base (E12, 8.695 ns)     ECO (RT7 r5, 8.333 ns)
+================================ ======================== ========================
+Setup slack, slow                +0.123 ns                +0.245 ns
+Hold slack, func, fast           +0.050 ns                +0.051 ns
+Hold slack, shift, fast          +0.006 ns                +0.006 ns
+Power (sign-off workload)        79.37 mW                 82.98 mW
+Static IR drop (sign-off)        0.39% VDD, 0.27% VSS     0.406% (4.87 mV)
+Instances disturbed              --                       601 of 62,854 (0.956%)
+================================ ======================== ========================
+
+The ECO figures come from trial RT7 (``runs/rounds-e12.rst``): five rounds
+on a copy of E12's final database, at commits ecc8cb5 (round 1), 7dcdaea
+(rounds 2 and 3), e3bb6ed (round 4) and 51daa6a (round 5), and from
+sign-off's full run on round 5's final database with the power workload at
+8.333 ns (commit b661a9d's configuration). Both
+steppings' views (``make views``, ``make eco-views``) were built from
+these databases; a clean-checkout build of both is run M1, which has not
+finished.

@@ -74,6 +74,15 @@ RT5   65c6323   ECO round 1      -0.246     -0.748     0.056  99         0     s
 RT5   65c6323   ECO round 2      -0.087     -0.087     0.053  11         0     see record    ``rounds-e12.rst``
 E13   691c2d4   first last pass  -0.060     -0.088     0.050  --         0     see record    ``rounds-e12.rst``
 RT6   ecc8cb5   ECO round 1      -0.230     -0.779     0.053  258        0     see record    ``rounds-e12.rst``
+E13   691c2d4   final            +0.146     0          0.051  --         0     see record    ``rounds-e12.rst``
+E13   691c2d4   sign-off groups  +0.146     0          +0.043 --         --    --            ``rounds-e12.rst``
+RT7   7dcdaea   ECO round 2      -0.117     -0.258     0.051  101        0     see record    ``rounds-e12.rst``
+RT7   7dcdaea   ECO round 3      -0.018     -0.028     0.053  19         0     see record    ``rounds-e12.rst``
+RT7   e3bb6ed   ECO round 4      -0.032     -0.040     0.053  12         0     see record    ``rounds-e12.rst``
+RT7   e3bb6ed   sign-off, r4     -0.032     -0.040     +0.008 --         --    see record    ``rounds-e12.rst``
+RT7   51daa6a   ECO round 5      +0.245     0          0.051  8          0     see record    ``rounds-e12.rst``
+RT7   b661a9d   sign-off, r5     +0.245     0          +0.006 --         0     3,896,100 die ``rounds-e12.rst``
+M1    691c2d4   2nd last pass    as E13     --         --     --         0     as E13        ``rounds-e12.rst``
 ===== ========= ================ ========== ========== ====== ========== ===== ============= ======================
 
 Continuous integration on a clean clone (``bash .ci/run`` with an empty home

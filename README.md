@@ -14,42 +14,43 @@ banks and two 256x32 line buffers.
 
 Each figure names its run and commit; the runs are listed in
 `runs/index.rst`. The base stepping's figures come from trial E12, which
-was built in steps across commits and passes a full sign-off run; the ECO
-stepping's come from round trials on E12's final database. Neither stepping
-has yet been built and signed off by one `make signoff` from a clean
-checkout (run M1 is under way, see below).
+was built in steps across commits and passes a full sign-off run, and from
+trial E13, the base's ECO chain at one commit. The ECO stepping's come
+from trial RT7, five ECO rounds on a copy of E12's final database. Neither
+stepping has yet been built and signed off by one `make signoff` from a
+clean checkout (run M1 is under way, see below).
 
 | Target | Required | Base, 115 MHz | ECO, 120 MHz | Run |
 |---|---|---|---|---|
-| Throughput | 2 pixels per cycle | 2.0 (RTL); every bench test passes on E12's netlist | not yet run on an ECO netlist | sign-off bench and gatesim, E12 (cdeda6e) |
-| Latency | 52 cycles | 52 (RTL); every bench test passes on E12's netlist | not yet run on an ECO netlist | sign-off bench and gatesim, E12 (cdeda6e) |
+| Throughput | 2 pixels per cycle | 2.0 (RTL); every bench test passes on E12's netlist | 2 (FIGURE line); every bench test passes on RT7's round-5 netlist (sign-off gatesim 24 of 24) | sign-off bench and gatesim, E12 (cdeda6e); RT7 round 5 |
+| Latency | 52 cycles | 52 (RTL); every bench test passes on E12's netlist | 52 (FIGURE line), as for throughput | as above |
 | Coverage | 90% of lines and branches | 99.3% lines, 98.0% branches | same RTL | sign-off coverage, 303c447 |
 | Mutants | 85% all, 70% control | 100%, 95%; one survivor, listed below | same RTL | sign-off mutants, 303c447 |
 | Size | about 32,000 cells (estimate) | 45,341 logic cells at NSCALES 2, the smallest scale count; the estimate is corrected to about 45,000, not a miss | same netlist | S1 |
-| Core clock | 8.695 ns base, 8.333 ns ECO | met: setup +0.123 ns at slow (R5: -3.015 ns) | open: -0.230 ns after round 1 without useful skew (RT6); -0.087 ns after round 2 with it (RT5), which the frozen clock tree rules out | E12 (cdeda6e); RT5 (65c6323); RT6 (ecc8cb5, 80cd71e) |
-| Hold | 0 ns at every corner | met: func +0.050 ns, shift +0.006 ns at fast | met after each round so far (RT5 round 2: +0.053 ns func, +0.008 ns shift, fast) | E12; RT5 |
-| Instances disturbed | at most 4% of the base's | -- | RT5: 427 of 62,854 (0.679%) after round 2; counted by `scripts/eco_disturbed.tcl`, which passes at 2,514 and fails at 2,515 (`make eco-disturbed-cases`) | RT5; f26d35e |
-| Frozen clock tree, pins, outline, logic | kept by the rounds | -- | RT5's useful skew broke the clock tree (170 changes); rounds without skew since ecc8cb5; sign-off's equivalence passes on RT5's round 1 | RT5 |
+| Core clock | 8.695 ns base, 8.333 ns ECO | met: setup +0.123 ns at slow (E12), +0.146 ns (E13) | met: +0.245 ns at slow on round 5's extraction, 0 endpoints below 0 | E12 (cdeda6e); E13 (691c2d4); RT7 round 5 (51daa6a) |
+| Hold | 0 ns at every corner | met: func +0.050 ns, shift +0.006 ns at fast (E12); +0.051, +0.043 ns (E13) | met: func +0.051 ns, shift +0.006 ns at fast | E12; E13; RT7 round 5 |
+| Instances disturbed | at most 4% of the base's | -- | 601 of 62,854 (0.956%) after round 5; `make eco-disturbed` counts 594 (0.945%, PASS) on round 4's final database; the count passes at 2,514 and fails at 2,515 (`make eco-disturbed-cases`) | RT7; f26d35e |
+| Frozen clock tree, pins, outline, logic | kept by the rounds | -- | sign-off's frozen check (4 of 4) and equivalence (6 of 6) pass on rounds 2 to 5 | RT7 |
 | Macro clock lead | 0.4 to 0.6 ns | 0.181 to 0.757 ns at slow, 14 of 24 pins outside | clock tree kept | E12 (`make clock-report`) |
 | Outline | about 2:1, 53% start | 2,758.08 x 1,379.70 um core, 53.00% | kept | P3, R5 |
-| Routing | no overflow, no DRC | 0 router violations, 0 antenna nets; sign-off DRC and LVS pass | 0 router violations after each round | E12; RT5 |
-| Static IR drop | 2.5% per rail | 0.39% VDD, 0.27% VSS at 79.37 mW | not yet run | E12 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS on E12, built in steps | not yet run as a whole | E12 (cdeda6e) |
+| Routing | no overflow, no DRC | 0 router violations, 0 antenna nets; sign-off DRC and LVS pass | 0 router violations after each round; sign-off DRC, LVS, antenna and routing pass on round 5 | E12; RT7 |
+| Power, static IR drop | IR 5% (sign-off), 2.5% per rail (specification) | 79.37 mW; 0.39% VDD, 0.27% VSS | 82.98 mW; 0.406% (4.87 mV) | E12; RT7 round 5 (b661a9d configuration) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS on E12, built in steps; E13's timing groups pass | round 5's full run: every design check passes (30 checks: slack, DRC, LVS, equivalence, frozen, gate-level bench, power, IR among them); it ends SIGNOFF FAIL on the record check alone, as `runs/signoff.csv` had no row for the eco variant; the row was then recorded, and no full run has been made since | E12 (cdeda6e); E13; RT7 round 5 (b661a9d configuration) |
 
 ## Status
 
 The base passes sign-off on trial E12: a full run ends `SIGNOFF PASS`
 (`runs/signoff-e12.rst`, 28 checks). E12 was built in steps across commits
 (run R8's route with the ECO stages of 953dead, a last pass of 989dbb8 and
-one of cdeda6e). The flow chains the same stages at one commit, and run M1,
-`make signoff` from a clean clone of 691c2d4, is rebuilding both steppings
-(record `runs/rounds-e12.rst`). M1 wrote the same databases as R8 through
-the clock tree and the same route extraction, in 2 h 59 min of detailed
-route, and has started its ECO stages; make resumes it from its last
-finished stage. Trial E13 runs the same ECO chain on a copy of R8's route
-ahead of M1: after the first last pass it reads
--0.060 ns at 8.695 ns, where E10 read -0.041 ns on the same pass, and its
-second last pass had not ended when these figures were taken.
+one of cdeda6e). Trial E13 ran the flow's whole ECO chain at one commit,
+691c2d4, on a copy of R8's route: sign-off's timing groups pass on its final
+database (setup +0.146 ns, shift hold +0.043 ns at fast), with more margin
+than E12. Run M1, `make signoff` from a clean clone of 691c2d4 (pulled to
+later commits between stages; the base's scripts have not changed since),
+wrote the same databases as R8 through the detailed route; its ECO stage
+and both last passes read the same summaries as E13's, and it was in the
+second last pass's antenna rounds and fill when these figures were taken;
+make resumes it from its last finished stage (record `runs/rounds-e12.rst`).
 
 The RTL is frozen at commit aa36270. After the detailed route, the base's
 ECO runs in four stages, each on the extraction of the database before it:
@@ -58,20 +59,27 @@ resize cells for setup and repair hold. `doc/closure.rst` gives the closure
 by class and the ECO rounds; `signoff/pending` lists what sign-off or the
 project's own checks still find open.
 
-The ECO stepping is made by three timing ECO rounds at 8.333 ns on the
-base's final database (`make eco-rounds`). They size, buffer and repair
-hold, route their changed nets and are timed on their extraction in both
-modes. They keep the base's clock tree, pins, outline and logic: trial RT5
-reached -0.087 ns after round 2 with useful skew, but its skew cells broke
-the clock tree that the specification freezes (sign-off's frozen check
-fails with 170 changes), so the rounds run without skew from commit
-ecc8cb5. Trial RT6 runs them so on E12: round 1
-reads -0.230 ns (11 endpoints) on its extraction, with hold met at both
-corners and shift hold +0.009 ns at fast, 298 instances disturbed (0.474%);
-its round 2 was running when these figures were taken.
+The ECO stepping is made by five timing ECO rounds at 8.333 ns on the
+base's final database (`make eco-rounds`). Each places a buffer beside the
+weak drivers of long wires on the worst paths, sizes, buffers and splits
+loads, repairs hold, routes its changed nets, and is timed on its
+extraction in both modes. They keep the base's clock tree, pins, outline
+and logic. Trial RT7 ran them on a copy of E12's final database (round 1
+from RT6 with commit ecc8cb5, rounds 2 to 5 with 7dcdaea, e3bb6ed and
+51daa6a): round 5 reads +0.245 ns with hold met at both corners and shift
+hold +0.006 ns at fast, 601 instances disturbed (0.956%). A full sign-off
+run of the eco variant on round 5's final database passes every design
+check (30 of them, DRC, LVS, slack, equivalence, frozen, gate-level bench,
+power and IR among them) and ends SIGNOFF FAIL on the record check alone:
+`runs/signoff.csv` had rows for the base variant only. The eco variant's
+figures were then recorded (`signoff run --record` on the checks that make
+them) and committed; a full run since has not been made
+(`runs/rounds-e12.rst`). Its views are built (`make eco-views`), and its
+scan and reset gate-level runs pass (`make eco-gate-sims`).
 
-CI passed on a clean clone of e719275 in 12 min 50 s (`bash .ci/run`,
-5 passed, beside three flow runs); later commits change records only.
+CI passed on a clean clone of b661a9d in 14 min 1 s (`bash .ci/run`,
+5 passed, beside the ECO stepping's full sign-off run); later commits change
+records only.
 
 ## Layout of the repository
 
@@ -126,17 +134,18 @@ script across a hierarchy is needed.
 - The clean-checkout `make signoff` (run M1) has not finished: the route
   of the base alone takes about 3 hours and the ECO stages, last passes
   and rounds about 6 more, so it spans sessions and resumes from make's
-  checkpoints. Its sign-off results, and release 1.0, wait for it.
-- The 120 MHz rounds have not yet reached a final database without a
-  miss: RT6 stands at -0.230 ns after round 1. The route of a round's
-  changes loses 0.05 to 0.175 ns against the estimate (RT5), and the
-  neighbor products' last XNOR stage (the kit's only XNOR2 driving 0.07 pF)
-  needs a buffer.
-- The ECO stepping's views, its bench and gate-level runs, its sign-off
-  and its IR drop have not been run; the disturbed-instance count stands
-  in `signoff/pending` until a make-built ECO stepping is counted.
+  checkpoints. Its sign-off results of both steppings, and release 1.0,
+  wait for it. Until then neither stepping is signed off from a clean
+  checkout, and the ECO stepping's figures come from trial RT7, whose
+  rounds ran at four commits on a copy of E12's final database.
+- The rounds' route takes back part of what the estimate showed (RT7:
+  0.357, 0.199 and 0.284 ns in rounds 2 to 4, 0.006 ns in round 5), so the
+  rounds reach 120 MHz by working on each route's extraction in turn; a
+  make-built chain of the current commit has not yet run.
+- The disturbed-instance count stays in `signoff/pending` until a
+  make-built ECO stepping is counted (RT7: 0.956%).
 - Thin margins on the base (E12): shift hold +0.006 ns at fast, clock slew
-  145.38 against 150 ps.
+  145.38 against 150 ps (E13: +0.043 ns, 145.98 ps).
 - Macro clock lead: 14 of E12's 24 SRAM clock pins lie outside the 0.4 to
   0.6 ns lead that the design review asked for (0.181 to 0.757 ns at slow,
   `make clock-report`); sign-off's clock group passes and the SRAM paths
@@ -144,7 +153,8 @@ script across a hierarchy is needed.
 - Hops between clocks (scan inputs and synchronizer stages) are found by
   structure and given delay cells; the base's flow does not time the shift
   mode itself. The rounds report shift-mode hold after each route
-  (`reports/roundN_shift.txt`) but do not repair it.
+  (`reports/roundN_shift.txt`) but do not repair it; RT7's round 5 leaves
+  +0.006 ns at fast.
 - The detailed router writes short non-orthogonal segments to off-grid SRAM
   and block pins and refuses them when it reads them back (DRT-1010), so
   every route on a routed database routes those nets again.
