@@ -82,7 +82,7 @@ RT7   e3bb6ed   ECO round 4      -0.032     -0.040     0.053  12         0     s
 RT7   e3bb6ed   sign-off, r4     -0.032     -0.040     +0.008 --         --    see record    ``rounds-e12.rst``
 RT7   51daa6a   ECO round 5      +0.245     0          0.051  8          0     see record    ``rounds-e12.rst``
 RT7   b661a9d   sign-off, r5     +0.245     0          +0.006 --         0     3,896,100 die ``rounds-e12.rst``
-M1    691c2d4   2nd last pass    as E13     --         --     --         0     as E13        ``rounds-e12.rst``
+M1    691c2d4   final            +0.146     0          0.051  --         0     as E13        ``rounds-e12.rst``
 ===== ========= ================ ========== ========== ====== ========== ===== ============= ======================
 
 Continuous integration on a clean clone (``bash .ci/run`` with an empty home
@@ -95,5 +95,6 @@ commit 69610bf beside trial E7's ECO stage and round trial RT2, and
 11 s on commit 6f5d424 beside trial E12's route, and 11 min 56 s on
 commit bffb4a4 beside the full sign-off runs of E10 and E12, and 9 min 3 s
 on commit fbf5e6c (the empty pending list), and 12 min 50 s on commit
-e719275 beside run M1's ECO clock stage and trials E13 and RT6; each ended
-``ci: 5 passed, 0 failed``.
+e719275 beside run M1's ECO clock stage and trials E13 and RT6, and 14 min
+1 s on commit b661a9d beside RT7's full sign-off run, and 11 min 0 s on
+commit ac251c1 beside run M1; each ended ``ci: 5 passed, 0 failed``.

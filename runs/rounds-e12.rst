@@ -38,9 +38,10 @@ The session stopped M1 in its ECO data stage; ``make signoff`` resumed it at
 scripts are those of 691c2d4). Its ECO stage, first last pass and second
 last pass wrote summaries identical to E13's (``eco_summary.txt``,
 ``eco_last_summary.txt``, ``eco_last2_summary.txt``) and an ECO-stage
-extraction identical to E13's apart from the header. M1 was in the second
-last pass's antenna rounds and fill at 21:58, when this record was
-written; make resumes it from its last finished stage.
+extraction identical to E13's apart from the header, and its final stage
+read the same as E13's (setup +0.146 ns, hold +0.051 ns, 22:17). M1 was
+past its final stage when this record was written; make resumes it from
+its last finished stage.
 
 2. Trial E13: the ECO chain at one commit
 =========================================

@@ -47,10 +47,11 @@ one of cdeda6e). Trial E13 ran the flow's whole ECO chain at one commit,
 database (setup +0.146 ns, shift hold +0.043 ns at fast), with more margin
 than E12. Run M1, `make signoff` from a clean clone of 691c2d4 (pulled to
 later commits between stages; the base's scripts have not changed since),
-wrote the same databases as R8 through the detailed route; its ECO stage
-and both last passes read the same summaries as E13's, and it was in the
-second last pass's antenna rounds and fill when these figures were taken;
-make resumes it from its last finished stage (record `runs/rounds-e12.rst`).
+wrote the same databases as R8 through the detailed route; its ECO stage,
+both last passes and its final stage read the same summaries as E13's
+(final: setup +0.146 ns, hold +0.051 ns at 22:17), and it was past its
+final stage when these figures were taken; make resumes it from its last
+finished stage (record `runs/rounds-e12.rst`).
 
 The RTL is frozen at commit aa36270. After the detailed route, the base's
 ECO runs in four stages, each on the extraction of the database before it:
@@ -77,8 +78,9 @@ them) and committed; a full run since has not been made
 (`runs/rounds-e12.rst`). Its views are built (`make eco-views`), and its
 scan and reset gate-level runs pass (`make eco-gate-sims`).
 
-CI passed on a clean clone of b661a9d in 14 min 1 s (`bash .ci/run`,
-5 passed, beside the ECO stepping's full sign-off run); later commits change
+CI passed on a clean clone of ac251c1 in 11 min 0 s (`bash .ci/run`,
+5 passed, beside run M1), and on b661a9d, the last change of code, in 14
+min 1 s beside the ECO stepping's full sign-off run; later commits change
 records only.
 
 ## Layout of the repository
