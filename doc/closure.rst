@@ -73,15 +73,21 @@ against 150 ps, setup +0.123 ns.
 
 The full sign-off run of E12 (``runs/signoff-e12.rst``, 92 minutes, an
 empty pending list) ends SIGNOFF PASS. E12 was built in steps across
-commits; the flow at commit bffb4a4 chains the same stages. Run M1,
-``make signoff`` from a clean clone of commit 691c2d4, rebuilt run R8's
-databases exactly through the detailed route (its extraction matches R8's
-line for line) and was in its ECO stages when this note was written. Trial
-E13 ran the same chain at the same commit on a copy of R8's route ahead of
-M1: sign-off's timing groups pass on its final database (electrical 19 of
-19, slack 42 of 42, clocks 13 of 13), with setup +0.146 ns at slow, func
-hold +0.051 ns and shift hold +0.043 ns at fast (``runs/rounds-e12.rst``),
-so the chain at one commit meets timing with more margin than E12.
+commits; the flow at commit bffb4a4 chains the same stages. Trial E13 ran
+the same chain at commit 691c2d4 on a copy of R8's route: sign-off's
+timing groups pass on its final database (electrical 19 of 19, slack 42 of
+42, clocks 13 of 13), with setup +0.146 ns at slow, func hold +0.051 ns and
+shift hold +0.043 ns at fast (``runs/rounds-e12.rst``).
+
+Run M1, ``make signoff`` from a clean clone of commit 691c2d4 with an empty
+build folder, rebuilt run R8's databases exactly through the detailed route
+and E13's through the final stage. Its target check and its scan and reset
+gate-level runs pass, and its full sign-off run of the base ends
+``SIGNOFF PASS chowan_dnr-base: 30 passed`` (22:29 to 23:43 on 26 December,
+the record check included; ``runs/make-m1.rst``). This is the base's
+sign-off from a clean checkout: setup +0.146 ns at slow, func hold
++0.051 ns and shift hold +0.043 ns at fast, clock slew 145.98 ps, power
+79.37 mW, IR drop 0.388%.
 
 The full sign-off run of E9 (``runs/signoff-e9.rst``) ends SIGNOFF OPEN:
 27 checks pass, among them clocks, electrical, DRC, LVS, antenna, routing,

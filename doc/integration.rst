@@ -207,16 +207,22 @@ the timing models, SPEF, netlist and GDS of the stepping that it builds,
 since arcs differ. The functional SDC of the ECO stepping sets
 ``clk_core`` to 8.333 ns; the shift SDC is the same for both.
 
-================================ ======================== ========================
-Figure                           Base (E12, 8.695 ns)     ECO (RT7 r5, 8.333 ns)
-================================ ======================== ========================
-Setup slack, slow                +0.123 ns                +0.245 ns
-Hold slack, func, fast           +0.050 ns                +0.051 ns
-Hold slack, shift, fast          +0.006 ns                +0.006 ns
-Power (sign-off workload)        79.37 mW                 82.98 mW
-Static IR drop (sign-off)        0.39% VDD, 0.27% VSS     0.406% (4.87 mV)
-Instances disturbed              --                       601 of 62,854 (0.956%)
-================================ ======================== ========================
+================================ ================ ================ ========================
+Figure                           Base (M1)        Base (E12)       ECO (RT7 r5, 8.333 ns)
+================================ ================ ================ ========================
+Setup slack, slow                +0.146 ns        +0.123 ns        +0.245 ns
+Hold slack, func, fast           +0.051 ns        +0.050 ns        +0.051 ns
+Hold slack, shift, fast          +0.043 ns        +0.006 ns        +0.006 ns
+Power (sign-off workload)        79.37 mW         79.37 mW         82.98 mW
+Static IR drop (sign-off)        0.388%           0.39% VDD,       0.406% (4.87 mV)
+                                                  0.27% VSS
+Instances disturbed              --               --               601 of 62,854 (0.956%)
+================================ ================ ================ ========================
+
+The base's figures come from run M1 (``runs/make-m1.rst``), ``make
+signoff`` from a clean checkout, whose base passes a full sign-off run,
+and from trial E12, the base built in steps across commits, whose final
+database the ECO trial RT7 started from. Both bases run at 8.695 ns.
 
 The ECO figures come from trial RT7 (``runs/rounds-e12.rst``): five rounds
 on a copy of E12's final database, at commits ecc8cb5 (round 1), 7dcdaea
@@ -224,5 +230,5 @@ on a copy of E12's final database, at commits ecc8cb5 (round 1), 7dcdaea
 sign-off's full run on round 5's final database with the power workload at
 8.333 ns (commit b661a9d's configuration). Both
 steppings' views (``make views``, ``make eco-views``) were built from
-these databases; a clean-checkout build of both is run M1, which has not
-finished.
+these databases. Run M1 built the base's views from a clean checkout; its
+ECO rounds had not finished when these notes were written.

@@ -83,6 +83,7 @@ RT7   e3bb6ed   sign-off, r4     -0.032     -0.040     +0.008 --         --    s
 RT7   51daa6a   ECO round 5      +0.245     0          0.051  8          0     see record    ``rounds-e12.rst``
 RT7   b661a9d   sign-off, r5     +0.245     0          +0.006 --         0     3,896,100 die ``rounds-e12.rst``
 M1    691c2d4   final            +0.146     0          0.051  --         0     as E13        ``rounds-e12.rst``
+M1    691c2d4   sign-off         +0.146     0          +0.043 0          0     3,896,148 die ``make-m1.rst``
 ===== ========= ================ ========== ========== ====== ========== ===== ============= ======================
 
 Continuous integration on a clean clone (``bash .ci/run`` with an empty home

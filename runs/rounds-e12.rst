@@ -41,7 +41,8 @@ last pass wrote summaries identical to E13's (``eco_summary.txt``,
 extraction identical to E13's apart from the header, and its final stage
 read the same as E13's (setup +0.146 ns, hold +0.051 ns, 22:17). M1 was
 past its final stage when this record was written; make resumes it from
-its last finished stage.
+its last finished stage. Its base sign-off and its ECO rounds are
+recorded in ``make-m1.rst``.
 
 2. Trial E13: the ECO chain at one commit
 =========================================

@@ -1,0 +1,168 @@
+.. ----------------------------------------------------------------------------
+.. make-m1.rst: run M1, both steppings built and signed off by make signoff
+.. from a clean checkout
+.. ----------------------------------------------------------------------------
+
+==========================================================
+Run M1: make signoff from a clean checkout
+==========================================================
+
+Run M1 is ``make signoff`` in a clean clone of the repository, with an empty
+build folder, on this machine (15 cores, router threads 10, other stages 4).
+It builds the base to its final database, the base's views, the target
+check, the gate-level runs and the base's full sign-off run, and then the
+five ECO rounds, their count of disturbed instances, the ECO stepping's
+views and gate-level runs and the eco variant's full sign-off run.
+
+1. History of the run
+=====================
+
+============================ ================================================
+When (December 2026)         What
+============================ ================================================
+26th, 10:45                  clone of commit 691c2d4, ``make signoff``
+                             started with an empty build folder
+26th, 11:59 to 14:58         detailed route (2 h 59 min)
+26th, 16:33                  make started again after the session's stop,
+                             the clone pulled to commit 638854e; make takes
+                             each finished stage as it stands (content
+                             signatures) and resumed in the ECO data stage
+26th, 17:01 and 20:38        the clone pulled to commits 7dcdaea and b661a9d
+                             while make ran; these change the ECO rounds,
+                             their tests and the eco variant's configuration
+                             only
+26th, 22:14                  base final database written
+26th, 22:25 to 22:29         views, GDS, target check, gate-level runs
+26th, 22:29 to 23:43         base's full sign-off run: SIGNOFF PASS
+27th, 00:00                  the clone pulled to commit 6297c43 (records
+                             only); make started again with the remaining
+                             goals of ``make signoff`` (below)
+============================ ================================================
+
+Between commit 691c2d4 and commit 6297c43 the base's RTL, constraints, flow
+scripts, its sign-off configuration and the base rules of the Makefile are
+unchanged (``git diff 691c2d4 6297c43`` touches the ECO rounds, their tests,
+the eco variant's configuration, the pending list and records only). The
+base was therefore built by the scripts of one commit, 691c2d4, as they
+stand at 6297c43.
+
+The make of 16:33 had read the Makefile of commit 638854e, whose ECO
+rounds were three. Its first round was stopped when the session ended; the
+make of 00:00 on the 27th reads the Makefile of 6297c43 (five rounds). Its
+goals are those of ``make signoff`` that had not yet run: ``final``
+(checked: no stage reran), ``eco-rounds``, ``eco-disturbed-cases``,
+``eco-views``, ``eco-gate-sims`` and ``signoff-eco``.
+
+2. The base
+===========
+
+Every stage up to the detailed route wrote the same database as run R8,
+and the ECO stages and last passes the same summaries as trial E13
+(``rounds-e12.rst``, section 1). The final stage reads setup +0.146 ns at
+the slow corner with TNS 0 and hold +0.051 ns (22:17); at 8.333 ns the
+same database reads -0.216 ns, TNS -2.728 ns
+(``reports/route_8.333.txt``), the gap that the ECO rounds start from.
+
+The target check on the final database (``make check-targets``), every
+line PASS::
+
+  PASS outline: core 2758.08 x 1379.70 um, 1.999:1 east-west
+  PASS start_utilization: 53.00% against 53% +/- 1.0
+  PASS placed_utilization: 61.61% (below 70% for routing)
+  PASS macro_count: 10 macros
+  PASS keep_out: 0 cells inside a macro halo
+  PASS pin_edges: 228 pins, 0 on a wrong edge
+  PASS scan_chains: lengths 604 605 605 605 605 605 605 605, spread 1 (at most 4)
+  PASS scan_coverage: 4839 of 4839 scan flops on a chain
+  PASS chain_ends: 8 chain ends, 0 on a synchronizer first stage
+  PASS routed_layers: 0 wire segments above Metal5 on 62886 routed nets
+  check_floorplan: all PASS
+
+The gate-level runs on the final netlist (``make gate-sims``)::
+
+  scan summary  8 chains  1943 cycles at 40 ns  0 failures  PASS
+  gate_sim: scan PASS in 196 s (final.v)
+  [normal] reset summary  normal reset  checked 25.141 to 2603.141 ns  0 failures  PASS
+  gate_sim: reset PASS in 21 s (final.v)
+
+The base's full sign-off run (``signoff run signoff/chowan_dnr.toml -D
+flow=build/flow``, signoff 1.6d, 22:29 to 23:43 on 26 December)::
+
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  design       14 of 14 items passed, 3 s
+  PASS  size         2 of 2 items passed, 44 s
+  PASS  structure    7 of 7 items passed, 70 s
+  PASS  placement    3 of 3 items passed, 198 s
+  PASS  crossings    8 of 8 items passed, 360 s
+  PASS  equiv        6 of 6 items passed, 788 s
+  PASS  antenna      1 of 1 items passed, 832 s
+  PASS  parasitics   3 of 3 items passed, 845 s
+  PASS  electrical   19 of 19 items passed, 854 s
+  PASS  slack        42 of 42 items passed, 865 s
+  PASS  corners      12 of 12 items passed, 866 s
+  PASS  grid         7 of 7 items passed, 883 s
+  PASS  lvs          11 of 11 items passed, 1735 s
+  PASS  exceptions   3 of 3 items passed, 1737 s
+  PASS  constrained  19 of 19 items passed, 1737 s
+  PASS  clocks       13 of 13 items passed, 1737 s
+  PASS  sdc          21 of 21 items passed, 1737 s
+  PASS  routing      6 of 6 items passed, 1942 s
+  PASS  bench        16 of 16 items passed, 2302 s
+  PASS  macros       11 of 11 items passed, 2318 s
+  PASS  power        4 of 4 items passed, 2390 s
+  PASS  coverage     3 of 3 items passed, 2419 s
+  PASS  rtl          7 of 7 items passed, 2747 s
+  PASS  gatesim      24 of 24 items passed, 2957 s
+  PASS  ir           2 of 2 items passed, 3282 s
+  PASS  mutants      2 of 2 items passed, 3843 s
+  PASS  drc          3 of 3 items passed, 4407 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS chowan_dnr-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its notes, as printed: the equivalence and RTL checks compare with scan_en
+and test_mode at 0 and leave the scan outputs out; 104 of 17,795 compare
+points of the RTL check rest on 20,000 random cycles, not on a proof; the
+mutant check's one survivor is number 92 (``u_seq.seq_valid`` is never
+reset); DRC and LVS take the kit's SRAMs as black boxes, and density was
+not checked; the RC corners are the nominal extraction scaled by 1.12 and
+0.88; activity comes from a run without cell delays.
+
+Figures of this run (``report.json``), beside trial E12's full run, the
+base that was built in steps (``signoff-e12.rst``):
+
+=========================== ================= =================
+Figure                      M1 (691c2d4)      E12 (cdeda6e)
+=========================== ================= =================
+Setup WNS, slow, 8.695 ns   +0.146 ns         +0.123 ns
+Func hold, fast             +0.051 ns         +0.050 ns
+Shift hold, fast            +0.043 ns         +0.006 ns
+Clock slew                  145.98 ps         145.38 ps
+Port skew                   0.615 ns          0.263 ns
+Logic cells                 45,336            -- (S1: 45,341)
+Placed cells                62,863            62,844
+Cell area                   951,116 um2       950,909 um2
+Wire length                 5,872,205 um      5,869,490 um
+Router violations, DRC      0, 0              0, 0
+Power                       79.37 mW          79.37 mW
+IR drop                     0.388% (4.66 mV)  0.39% (4.67 mV)
+Bench                       2 pixels/cycle,   2 pixels/cycle,
+                            52 cycles         52 cycles
+=========================== ================= =================
+
+This is the base's sign-off from a clean checkout: ``make signoff`` built
+it from the committed files and the installed tools, and the command
+passed every check, the record check against ``runs/signoff.csv``
+included. The project's own scripts that ``make signoff`` runs on the
+base, the target check and both gate-level runs, passed.
+
+3. The ECO rounds
+=================
+
+The rounds started at 00:00 on 27 December from the final database above
+(setup -0.216 ns at 8.333 ns). They were running when this record was
+written; their results are added below as they land.

@@ -13,12 +13,15 @@ banks and two 256x32 line buffers.
 ## Targets and results
 
 Each figure names its run and commit; the runs are listed in
-`runs/index.rst`. The base stepping's figures come from trial E12, which
-was built in steps across commits and passes a full sign-off run, and from
-trial E13, the base's ECO chain at one commit. The ECO stepping's come
-from trial RT7, five ECO rounds on a copy of E12's final database. Neither
-stepping has yet been built and signed off by one `make signoff` from a
-clean checkout (run M1 is under way, see below).
+`runs/index.rst`. The base stepping's figures come from run M1, `make
+signoff` from a clean clone of the repository, whose base was built by
+the scripts of commit 691c2d4 and passes sign-off (`SIGNOFF PASS
+chowan_dnr-base`, 26 December, `runs/make-m1.rst`), and from trial E12,
+the base built in steps that first passed. The ECO stepping's come from
+trial RT7, five ECO rounds on a copy of E12's final database; run M1's
+own ECO rounds were running when these figures were taken, so the ECO
+stepping has not yet been built and signed off by one `make signoff` from
+a clean checkout.
 
 | Target | Required | Base, 115 MHz | ECO, 120 MHz | Run |
 |---|---|---|---|---|
@@ -27,31 +30,29 @@ clean checkout (run M1 is under way, see below).
 | Coverage | 90% of lines and branches | 99.3% lines, 98.0% branches | same RTL | sign-off coverage, 303c447 |
 | Mutants | 85% all, 70% control | 100%, 95%; one survivor, listed below | same RTL | sign-off mutants, 303c447 |
 | Size | about 32,000 cells (estimate) | 45,341 logic cells at NSCALES 2, the smallest scale count; the estimate is corrected to about 45,000, not a miss | same netlist | S1 |
-| Core clock | 8.695 ns base, 8.333 ns ECO | met: setup +0.123 ns at slow (E12), +0.146 ns (E13) | met: +0.245 ns at slow on round 5's extraction, 0 endpoints below 0 | E12 (cdeda6e); E13 (691c2d4); RT7 round 5 (51daa6a) |
-| Hold | 0 ns at every corner | met: func +0.050 ns, shift +0.006 ns at fast (E12); +0.051, +0.043 ns (E13) | met: func +0.051 ns, shift +0.006 ns at fast | E12; E13; RT7 round 5 |
+| Core clock | 8.695 ns base, 8.333 ns ECO | met: setup +0.146 ns at slow (M1, as E13), +0.123 ns (E12) | met: +0.245 ns at slow on round 5's extraction, 0 endpoints below 0 | M1 (691c2d4); E12 (cdeda6e); RT7 round 5 (51daa6a) |
+| Hold | 0 ns at every corner | met: func +0.051 ns, shift +0.043 ns at fast (M1, as E13); +0.050, +0.006 ns (E12) | met: func +0.051 ns, shift +0.006 ns at fast | M1; E12; RT7 round 5 |
 | Instances disturbed | at most 4% of the base's | -- | 601 of 62,854 (0.956%) after round 5; `make eco-disturbed` counts 594 (0.945%, PASS) on round 4's final database; the count passes at 2,514 and fails at 2,515 (`make eco-disturbed-cases`) | RT7; f26d35e |
 | Frozen clock tree, pins, outline, logic | kept by the rounds | -- | sign-off's frozen check (4 of 4) and equivalence (6 of 6) pass on rounds 2 to 5 | RT7 |
 | Macro clock lead | 0.4 to 0.6 ns | 0.181 to 0.757 ns at slow, 14 of 24 pins outside | clock tree kept | E12 (`make clock-report`) |
 | Outline | about 2:1, 53% start | 2,758.08 x 1,379.70 um core, 53.00% | kept | P3, R5 |
 | Routing | no overflow, no DRC | 0 router violations, 0 antenna nets; sign-off DRC and LVS pass | 0 router violations after each round; sign-off DRC, LVS, antenna and routing pass on round 5 | E12; RT7 |
-| Power, static IR drop | IR 5% (sign-off), 2.5% per rail (specification) | 79.37 mW; 0.39% VDD, 0.27% VSS | 82.98 mW; 0.406% (4.87 mV) | E12; RT7 round 5 (b661a9d configuration) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS on E12, built in steps; E13's timing groups pass | round 5's full run: every design check passes (30 checks: slack, DRC, LVS, equivalence, frozen, gate-level bench, power, IR among them); it ends SIGNOFF FAIL on the record check alone, as `runs/signoff.csv` had no row for the eco variant; the row was then recorded, and no full run has been made since | E12 (cdeda6e); E13; RT7 round 5 (b661a9d configuration) |
+| Power, static IR drop | IR 5% (sign-off), 2.5% per rail (specification) | 79.37 mW; 0.388% (4.66 mV) (M1); E12: 0.39% VDD, 0.27% VSS | 82.98 mW; 0.406% (4.87 mV) | M1; E12; RT7 round 5 (b661a9d configuration) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS by `make signoff` from a clean checkout (M1: 30 checks passed, the record check included; target check and gate-level runs PASS); also on E12, built in steps | round 5's full run: every design check passes (30 checks: slack, DRC, LVS, equivalence, frozen, gate-level bench, power, IR among them); it ends SIGNOFF FAIL on the record check alone, as `runs/signoff.csv` had no row for the eco variant; the row was then recorded, and no full run has been made since | M1 (base scripts of 691c2d4, clone at b661a9d when it signed off); E12 (cdeda6e); RT7 round 5 (b661a9d configuration) |
 
 ## Status
 
-The base passes sign-off on trial E12: a full run ends `SIGNOFF PASS`
-(`runs/signoff-e12.rst`, 28 checks). E12 was built in steps across commits
-(run R8's route with the ECO stages of 953dead, a last pass of 989dbb8 and
-one of cdeda6e). Trial E13 ran the flow's whole ECO chain at one commit,
-691c2d4, on a copy of R8's route: sign-off's timing groups pass on its final
-database (setup +0.146 ns, shift hold +0.043 ns at fast), with more margin
-than E12. Run M1, `make signoff` from a clean clone of 691c2d4 (pulled to
-later commits between stages; the base's scripts have not changed since),
-wrote the same databases as R8 through the detailed route; its ECO stage,
-both last passes and its final stage read the same summaries as E13's
-(final: setup +0.146 ns, hold +0.051 ns at 22:17), and it was past its
-final stage when these figures were taken; make resumes it from its last
-finished stage (record `runs/rounds-e12.rst`).
+The base passes sign-off from a clean checkout. Run M1, `make signoff` in a
+clean clone of commit 691c2d4 with an empty build folder (pulled to later
+commits between stages; the base's RTL, constraints, scripts and sign-off
+configuration are those of 691c2d4 at every commit since), wrote the same
+databases as run R8 through the detailed route and the same summaries as
+trial E13 through the final stage (setup +0.146 ns at slow, hold +0.051 ns
+at fast). Its target check and its scan and reset gate-level runs pass, and
+its full sign-off run ended `SIGNOFF PASS chowan_dnr-base: 30 passed` at
+23:43 on 26 December, the record check included (`runs/make-m1.rst`).
+Trial E12, built in steps across commits, had passed before
+(`runs/signoff-e12.rst`).
 
 The RTL is frozen at commit aa36270. After the detailed route, the base's
 ECO runs in four stages, each on the extraction of the database before it:
@@ -133,21 +134,20 @@ script across a hierarchy is needed.
 
 ## Open items
 
-- The clean-checkout `make signoff` (run M1) has not finished: the route
-  of the base alone takes about 3 hours and the ECO stages, last passes
-  and rounds about 6 more, so it spans sessions and resumes from make's
-  checkpoints. Its sign-off results of both steppings, and release 1.0,
-  wait for it. Until then neither stepping is signed off from a clean
-  checkout, and the ECO stepping's figures come from trial RT7, whose
-  rounds ran at four commits on a copy of E12's final database.
+- Run M1's ECO rounds, the ECO stepping's views, gate-level runs and
+  full sign-off run, and release 1.0 wait for the rounds, which take about
+  40 to 100 minutes each; `make signoff` resumes them from the last round
+  that finished. Until then the ECO stepping's figures come from trial RT7,
+  whose rounds ran at four commits on a copy of E12's final database.
 - The rounds' route takes back part of what the estimate showed (RT7:
   0.357, 0.199 and 0.284 ns in rounds 2 to 4, 0.006 ns in round 5), so the
   rounds reach 120 MHz by working on each route's extraction in turn; a
   make-built chain of the current commit has not yet run.
 - The disturbed-instance count stays in `signoff/pending` until a
   make-built ECO stepping is counted (RT7: 0.956%).
-- Thin margins on the base (E12): shift hold +0.006 ns at fast, clock slew
-  145.38 against 150 ps (E13: +0.043 ns, 145.98 ps).
+- Thin margins: clock slew 145.98 ps against 150 on the signed-off base
+  (M1); shift hold +0.006 ns at fast on E12 and on RT7's round 5 (M1's
+  base: +0.043 ns).
 - Macro clock lead: 14 of E12's 24 SRAM clock pins lie outside the 0.4 to
   0.6 ns lead that the design review asked for (0.181 to 0.757 ns at slow,
   `make clock-report`); sign-off's clock group passes and the SRAM paths
