@@ -166,3 +166,25 @@ base, the target check and both gate-level runs, passed.
 The rounds started at 00:00 on 27 December from the final database above
 (setup -0.216 ns at 8.333 ns). They were running when this record was
 written; their results are added below as they land.
+
+4. Release runs
+===============
+
+The base's release run, ``signoff run signoff/chowan_dnr.toml -D
+flow=build/flow --release`` in M1's clone at commit 6297c43 (the base's
+files those of 691c2d4), on M1's base, 00:02 to 00:32 on 27 December,
+beside M1's first ECO round::
+
+  PASS  lock, design, size, structure, placement, antenna, grid,
+        equiv (6/6), bench (16/16), macros, crossings, coverage,
+        electrical (19/19), parasitics, slack (42/42), corners,
+        constrained, clocks, exceptions, gatesim (24/24), sdc, power (4/4),
+        mutants, routing, rtl, ir (2/2), lvs (11/11), drc (3/3), goals,
+        record (20/20)
+  N/A   frozen, rebuilt, levels, faults
+        note: the kit's extra rules were not run: this is a release of over 10,000 cells
+  SIGNOFF PASS chowan_dnr-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``report.json`` reads verdict PASS, release true, nothing left unrun. The
+figures are those of the full run of 26 December (setup +0.14616 ns, hold
++0.043434 ns, power 79.369 mW).
