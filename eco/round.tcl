@@ -122,6 +122,36 @@ proc note {label text} {
   close $report
 }
 
+# How far the legalizer moved the cells that the round resized, from
+# their places before the round (new cells have none)
+proc report_moves {block before limit} {
+  global dbu
+  set moved 0
+  set far 0
+  set worst 0.0
+  set worst_name ""
+  dict for {name record} $before {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set d [expr {(abs($x - [lindex $record 1]) + abs($y - [lindex $record 2])) / double($dbu)}]
+    if {$d > 0} {
+      incr moved
+      if {$d > $limit} {
+        incr far
+      }
+      if {$d > $worst} {
+        set worst $d
+        set worst_name $name
+      }
+    }
+  }
+  note placed [format "cells moved by the legalizer: %d, over %.0f um: %d, worst %.1f um (%s)" \
+    $moved $limit $far $worst $worst_name]
+}
+
 proc summary {label} {
   global block base base_count
   set disturbed [disturbed_now $block $base]
@@ -295,6 +325,10 @@ check_budget [disturbed_now $block $base] $round_cap "repairs"
 # ----------------------------------------------------------------------------
 
 place_changed_cells $block $before
+report_moves $block $before $wire_max_move
+if {[lsearch [dict get $eco_round_moves $round] wire] >= 0} {
+  take_out_moved_buffers $block eco_round${round}_wire $wire_max_move
+}
 summary placed
 report_counts placed
 check_budget [disturbed_now $block $base] $round_cap "placement"

@@ -29,6 +29,19 @@ set wire_skip      {sg13g2_buf_* sg13g2_inv_*}
 # route took back 0.2 to 0.36 ns of the estimate in trial RT7, so a gain
 # of a few picoseconds on the estimate is not worth a cell.
 set wire_min_gain  0.02
+# A buffer that the legalizer moves more than wire_max_move um from its
+# driver's pin is taken out after placement (take_out_moved_buffers). In
+# run M1's rounds 1 to 3 the cells around driver _118238_ (a21oi_1, on the
+# path to bist_dout[7]) covered 95% of a 40 um square; the legalizer put
+# each round's new buf_8 53 to 60 um away, and the driver's net to it was
+# routed in 295 um and then about 500 um (0.08 to 0.14 pF), so that the
+# path read -0.398, -1.149 and -0.468 ns on the rounds' extractions while
+# the estimate of the placed buffers read +0.23 to +0.42 ns. A check for
+# free room beside the driver before the buffer was tried (trial RT10,
+# round 1 unrouted): it refused 33 of the stages, the xnor2_1 of the worst
+# path among them, and left the worst slack at -0.216 ns, so it was
+# dropped.
+set wire_max_move  20.0
 
 # Worst slew at the slow corner of a pin, in ns
 proc pin_slew {pin} {
@@ -76,6 +89,45 @@ proc unbuffer_stage {driver} {
   $driver disconnect
   odb::dbNet_destroy $in_net
   $driver connect $out_net
+}
+
+# Takes out each buffer named prefix_* whose cell the legalizer moved more
+# than max_move um from its driver's pin; returns the count taken out.
+proc take_out_moved_buffers {block prefix max_move} {
+  global dbu
+  set taken 0
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[string match ${prefix}_* [$inst getName]]} {
+      lappend buffers $inst
+    }
+  }
+  foreach inst $buffers {
+    set driver ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      fail "[$inst getName]: its input net has no driver"
+    }
+    set pin [$driver getBBox]
+    set box [$inst getBBox]
+    set dx [expr {abs(([$box xMin] + [$box xMax] - [$pin xMin] - [$pin xMax]) / 2.0 / $dbu)}]
+    set dy [expr {abs(([$box yMin] + [$box yMax] - [$pin yMin] - [$pin yMax]) / 2.0 / $dbu)}]
+    if {$dx + $dy > $max_move && [llength [net_loads [$driver getNet]]] != 1} {
+      note wire [format "%s: %.1f um from its driver %s after placement, kept: the driver's net has other loads now" \
+        [$inst getName] [expr {$dx + $dy}] [[$driver getInst] getName]]
+    } elseif {$dx + $dy > $max_move} {
+      note wire [format "%s: %.1f um from its driver %s after placement, taken out" \
+        [$inst getName] [expr {$dx + $dy}] [[$driver getInst] getName]]
+      unbuffer_stage $driver
+      incr taken
+    }
+  }
+  note wire "buffers taken out after placement: $taken"
+  return $taken
 }
 
 # Buffers the weak stages of the paths below margin, at most max_buffers,
@@ -145,6 +197,17 @@ proc buffer_weak_stages {block margin max_buffers prefix} {
         set loads [net_loads $net]
       }
       if {[llength $loads] == 0 || [llength $loads] > $wire_fanout} {
+        if {$start} {
+          break
+        }
+        continue
+      }
+      # A driver that an earlier round's buffer already serves is left to
+      # the sizing: in run M1 each round put one more buf_8 behind driver
+      # _118238_, each 53 to 60 um away.
+      set load_name [[[lindex $loads 0] getInst] getName]
+      if {[llength $loads] == 1 && [string match eco_round*_wire_* $load_name]} {
+        note wire "$name: drives $load_name of an earlier round, left to the sizing"
         if {$start} {
           break
         }
