@@ -84,6 +84,10 @@ RT7   51daa6a   ECO round 5      +0.245     0          0.051  8          0     s
 RT7   b661a9d   sign-off, r5     +0.245     0          +0.006 --         0     3,896,100 die ``rounds-e12.rst``
 M1    691c2d4   final            +0.146     0          0.051  --         0     as E13        ``rounds-e12.rst``
 M1    691c2d4   sign-off         +0.146     0          +0.043 0          0     3,896,148 die ``make-m1.rst``
+M1    691c2d4   release run      +0.146     0          +0.043 0          0     3,896,148 die ``make-m1.rst``
+M1a   6297c43   ECO round 1      -0.398     -0.965     0.051  126        0     see record    ``make-m1.rst``
+M1a   6297c43   ECO round 2      -1.149     -2.417     0.051  43         0     see record    ``make-m1.rst``
+M1a   6297c43   ECO round 3      -0.468     -0.560     0.051  25         0     see record    ``make-m1.rst``
 ===== ========= ================ ========== ========== ====== ========== ===== ============= ======================
 
 Continuous integration on a clean clone (``bash .ci/run`` with an empty home

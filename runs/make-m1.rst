@@ -160,14 +160,73 @@ passed every check, the record check against ``runs/signoff.csv``
 included. The project's own scripts that ``make signoff`` runs on the
 base, the target check and both gate-level runs, passed.
 
-3. The ECO rounds
-=================
+3. The ECO rounds under commit 6297c43's rules (M1a)
+====================================================
 
 The rounds started at 00:00 on 27 December from the final database above
-(setup -0.216 ns at 8.333 ns). They were running when this record was
-written; their results are added below as they land.
+(setup -0.216 ns at 8.333 ns), with the rules of commit 6297c43. Each
+round's setup at the slow corner on its own estimate after placement and
+on its extraction (``reports/roundN_summary.txt``, ``roundN_timing.txt``,
+``roundN_shift.txt``):
 
-4. Release runs
+================================ ============== ============== ==============
+Figure                           Round 1        Round 2        Round 3
+================================ ============== ============== ==============
+Setup WNS, estimate, placed      -0.066 ns      +0.231 ns      +0.233 ns
+Setup WNS, extraction            -0.398 ns      -1.149 ns      -0.468 ns
+Setup TNS, extraction            -0.965 ns      -2.417 ns      -0.560 ns
+Endpoints below 0                13             7              2
+Func hold, fast (extraction)     +0.051 ns      +0.051 ns      +0.051 ns
+Shift hold, fast (extraction)    +0.047 ns      +0.046 ns      +0.042 ns
+Cells added                      80             101            33
+Nets routed again                3,496          3,323          2,991
+Incremental route overflow       126            43             25
+Disturbed (of 62,873)            276 (0.439%)   435 (0.692%)   495 (0.787%)
+Equivalence, frozen (sign-off)   6/6, 4/4       6/6, 4/4       6/6, 4/4
+Routed and finished by           01:02          01:44          02:18
+================================ ============== ============== ==============
+
+The worst path of each extraction ends at ``bist_dout[7]`` (the BIST
+result register, a ``max_delay`` path from ``hold_addr`` on hclk and a
+clk_core path from ``u_bist.select_delay2``). Its stage ``_118238_``
+(a21oi_1) drives the register 140 um away. Round 1's weak-stage step put
+a buf_8 at the driver's pin, and the legalizer placed it 57 um away, at
+(1910.9, 1005.5) um for a driver at (1910.4, 948.8) um: the cells cover
+95% of a 40 um square round the driver (1,519 of 1,600 um2, fill cells
+not counted). The route of the driver's net to the buffer took 295 um
+(Metal5 166 um, Metal4 113 um) and 0.08 pF, and the stage 0.91 ns. Round
+2 found the same driver slow (1.13 ns of slew, one load), put a second
+buf_8 at its pin, and the legalizer placed it 53 um away; that net was
+routed in about 500 um (0.14 pF, 1.43 ns). Round 3 put a third, 60 um
+away (0.08 pF). Of the 61,170 routed signal nets of round 2, 32 are longer
+than three times their half-perimeter plus 50 um; round 2's net from
+``_118238_`` is one of them (59 um half-perimeter, 536 um routed).
+
+The estimate after placement never saw it: it times a moved buffer's
+nets as straight wires, so each round read +0.23 to +0.42 ns on this path
+and the route took back up to 1.4 ns. The rule that a stage is buffered
+again whenever it is slow made each round repeat the miss. Commit
+56b23bc changes the rounds (``eco/wire.tcl``): a driver whose one load is
+an earlier round's weak-stage buffer is left to the sizing, and after
+placement a weak-stage buffer more than 20 um from its driver's pin is
+taken out again. Run alone without its route on M1's base (trial RT10,
+4 threads), round 1 then took out 15 buffers 22 to 69 um from their
+drivers, ``_118238_``'s among them, and read the same -0.066 ns on its
+estimate. A check for free room beside a driver, tried first in RT10,
+refused 33 stages, the xnor2_1 of the worst path among them, and left
+the worst slack at -0.216 ns; it was dropped.
+
+make was stopped at 02:35 in round 4; the rounds of M1a are kept aside
+(``build/eco_m1a``), and make started again at 02:36 in the same clone,
+pulled to commit 56b23bc, with the same goals. No base stage reran.
+
+4. The ECO rounds under commit 56b23bc's rules (M1b)
+====================================================
+
+The rounds started again at 02:36 from the same final database. They were
+running when this record was written.
+
+5. Release runs
 ===============
 
 The base's release run, ``signoff run signoff/chowan_dnr.toml -D
