@@ -109,9 +109,8 @@ each weak driver of a long wire on the paths below the margin
 (rounds 2 to 5), hold repair, and a buffer beside each SRAM input that a new
 delay cell drives or whose slew is high. The rounds keep the base's clock
 tree, pins, outline and logic, and the ECO variant's sign-off holds all four
-in its frozen table. No round has yet run on a base that make rebuilt from a
-clean checkout. The round trials so far, each at the slow corner and 8.333
-ns on the extraction of its route:
+in its frozen table. The round trials on E12's final database, each at the
+slow corner and 8.333 ns on the extraction of its route:
 
 =============================== =========== =========== =========== =========== =========== =========== ===========
 Figure                          E12 (base)  RT5 r2      RT6/RT7 r1  RT7 r2      RT7 r3      RT7 r4      RT7 r5
@@ -150,4 +149,16 @@ works on the extraction of the one before; the last endpoints were the
 logarithm lookups of finding C2 (lane 0, scales 0 and 2). Pin swaps lost
 0.564 ns of TNS on RT3's estimate and are not used. The ECO stepping's
 full sign-off is recorded in ``runs/rounds-e12.rst``.
+
+Run M1 then ran the five rounds of commit 6297c43 on the base that make
+rebuilt from a clean checkout (``runs/make-m1.rst``, section 3). They read
+-0.398, -1.149 and -0.468 ns on the extractions of rounds 1 to 3, where
+their estimates read -0.066, +0.231 and +0.233 ns. The cause was one
+stage: ``_118238_`` (a21oi_1) on the path to ``bist_dout[7]``, in a square
+whose cells cover 95% of it. Each round put one more buf_8 at its pin; the
+legalizer placed each 53 to 60 um away, and the route of the driver's net
+detoured to 0.08 and 0.14 pF. Commit 56b23bc leaves a driver that an
+earlier round's buffer serves to the sizing and takes a weak-stage buffer
+out again when the legalizer moves it more than 20 um from its driver.
+M1's rounds were started again under those rules.
 

@@ -134,15 +134,19 @@ script across a hierarchy is needed.
 
 ## Open items
 
-- Run M1's ECO rounds, the ECO stepping's views, gate-level runs and
-  full sign-off run, and release 1.0 wait for the rounds, which take about
-  40 to 100 minutes each; `make signoff` resumes them from the last round
-  that finished. Until then the ECO stepping's figures come from trial RT7,
-  whose rounds ran at four commits on a copy of E12's final database.
+- Run M1's ECO rounds: under the rules of commit 6297c43 they read
+  -0.398, -1.149 and -0.468 ns on the extractions of rounds 1 to 3, each
+  round stacking a buffer 53 to 60 um from one weak driver in a 95% full
+  square, whose net the route then detoured (`runs/make-m1.rst`). Commit
+  56b23bc stops that, and make started the rounds again at 02:36 on 27
+  December. The ECO stepping's views, gate-level runs and full sign-off
+  run, and release 1.0, wait for the rounds; `make signoff` resumes them
+  from the last round that finished. Until then the ECO stepping's figures
+  come from trial RT7, whose rounds ran at four commits on a copy of E12's
+  final database.
 - The rounds' route takes back part of what the estimate showed (RT7:
   0.357, 0.199 and 0.284 ns in rounds 2 to 4, 0.006 ns in round 5), so the
-  rounds reach 120 MHz by working on each route's extraction in turn; a
-  make-built chain of the current commit has not yet run.
+  rounds reach 120 MHz by working on each route's extraction in turn.
 - The disturbed-instance count stays in `signoff/pending` until a
   make-built ECO stepping is counted (RT7: 0.956%).
 - Thin margins: clock slew 145.98 ps against 150 on the signed-off base
