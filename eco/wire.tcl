@@ -36,12 +36,18 @@ set wire_min_gain  0.02
 # each round's new buf_8 53 to 60 um away, and the driver's net to it was
 # routed in 295 um and then about 500 um (0.08 to 0.14 pF), so that the
 # path read -0.398, -1.149 and -0.468 ns on the rounds' extractions while
-# the estimate of the placed buffers read +0.23 to +0.42 ns. A check for
-# free room beside the driver before the buffer was tried (trial RT10,
-# round 1 unrouted): it refused 33 of the stages, the xnor2_1 of the worst
-# path among them, and left the worst slack at -0.216 ns, so it was
-# dropped.
-set wire_max_move  20.0
+# the estimate of the placed buffers read +0.23 to +0.42 ns. In round 1 of
+# that run, the 73 buffers that the legalizer left within 41 um of their
+# drivers were routed to them in at most 24 um more than that distance
+# (47 um at 22 um); the three at 59, 65 and 69 um in 295, 157 and 108 um.
+# At 20 um
+# (the first setting, run M1b) the rule took out the buffer of the worst
+# path's xnor2_1 (30 um away, routed in 28 um), and its extraction read
+# -0.217 ns there. A check for free room beside the driver before the
+# buffer was tried (trial RT10, round 1 unrouted): it refused 33 of the
+# stages, that xnor2_1 among them, and left the worst slack at -0.216 ns,
+# so it was dropped.
+set wire_max_move  50.0
 
 # Worst slew at the slow corner of a pin, in ns
 proc pin_slew {pin} {
