@@ -159,6 +159,10 @@ whose cells cover 95% of it. Each round put one more buf_8 at its pin; the
 legalizer placed each 53 to 60 um away, and the route of the driver's net
 detoured to 0.08 and 0.14 pF. Commit 56b23bc leaves a driver that an
 earlier round's buffer serves to the sizing and takes a weak-stage buffer
-out again when the legalizer moves it more than 20 um from its driver.
-M1's rounds were started again under those rules.
+out again when the legalizer moves it too far from its driver: 20 um at
+first, which took out the worst path's buffer (30 um away) and left round
+1 at -0.217 ns (M1b), and 50 um from commit 2400d9d, since M1a's round 1
+had routed every buffer within 41 um of its driver in at most 24 um more
+than the distance and the three at 59 to 69 um in 108 to 295 um. M1's
+rounds were started a third time under those rules (M1c).
 

@@ -88,6 +88,7 @@ M1    691c2d4   release run      +0.146     0          +0.043 0          0     3
 M1a   6297c43   ECO round 1      -0.398     -0.965     0.051  126        0     see record    ``make-m1.rst``
 M1a   6297c43   ECO round 2      -1.149     -2.417     0.051  43         0     see record    ``make-m1.rst``
 M1a   6297c43   ECO round 3      -0.468     -0.560     0.051  25         0     see record    ``make-m1.rst``
+M1b   56b23bc   ECO round 1      -0.217     -0.847     0.051  104        0     see record    ``make-m1.rst``
 ===== ========= ================ ========== ========== ====== ========== ===== ============= ======================
 
 Continuous integration on a clean clone (``bash .ci/run`` with an empty home

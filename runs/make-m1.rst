@@ -220,13 +220,34 @@ make was stopped at 02:35 in round 4; the rounds of M1a are kept aside
 (``build/eco_m1a``), and make started again at 02:36 in the same clone,
 pulled to commit 56b23bc, with the same goals. No base stage reran.
 
-4. The ECO rounds under commit 56b23bc's rules (M1b)
+4. Round 1 under commit 56b23bc's rules (M1b)
+=============================================
+
+Round 1 started again at 02:36 and was routed and extracted by 03:30. Its
+weak-stage step placed the same 76 buffers as M1a's round 1, and the
+legalizer the same places; the new rule then took out the 15 that lay
+more than 20 um from their drivers (20.6 to 68.7 um). Its extraction read
+-0.217 ns, TNS -0.847 ns, 12 endpoints, hold +0.104 ns slow and +0.051 ns
+fast, 0 slew and capacitance misses. The worst path ends at
+``u_nbr.down_even_products[0][79]``: the xnor2_1 ``_118402_`` (the kit's
+only XNOR2) drives 0.07 pF with 0.96 ns of slew, because its buffer,
+placed 29.9 um away, was one of the 15 taken out.
+
+M1a's round 1 had the same buffers routed, so it shows how each fared
+(its ``round1.odb``): the 73 buffers within 41 um of their drivers were
+routed to them in at most 24 um more than that distance (47 um at 22 um),
+and the three at 59.5, 65.0 and 68.7 um in 295, 157 and 108 um. Commit
+2400d9d takes out only buffers more than 50 um away, and make started the
+rounds a third time at 03:31 (run M1c, the rounds of M1b kept aside in
+``build/eco_m1b``).
+
+5. The ECO rounds under commit 2400d9d's rules (M1c)
 ====================================================
 
-The rounds started again at 02:36 from the same final database. They were
-running when this record was written.
+The rounds started at 03:31 on 27 December from the same final database.
+They were running when this record was written.
 
-5. Release runs
+6. Release runs
 ===============
 
 The base's release run, ``signoff run signoff/chowan_dnr.toml -D

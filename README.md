@@ -138,8 +138,10 @@ script across a hierarchy is needed.
   -0.398, -1.149 and -0.468 ns on the extractions of rounds 1 to 3, each
   round stacking a buffer 53 to 60 um from one weak driver in a 95% full
   square, whose net the route then detoured (`runs/make-m1.rst`). Commit
-  56b23bc stops that, and make started the rounds again at 02:36 on 27
-  December. The ECO stepping's views, gate-level runs and full sign-off
+  56b23bc stops the stacking and takes such a buffer out after placement;
+  commit 2400d9d sets the distance to 50 um from what M1's first round 1
+  routed, and make started the rounds a third time at 03:31 on 27
+  December (run M1c). The ECO stepping's views, gate-level runs and full sign-off
   run, and release 1.0, wait for the rounds; `make signoff` resumes them
   from the last round that finished. Until then the ECO stepping's figures
   come from trial RT7, whose rounds ran at four commits on a copy of E12's
