@@ -245,7 +245,31 @@ rounds a third time at 03:31 (run M1c, the rounds of M1b kept aside in
 ====================================================
 
 The rounds started at 03:31 on 27 December from the same final database.
-They were running when this record was written.
+Round 1 placed the same 76 weak-stage buffers and took out the three more
+than 50 um from their drivers (59.5, 65.0 and 68.7 um, ``_118238_``'s
+among them); it was routed by 04:20 and finished (antenna rounds, fill)
+by 04:35. Its figures, beside the first round of M1a, M1b and trial RT6
+(E12's base, whose round 1 RT7 took on):
+
+=============================== ============ ============ ============ ============
+Figure, round 1                 M1c          M1b          M1a          RT6
+=============================== ============ ============ ============ ============
+Setup WNS, estimate, placed     -0.066 ns    -0.066 ns    -0.066 ns    --
+Setup WNS, extraction           -0.125 ns    -0.217 ns    -0.398 ns    -0.230 ns
+Setup TNS, extraction           -0.742 ns    -0.847 ns    -0.965 ns    -0.779 ns
+Endpoints below 0               12           12           13           11
+Func hold, slow / fast          .114 / .051  .104 / .051  .115 / .051  .119 / .053
+Shift hold, fast                +0.048 ns    +0.047 ns    +0.047 ns    +0.009 ns
+Buffers taken out after placing 3            15           0            --
+Cells added                     77           65           80           --
+Incremental route overflow      103          104          126          258
+Disturbed (of 62,873)           273 (0.434%) 261 (0.415%) 276 (0.439%) 298 (0.474%)
+=============================== ============ ============ ============ ============
+
+M1c's worst endpoints after round 1 are the logarithm lookups of finding
+C2 (``ln_hits`` of lane 1 scale 2 at -0.13 ns, of lane 0 scale 0 at -0.12
+ns), which round 1 only sizes; ``bist_dout[7]`` reads +0.21 ns. Round 2,
+the first to buffer and split loads, started at 04:37.
 
 6. Release runs
 ===============
