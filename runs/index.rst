@@ -104,4 +104,6 @@ commit bffb4a4 beside the full sign-off runs of E10 and E12, and 9 min 3 s
 on commit fbf5e6c (the empty pending list), and 12 min 50 s on commit
 e719275 beside run M1's ECO clock stage and trials E13 and RT6, and 14 min
 1 s on commit b661a9d beside RT7's full sign-off run, and 11 min 0 s on
-commit ac251c1 beside run M1; each ended ``ci: 5 passed, 0 failed``.
+commit ac251c1 beside run M1, and 11 min 16 s on commit 41f7801 and
+9 min 47 s on commit 679112f beside run M1's ECO rounds; each ended
+``ci: 5 passed, 0 failed``.

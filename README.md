@@ -79,10 +79,19 @@ them) and committed; a full run since has not been made
 (`runs/rounds-e12.rst`). Its views are built (`make eco-views`), and its
 scan and reset gate-level runs pass (`make eco-gate-sims`).
 
-CI passed on a clean clone of ac251c1 in 11 min 0 s (`bash .ci/run`,
-5 passed, beside run M1), and on b661a9d, the last change of code, in 14
-min 1 s beside the ECO stepping's full sign-off run; later commits change
-records only.
+Run M1 then ran the rounds on its own base. Under the rules of commit
+6297c43 they lost up to 1.4 ns to the route at one driver whose buffers
+the legalizer placed 53 to 60 um away in a 95% full square (rounds 1 to 3:
+-0.398, -1.149, -0.468 ns). From commit 56b23bc a round leaves a driver
+that an earlier round's buffer serves to the sizing and takes a
+weak-stage buffer out after placement when it lies too far from its
+driver, 50 um from commit 2400d9d. Round 1 under those rules (run M1c)
+reads -0.125 ns on its extraction, the best round 1 so far; the later
+rounds were running when these figures were taken (`runs/make-m1.rst`).
+
+CI passed on a clean clone of 679112f in 9 min 47 s (`bash .ci/run`,
+`ci: 5 passed, 0 failed`, beside run M1c's second ECO round); the code
+last changed in 2400d9d, and later commits change records only.
 
 ## Layout of the repository
 
