@@ -268,8 +268,23 @@ Disturbed (of 62,873)           273 (0.434%) 261 (0.415%) 276 (0.439%) 298 (0.47
 
 M1c's worst endpoints after round 1 are the logarithm lookups of finding
 C2 (``ln_hits`` of lane 1 scale 2 at -0.13 ns, of lane 0 scale 0 at -0.12
-ns), which round 1 only sizes; ``bist_dout[7]`` reads +0.21 ns. Round 2,
-the first to buffer and split loads, started at 04:37.
+ns), which round 1 only sizes; ``bist_dout[7]`` reads +0.21 ns. In round
+1 the legalizer moved 130 of the resized cells, one more than 50 um
+(63 um), as in M1b.
+
+Round 2, the first to buffer and split loads, ran from 04:37 to 05:13. It
+kept 13 of 19 weak-stage buffers and took out two more than 50 um from
+their drivers (``_118238_`` and ``_118097_``, 59.5 and 59.1 um); the
+legalizer moved 32 resized cells, at most 34 um. Its estimate after
+placement read +0.247 ns. On its extraction: setup -0.091 ns, TNS
+-0.214 ns, 3 endpoints (``ln_hits[12]`` of lane 1 scale 2, ``ln_misses[11]``
+of lane 0 scale 2, ``ln_hits[11]`` of lane 1 scale 2); hold +0.106 ns slow
+and +0.051 ns fast; shift hold +0.046 ns at fast; 0 slew and capacitance
+misses; 100 cells added, 3,292 nets routed again, incremental route
+overflow 12, 0 router violations; 426 instances disturbed (0.678%).
+Trial RT7's round 2 read -0.117 ns with 4 endpoints. Sign-off's
+equivalence and frozen checks (eco variant, ``--only equiv,frozen``) pass
+on rounds 1 and 2 (6 of 6, 4 of 4 each). Round 3 started at 05:14.
 
 6. Release runs
 ===============
