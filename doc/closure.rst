@@ -164,5 +164,8 @@ first, which took out the worst path's buffer (30 um away) and left round
 1 at -0.217 ns (M1b), and 50 um from commit 2400d9d, since M1a's round 1
 had routed every buffer within 41 um of its driver in at most 24 um more
 than the distance and the three at 59 to 69 um in 108 to 295 um. M1's
-rounds were started a third time under those rules (M1c).
+rounds were started a third time under those rules (M1c): round 1 reads
+-0.125 ns and round 2 -0.091 ns (3 endpoints, the logarithm lookups) on
+their extractions, with 0.678% of the instances disturbed; rounds 3 to 5
+had not ended when this note was written.
 
