@@ -165,7 +165,8 @@ first, which took out the worst path's buffer (30 um away) and left round
 had routed every buffer within 41 um of its driver in at most 24 um more
 than the distance and the three at 59 to 69 um in 108 to 295 um. M1's
 rounds were started a third time under those rules (M1c): round 1 reads
--0.125 ns and round 2 -0.091 ns (3 endpoints, the logarithm lookups) on
-their extractions, with 0.678% of the instances disturbed; rounds 3 to 5
-had not ended when this note was written.
+-0.125 ns, round 2 -0.091 ns and round 3 -0.143 ns (3 endpoints each,
+the logarithm lookups) on their extractions, with 0.786% of the
+instances disturbed; rounds 4 and 5 had not ended when this note was
+written.
 

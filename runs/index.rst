@@ -91,6 +91,7 @@ M1a   6297c43   ECO round 3      -0.468     -0.560     0.051  25         0     s
 M1b   56b23bc   ECO round 1      -0.217     -0.847     0.051  104        0     see record    ``make-m1.rst``
 M1c   2400d9d   ECO round 1      -0.125     -0.742     0.051  103        0     see record    ``make-m1.rst``
 M1c   2400d9d   ECO round 2      -0.091     -0.214     0.051  12         0     see record    ``make-m1.rst``
+M1c   2400d9d   ECO round 3      -0.143     -0.301     0.051  30         0     see record    ``make-m1.rst``
 ===== ========= ================ ========== ========== ====== ========== ===== ============= ======================
 
 Continuous integration on a clean clone (``bash .ci/run`` with an empty home

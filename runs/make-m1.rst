@@ -286,6 +286,14 @@ Trial RT7's round 2 read -0.117 ns with 4 endpoints. Sign-off's
 equivalence and frozen checks (eco variant, ``--only equiv,frozen``) pass
 on rounds 1 and 2 (6 of 6, 4 of 4 each). Round 3 started at 05:14.
 
+Round 3 (05:14 to 05:42) read +0.252 ns on its estimate after placement
+and -0.143 ns on its extraction: TNS -0.301 ns, 3 endpoints, all in lane
+0 scale 2's logarithm lookups (``ln_hits[12]``, ``ln_hits[11]``,
+``ln_misses[3]``); hold +0.105 ns slow and +0.051 ns fast; 0 slew and
+capacitance misses; 52 cells added, 3,085 nets routed again, overflow 30;
+494 instances disturbed (0.786%). The route took back 0.395 ns of the
+estimate, more than in round 2 (0.338 ns). Rounds 4 and 5 remain.
+
 6. Release runs
 ===============
 

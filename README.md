@@ -87,8 +87,9 @@ that an earlier round's buffer serves to the sizing and takes a
 weak-stage buffer out after placement when it lies too far from its
 driver, 50 um from commit 2400d9d. Round 1 under those rules (run M1c)
 reads -0.125 ns on its extraction, the best round 1 so far, and round 2
--0.091 ns with 3 endpoints (RT7: -0.117 ns, 4), 426 instances disturbed
-(0.678%); rounds 3 to 5 were running when these figures were taken
+-0.091 ns with 3 endpoints (RT7: -0.117 ns, 4), and round 3 -0.143 ns
+with 3 endpoints, 494 instances disturbed (0.786%); rounds 4 and 5 were
+running when these figures were taken
 (`runs/make-m1.rst`).
 
 CI passed on a clean clone of 679112f in 9 min 47 s (`bash .ci/run`,
