@@ -63,11 +63,20 @@ module dnr_ahb (
     .q     (core_in_reset)
   );
 
+  // rst_core_n sets the flag above at any moment, so it is sampled once more
+  // and every decision below takes the value of this one register
+  logic core_reset_seen;
+
+  always_ff @(posedge clk) begin
+    core_reset_seen <= core_in_reset;
+  end
+
   // ==========================================================================
   // Address phase
   // ==========================================================================
 
   logic        core_access;
+  logic        slave_ready;
   logic        transfer;
   logic        size_error;
   logic        core_range;
@@ -77,11 +86,11 @@ module dnr_ahb (
   logic [31:0] fabric_data;
 
   // a transfer is taken only while this slave has no data phase pending
-  assign transfer    = hsel & htrans[1] & hready & hreadyout;
+  assign transfer    = hsel & htrans[1] & hready & slave_ready;
   assign size_error  = hsize != 3'd2;
   assign core_range  = (haddr[11:10] == 2'b00) & (haddr[9:8] != 2'b00);
-  assign start_error = transfer & (size_error | (core_range & core_in_reset));
-  assign start_core  = transfer & ~size_error & core_range & ~core_in_reset;
+  assign start_error = transfer & (size_error | (core_range & core_reset_seen));
+  assign start_core  = transfer & ~size_error & core_range & ~core_reset_seen;
   assign fabric_read = transfer & ~size_error & ~core_range & ~hwrite;
 
   // fabric registers
@@ -90,7 +99,7 @@ module dnr_ahb (
     if (haddr[11:2] == 10'h000) begin
       fabric_data = ID_VALUE;
     end else if (haddr[11:2] == 10'h001) begin
-      fabric_data = {31'd0, core_in_reset};
+      fabric_data = {31'd0, core_reset_seen};
     end
   end
 
@@ -100,6 +109,7 @@ module dnr_ahb (
 
   logic [7:0]  hold_addr_low;
   logic [15:0] hold_wdata_low;
+  logic        load_wdata;
 
   // core registers lie below byte address 0x400 and hold at most 16 bits,
   // so the upper address and data bits are constant
@@ -113,9 +123,15 @@ module dnr_ahb (
     end
   end
 
-  // write data arrives in the data phase and stays valid until it ends
+  // Write data is taken at the end of the first data-phase cycle, before the
+  // request rises. The enable is one register without reset, so that a
+  // fabric reset cannot open it while the core executes from this register.
   always_ff @(posedge clk) begin
-    if (core_access & ~req & hold_write) begin
+    load_wdata <= start_core & hwrite;
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_wdata) begin
       hold_wdata_low <= hwdata[15:0];
     end
   end
@@ -128,9 +144,21 @@ module dnr_ahb (
   logic core_abort;
   logic core_read_done;
 
-  assign core_abort     = core_access & core_in_reset;
-  assign core_done      = core_access & ~core_in_reset & req & ack_sync;
+  logic ready_next;
+
+  assign core_abort     = core_access & core_reset_seen;
+  assign core_done      = core_access & ~core_reset_seen & req & ack_sync;
   assign core_read_done = core_done & ~resp_error & ~hold_write;
+
+  always_comb begin
+    if (core_access) begin
+      ready_next = core_done & ~resp_error;
+    end else if (!hreadyout) begin
+      ready_next = 1'b1;
+    end else begin
+      ready_next = ~(start_error | start_core);
+    end
+  end
 
   // transfer state and response
   always_ff @(posedge clk or negedge rst_n) begin
@@ -142,15 +170,24 @@ module dnr_ahb (
     end else if (core_access) begin
       core_access <= ~core_abort & ~core_done;
       req         <= ~core_abort & ~core_done & (req | ~ack_sync);
-      hreadyout   <= core_done & ~resp_error;
+      hreadyout   <= ready_next;
       hresp       <= core_abort | (core_done & resp_error);
     end else if (!hreadyout) begin
-      hreadyout   <= 1'b1;
+      req         <= 1'b0;
+      hreadyout   <= ready_next;
     end else begin
       core_access <= start_core;
-      hreadyout   <= ~(start_error | start_core);
+      req         <= 1'b0;
+      hreadyout   <= ready_next;
       hresp       <= start_error;
     end
+  end
+
+  // hresetn sets hreadyout at once, so transfers are taken on this copy
+  // without reset, which takes the same value at every edge. A fabric reset
+  // asserted while an access waits then cannot load the holding registers.
+  always_ff @(posedge clk) begin
+    slave_ready <= ready_next;
   end
 
   // read data
