@@ -34,7 +34,7 @@ LATE_SETTINGS := $(SETTINGS) flow/config_route.tcl flow/repair.tcl
 REPORT_PERIODS := 8.695 8.333
 
 .PHONY: synth floorplan pins scan pdn global-place place place-ci cts groute droute final gds views \
-        check-floorplan check-targets path-report eco-disturbed eco-disturbed-cases gate-sims congestion model-check signoff ci clean FORCE
+        check-floorplan check-targets path-report eco-disturbed eco-disturbed-cases gate-sims split-sim congestion model-check signoff ci clean FORCE
 
 synth:          $(FLOW)/synth.v
 floorplan:      $(FLOW)/floorplan.odb
@@ -465,6 +465,10 @@ gate-sims: $(FLOW)/final.odb
 
 # The supply feed points follow the power grid; the generated file is
 # committed, and sign-off reads it.
+# Core and fabric resets forced to resolve apart at an hclk edge, on the RTL
+split-sim:
+	SPLIT_SIM_DIR=build/split_sim scripts/split_sim.sh
+
 power-sources: $(FLOW)/pdn.odb
 	POWER_DB=$(FLOW)/pdn.odb POWER_TOML=signoff/chowan_dnr_power.toml $(OPENROAD) scripts/power_sources.tcl
 
@@ -535,6 +539,7 @@ ci:
 	}; \
 	step function signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW) --only $(CI_FUNCTION) --out $(CI_DIR)/function; \
 	step model $(MAKE) model-check; \
+	step split $(MAKE) split-sim; \
 	if step flow $(MAKE) $(FLOW)/global_place.odb; then \
 	  step targets env CHECK_GLOBAL_PLACEMENT=1 $(MAKE) check-floorplan CHECK_STAGE=global_place; \
 	  step early signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW) -j $(THREADS) --early $(FLOW)/global_place.odb --out $(CI_DIR)/early; \
