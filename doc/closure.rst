@@ -8,11 +8,17 @@ Chowan-DNR timing closure
 
 Chowan-DNR is signed off in two steppings: the base at 115 MHz (8.695 ns)
 and the ECO stepping at 120 MHz (8.333 ns), made from the routed base by
-timing ECO rounds that may disturb at most 4% of its instances. Neither
-stepping is signed off yet from a clean checkout; the base's trial E12
-passes a full sign-off run. This note gives the base's closure by class of
-violation and the ECO rounds' changes and figures, each with the run that
-made it. The run records lie in ``runs/``, listed in ``runs/index.rst``.
+timing ECO rounds that may disturb at most 4% of its instances. This note
+gives the base's closure by class of violation and the ECO rounds' changes
+and figures, each with the run that made it. The run records lie in
+``runs/``, listed in ``runs/index.rst``.
+
+Every run in this note laid out the RTL before commit 2f0e9bf, which changed
+the AHB slave's handling of the core reset (design review table, row A1).
+On that RTL the base passed sign-off from a clean checkout (run M1), and the
+ECO stepping's trial RT7 passed every design check. Neither stepping of the
+present RTL is signed off: run M2 lays both out again from 2f0e9bf with the
+same scripts (``runs/make-m2.rst``).
 
 1. Base closure by class
 ========================

@@ -93,7 +93,7 @@ V2    Serious   With no reset value for ``ENABLE`` or the restart flag, a    ``E
                 power-up word could reach the arithmetic as history
 V3    Serious   With both resets released together, an access could get      The fabric's view of the core reset is set asynchronously    ``fabric_reset``: both resets together;
                 ERROR and still be executed by the core later                by ``rst_core_n``, not cleared by ``hresetn``, and released  ``core_reset``: accesses after release
-                                                                             two ``hclk`` edges after the core's synchronizer
+                                                                             three ``hclk`` edges after the core's synchronizer (row A1)
 V4    Minor     Written table values could push the LLR past 18 bits, so a   19-bit signed LLR, bound stated for any table contents       Model and RTL agree on ``thresholds`` with
                 scale that must fail passed                                                                                               extreme table values
 V5    Minor     The restart tag of a pair 0 accepted at an early ``sof``     A pair accepted in the cycle of an error restarts            ``markers``: early ``sof`` after fewer than
@@ -206,4 +206,22 @@ C8    Minor     The gap to 8.333 ns was not recorded after closure runs      The
                                                                              database
                                                                                                                                           R8 final -0.982 ns, E6 -0.686 ns, E7 -0.572
                                                                                                                                           ns at 8.333 ns; round 1 trial RT2: -0.284 ns
+===== ========= ============================================================ ============================================================ ===============================================
+
+6. Changes after the RTL freeze
+===============================
+
+The case below was found after the freeze and changed the RTL. Both steppings
+are laid out again from the changed RTL.
+
+===== ========= ============================================================ ============================================================ ===============================================
+No.   Severity  Failing case                                                 Fix                                                          Test or run
+===== ========= ============================================================ ============================================================ ===============================================
+A1    Serious   The fabric side's core-reset flag, set at any moment by      One ``hclk`` register samples the flag before any decision   ``make split-sim``: 20 of 96 checks fail on
+                ``rst_core_n``, was read by several registers in one cycle.  and the ``HSTATUS`` read; the request is low outside a data  the RTL before 2f0e9bf, where the write
+                A fall inside an edge's capture window could leave the       phase; the holding registers load on enables from            answered ERROR sets ``ENABLE`` and a write
+                request high with the access ended, so a write answered      registers without reset (commit 2f0e9bf)                     takes data driven after its request; 96 of 96
+                with ERROR was executed after the reset and the next access                                                               pass on 2f0e9bf; ``core_reset`` passes;
+                took its response. The skew of ``hresetn`` between two                                                                    layout run M2 from 2f0e9bf
+                registers could open the write holding register's enable
 ===== ========= ============================================================ ============================================================ ===============================================

@@ -55,10 +55,13 @@ the chip's grid up to the TopMetal2 straps may add up to about 2.1% per rail.
 
 ``clk_core`` is the readout's pixel clock at 115 MHz (120 MHz on the second
 stepping) and ``hclk`` the fabric clock at 50 MHz. The two are asynchronous.
-The block's clock trees start at the two clock pins. The chip balances the
-readout and formatter registers against their insertion delay, which the
-project's clock report read on trial E12's final database and its
-extraction as the table gives (register clock pins, ns).
+Both clocks must run in functional mode, because a core-register access waits
+on both. The block's clock trees start at the two clock pins. The chip
+balances the readout and formatter registers against their insertion delay,
+which the project's clock report read on trial E12's final database and its
+extraction as the table gives (register clock pins, ns). Trial E12 is a
+layout of the RTL before commit 2f0e9bf, which adds three ``hclk``
+registers.
 
 ============== ====== ========= ======= ======= ======= =====
 Clock          Corner Registers Minimum Mean    Maximum Skew
@@ -231,4 +234,9 @@ sign-off's full run on round 5's final database with the power workload at
 8.333 ns (commit b661a9d's configuration). Both
 steppings' views (``make views``, ``make eco-views``) were built from
 these databases. Run M1 built the base's views from a clean checkout; its
-ECO rounds had not finished when these notes were written.
+ECO rounds had not finished when its build folder was lost.
+
+Every figure of this section comes from layouts of the RTL before commit
+2f0e9bf (design review table, row A1). Run M2 lays out both steppings of the
+present RTL and had not reached its final database when these notes were
+written, so no view of the present RTL has been built.

@@ -16,9 +16,9 @@ the pixel results is in the Chowan-DNR specification.
 All ports are listed in the table, by edge. Inputs are sampled and outputs
 driven by registers, except the scan chain ends.
 
-================ =============================== ===== ======= ========================================
+================ =============================== ===== ======= ============================================================================
 Edge             Port                            Dir   Width   Function
-================ =============================== ===== ======= ========================================
+================ =============================== ===== ======= ============================================================================
 West             ``clk_core``                    in    1       Core clock
 West             ``rst_core_n``                  in    1       Core reset, active low
 West             ``pix_in_valid``                in    1       Pair valid
@@ -42,12 +42,12 @@ North            ``ahb_hrdata``                  out   32      Read data
 North            ``ahb_hreadyout``               out   1       Slave ready
 North            ``ahb_hresp``                   out   1       Error response
 North            ``bist_en``                     in    1       BIST request
-North            ``bist_sel``                    in    4       Macro: 0 to 7 banks, 8 LB0, 9 LB1
+North            ``bist_sel``                    in    4       Macro: 0 to 7 banks, 8 LB0, 9 LB1, 10 to 15 none, ``bist_dout`` zero
 North            ``bist_port``                   in    1       Line-buffer port, 0 for A, 1 for B
 North            ``bist_men``                    in    1       Macro enable
 North            ``bist_wen``                    in    1       Write enable
 North            ``bist_ren``                    in    1       Read enable
-North            ``bist_addr``                   in    9       Word address (8:0 banks, 7:0 line buffers)
+North            ``bist_addr``                   in    9       Word address (8:0 banks, 7:0 line buffers, bit 8 ignored for line buffers)
 North            ``bist_din``                    in    2       Data background, odd and even bits
 North            ``bist_bm``                     in    2       Mask background, odd and even bits
 North            ``bist_dout``                   out   64      Read data of the selected macro and port
@@ -55,7 +55,7 @@ South            ``test_mode``                   in    1       Test mode
 South            ``scan_en``                     in    1       Scan shift enable
 South            ``scan_in``                     in    8       Scan chain inputs
 South            ``scan_out``                    out   8       Scan chain outputs
-================ =============================== ===== ======= ========================================
+================ =============================== ===== ======= ============================================================================
 
 2. Pixel streams
 ================
@@ -91,11 +91,14 @@ answered as the table gives.
 =========================================== ============================================================
 Transfer                                    Response
 =========================================== ============================================================
-``ahb_hsize`` not 2                         ERROR, no effect
+``ahb_hsize`` not 2                         ERROR with no wait state, no effect
 Address 0x000 to 0x0FF, 0x400 to 0xFFF      OKAY with no wait state (fabric registers, or read as zero)
-Address 0x100 to 0x3FF, core in reset       ERROR, no effect
+Address 0x100 to 0x3FF, core in reset       ERROR with no wait state, no effect
 Address 0x100 to 0x3FF, otherwise           Wait states, then OKAY or ERROR as the core register decides
 =========================================== ============================================================
+
+The core counts as in reset for a transfer when the fabric side's core-reset
+flag is set at the edge that ends its address phase (section 8).
 
 ERROR takes two cycles, the first with ``ahb_hreadyout`` low and
 ``ahb_hresp`` high, the second with both high. ``ahb_hrdata`` is zero except in
@@ -111,7 +114,9 @@ cycles, set by the synchronizers and the clock ratio, and ends when the core
 has executed the access. Because the handshake completes one access before the
 next can start, accesses are executed in bus order and each sees every earlier
 one. A core-register access that waits while the core enters reset is answered
-with ERROR within four ``hclk`` cycles of ``rst_core_n`` falling.
+with ERROR after its wait states. Counted from the last ``hclk`` edge before
+``rst_core_n`` falls, the second ERROR cycle ends at the fourth edge, or at the
+fifth where the fall lies within the setup and hold window of the first edge.
 
 4. Registers
 ============
@@ -125,14 +130,16 @@ Two registers are answered by the fabric side alone.
 Address   Name          Access Content
 ========= ============= ====== ====================================================
 0x000     ``ID``        RO     0x444E5201
-0x004     ``HSTATUS``   RO     Bit 0: the core is in reset, as seen by the fabric side
+0x004     ``HSTATUS``   RO     Bit 0: the fabric side's core-reset flag at the edge that ends the read's address phase
 ========= ============= ====== ====================================================
 
 4.2 Control and status
 ----------------------
 
 The core-domain registers are listed below. Unlisted addresses from 0x100 to
-0x3FF read as zero and ignore writes, with OKAY.
+0x3FF read as zero and ignore writes, with OKAY. Bits outside a register's
+field read as zero and are ignored on writes, except in ``CX`` reads, which are
+sign-extended.
 
 ========= ================ ====== ========================================================================
 Address   Name             Access Content
@@ -143,6 +150,9 @@ Address   Name             Access Content
 0x10C     ``SEQ_ERRORS``   RW     Bits 15:0, sequence errors, saturating at 65,535. Any write clears
 0x110     ``SUBFRAMES``    RW     Bits 15:0, complete subframes, wrapping. Any write clears
 ========= ================ ====== ========================================================================
+
+A write to ``STATUS``, or to ``COMMIT`` with bit 0 = 0, is answered with OKAY
+and changes nothing.
 
 4.3 Thresholds
 --------------
@@ -200,8 +210,10 @@ CX       0, -3762, -6031, -7686, -8907, -9777, -10337, -10613, -10613,
 
 The BIST interface registers its inputs at every ``clk_core`` edge. BIST is
 entered in the first cycle in which the registered ``bist_en`` is high, the
-core is idle and no ``CTRL`` write is executed. The sequence then runs Entry 1,
-Entry 2 and at least one Active cycle, stays Active while the registered
+core is idle and no ``CTRL`` write is executed. When ``bist_en`` is sampled
+high at edge r and both conditions hold in the cycle after r, Entry 1 starts
+at edge r + 1, Entry 2 at r + 2 and Active at r + 3. The sequence then runs
+Entry 1, Entry 2 and at least one Active cycle, stays Active while the registered
 ``bist_en`` is high, and ends with Exit 1 and Exit 2. BIST counts as active, for
 ``STATUS`` and for refusing ``CTRL`` writes, in every state but Off.
 The macro pins follow the sequence in the table, one row a cycle, so that
@@ -227,7 +239,10 @@ macro. Only the selected macro and port gets ``BIST_MEN``. Data bit ``k`` is
 ``bist_din[k mod 2]`` and mask bit ``k`` is ``bist_bm[k mod 2]``. The
 selected macro and port's read data appears on ``bist_dout`` three cycles
 after the command is sampled, with bits 63:32 zero for a line buffer. Outside
-the active state ``bist_dout`` is zero.
+the active state ``bist_dout`` is zero. After a command without a read,
+``bist_dout`` shows the macro's data output as the macro's datasheet gives it.
+The content of line-buffer words 0 to 31 after functional operation is not
+specified.
 
 6. Test and scan
 ================
@@ -279,9 +294,15 @@ AHB access and a fabric reset           An access already seen by the core compl
 ``clk_core`` periods, and ``hresetn`` for at least two ``hclk`` periods. A
 pair offered before the core reset synchronizer has released is not accepted,
 and after a core reset ``ENABLE`` is 0, so no pair is accepted until it is
-written. ``HSTATUS`` bit 0 shows the core in reset from the fall of
-``rst_core_n`` until the second ``hclk`` edge after the core's reset
-synchronizer has released. A core-register access started while it is set gets
-ERROR, and one started after it is executed. An AHB transfer in the first
-``hclk`` cycle after ``hresetn`` rises is executed, after wait states if it
-addresses a core register and the core is out of reset.
+written.
+
+The fabric side keeps a core-reset flag, which decides every core-register
+access at the ``hclk`` edge that ends its address phase and which ``HSTATUS``
+bit 0 shows. The flag is set for an address phase that ends at the second
+``hclk`` edge after ``rst_core_n`` falls or later, or at the third where the
+fall lies within the setup and hold window of the first edge. It is clear
+again for one that ends at the fourth ``hclk`` edge after the core's reset
+synchronizer has released or later. A core-register access for which the flag
+is set gets ERROR, and one for which it is clear is executed. An AHB transfer
+in the first ``hclk`` cycle after ``hresetn`` rises is executed, after wait
+states if it addresses a core register and the core is out of reset.

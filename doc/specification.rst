@@ -153,7 +153,8 @@ sits next to the lanes.
 
 The write-back register (E10) holds the new 64-bit word of the pair. It is
 loaded into the bank input register at E11, and the macro writes it at E12.
-In each cycle one read (from E1), one new write-back (from E10) and one entry
+In each cycle one read (of the pair accepted at E1, if any), one new
+write-back (from E10) and one entry
 of the write-back buffer compete for the bank input registers, with these
 rules:
 
@@ -383,7 +384,8 @@ every shadow register into the pending set and sets commit-pending. The next
 pair that the sequencer accepts as pair 0 carries the switch tag. The active
 temporal-test thresholds load the pending set when the tagged pair reaches the
 compare stage, and the active neighborhood threshold loads it when the tagged
-pair reaches the admission stage as a center. Commit-pending then clears.
+pair reaches the admission stage as a center. Commit-pending clears at the
+tagged pair's edge E44.
 While it is set, the pending set does not change and another commit is answered
 with ERROR, including one executed in the cycle in which it clears, so every pixel of a subframe is processed with one set even when
 the host writes the shadow registers again straight after a commit.
@@ -450,14 +452,17 @@ synchronizer in the block and is timed for recovery and removal against
 Reset           Clears                                                        Other domain
 =============== ============================================================= ========================================
 ``rst_core_n``  pipeline valid bits, sequencer, write-back buffer, settings,   AHB accesses to core registers get ERROR
-                tables and counters (to reset values), BIST, handshake ack     until the core leaves reset
+                tables and counters (to reset values), BIST state and          until the core leaves reset
+                registered ``bist_en``, handshake ack. A bank write loaded
+                into a bank input register when ``rst_core_n`` falls may or
+                may not be made, and the restart covers the word
 ``hresetn``     AHB slave state, request, held response                       core settings and pipeline run on
 =============== ============================================================= ========================================
 
 The minimum length of ``rst_core_n`` is four ``hclk`` periods (80 ns) and three
 ``clk_core`` periods, with both clocks running. In that time the fabric side
-sees the core reset through its two-stage synchronizer and withdraws its
-request before the core's request synchronizer is released. The minimum length
+sees the core reset through its synchronizer and withdraws its request
+before the core's request synchronizer is released. The minimum length
 of ``hresetn`` is two ``hclk`` periods, which the core sees as a request low
 for at least four core cycles. Pairs offered before the reset synchronizer has
 released, including the two cycles of its release, are not accepted.
@@ -468,8 +473,10 @@ released, including the two cycles of its release, are not accepted.
 Core-register accesses cross from ``hclk`` by a four-phase level handshake with
 two-stage synchronizers (``dnr_sync2``) on the request and the acknowledge.
 
-1. The fabric side loads the address, write flag and write data into holding
-   registers without reset, then raises the request.
+1. The fabric side loads the address and write flag into holding registers
+   without reset at the end of the address phase, and the write data at the
+   end of the first data-phase cycle. It raises the request at that edge, or
+   later while it still sees the acknowledge high.
 2. The core side sees the synchronized request high with its acknowledge low,
    executes the access in that cycle, holds the read data and the error flag,
    and raises the acknowledge.
@@ -480,10 +487,19 @@ two-stage synchronizers (``dnr_sync2``) on the request and the acknowledge.
 
 The fabric side also receives the core's reset state through a two-stage
 synchronizer that ``rst_core_n`` sets asynchronously and ``hresetn`` does not
-clear. It shows the core in reset from the moment ``rst_core_n`` falls until
-the second ``hclk`` edge after the core's reset synchronizer has released.
-While it shows the core in reset, every core-register access is answered with
-ERROR, a waiting one too, and the request is lowered. An access whose
+clear. Because the set can come at any moment, the synchronizer's output is
+taken once more by one ``hclk`` register, the core-reset flag, and every
+decision of the fabric side and the ``HSTATUS`` read take that register alone.
+The flag is set at the first ``hclk`` edge after ``rst_core_n`` falls (the
+second where the fall lies within that edge's setup and hold window) and
+cleared at the third ``hclk`` edge after the core's reset synchronizer has
+released (Chowan-DNR interface, section 8). While it is set, every
+core-register access is answered with ERROR, a waiting one too, and the
+request is low. The request is also low whenever no core-register access is in
+its data phase. The enables of the holding registers are decided from
+registers without reset and from the bus inputs, and the transfer state that
+``hresetn`` sets has a copy without reset for that purpose, so that neither
+reset can open them while the core executes from them. An access whose
 acknowledge the fabric side saw before the reset ends with OKAY and the held
 response, which the core reset does not clear. A core
 reset clears the acknowledge, so no completed access can be repeated, and the
@@ -522,25 +538,25 @@ ties aside. The choice and each count tried are recorded in the run table.
 
 The core area is the synthesized standard-cell area plus the macro area,
 divided by the starting utilization of 53%, at a height of half the width.
-With 623,332 um2 of cells after ABC's buffers are removed and 1,393,352 um2 of
-macros, that gives a core of 2,758.08 x 1,379.70 um and, with a 10 um margin,
-a die of 2,778.24 x 1,402.38 um. The macros form a frame of two rows against
+With 622,403 um2 of cells after ABC's buffers are removed and 1,393,352 um2 of
+macros, that gives a core of 2,756.64 x 1,379.70 um and, with a 10 um margin,
+a die of 2,776.80 x 1,402.38 um. The macros form a frame of two rows against
 the north and south core edges and two islands of back-to-back banks at
 mid-height, as the table gives (lower-left corners in um).
 
 =========== ======== =========== =========== ============================
 Macro       Orient   x           y           Pins face
 =========== ======== =========== =========== ============================
-B0          R0       103.20      1,199.70    south, the north band
-B1          R0       1,037.76    1,199.70    south, the north band
-LB0         R0       1,972.32    1,254.07    south, the neighborhood
-B4          MX       454.56      706.19      north, the north band
-B6          MX       1,539.36    706.19      north, the north band
-B5          R0       454.56      504.85      south, the south band
-B7          R0       1,539.36    504.85      south, the south band
-B2          MX       103.20      11.34       north, the south band
-B3          MX       1,037.76    11.34       north, the south band
-LB1         MX       1,972.32    11.34       north, the neighborhood
+B0          R0       102.72      1,199.70    south, the north band
+B1          R0       1,036.80    1,199.70    south, the north band
+LB0         R0       1,971.36    1,254.07    south, the neighborhood
+B4          MX       454.08      706.19      north, the north band
+B6          MX       1,538.40    706.19      north, the north band
+B5          R0       454.08      504.85      south, the south band
+B7          R0       1,538.40    504.85      south, the south band
+B2          MX       102.72      11.34       north, the south band
+B3          MX       1,036.80    11.34       north, the south band
+LB1         MX       1,971.36    11.34       north, the neighborhood
 =========== ======== =========== =========== ============================
 
 The gaps of 150 um between the macros of each row carry the north and south
@@ -600,10 +616,11 @@ and hold are repaired at both corners.
 14. Design freeze
 =================
 
-The RTL is frozen at commit aa36270. The RTL files have not changed since,
-and the runs since then (placement, clock tree, global route and the
-gate-level simulations) called for no RTL change: every fault that they found
-lay in the flow and was fixed there. At the freeze the bench covers 99.3% of
-the lines and 98.0% of the branches and catches every mutant but one. An RTL change from now on needs a reason from a report, a review
-finding or a failing test, and is recorded in the review table with the
-commit that makes it.
+The RTL was frozen at commit aa36270. The layout runs after the freeze
+called for no RTL change, since every fault that they found lay in the flow.
+One change followed a failing case in the AHB slave's handling of the core
+reset (review table, row A1, commit 2f0e9bf), and both steppings are laid out
+again from that RTL. At the freeze the bench covered 99.3% of the lines and
+98.0% of the branches and caught every mutant but one. An RTL change needs a
+reason from a report, a review finding or a failing test, and is recorded in
+the review table with the commit that makes it.

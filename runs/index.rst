@@ -92,6 +92,9 @@ M1b   56b23bc   ECO round 1      -0.217     -0.847     0.051  104        0     s
 M1c   2400d9d   ECO round 1      -0.125     -0.742     0.051  103        0     see record    ``make-m1.rst``
 M1c   2400d9d   ECO round 2      -0.091     -0.214     0.051  12         0     see record    ``make-m1.rst``
 M1c   2400d9d   ECO round 3      -0.143     -0.301     0.051  30         0     see record    ``make-m1.rst``
+SP1   0dc9865   split simulation --         --         --     --         --    --            ``reset-split.rst``
+SP2   2f0e9bf   split simulation --         --         --     --         --    --            ``reset-split.rst``
+M2    2f0e9bf   synthesis        --         --         --     --         --    622,381 logic ``make-m2.rst``
 ===== ========= ================ ========== ========== ====== ========== ===== ============= ======================
 
 Continuous integration on a clean clone (``bash .ci/run`` with an empty home

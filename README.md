@@ -8,105 +8,92 @@ weighted by window length, and presents the Anscombe-transformed pair exactly
 52 cycles later. The block is one flat level with eight 512x64 window-state
 banks and two 256x32 line buffers.
 
-![Routed layout of trial E12](runs/final-e12.png)
+![Routed layout of trial E12, the RTL before commit 2f0e9bf](runs/final-e12.png)
 
 ## Targets and results
 
-Each figure names its run and commit; the runs are listed in
-`runs/index.rst`. The base stepping's figures come from run M1, `make
-signoff` from a clean clone of the repository, whose base was built by
-the scripts of commit 691c2d4 and passes sign-off (`SIGNOFF PASS
-chowan_dnr-base`, 26 December, `runs/make-m1.rst`), and from trial E12,
-the base built in steps that first passed. The ECO stepping's come from
-trial RT7, five ECO rounds on a copy of E12's final database; run M1's
-own ECO rounds were running when these figures were taken, so the ECO
-stepping has not yet been built and signed off by one `make signoff` from
-a clean checkout.
+The RTL changed after both steppings had been laid out: commit 2f0e9bf
+mends the AHB slave's handling of the core reset (`doc/design_review.rst`,
+row A1). The function figures below are those of the present RTL. The
+layout figures come from layouts of the RTL before that commit, so they
+describe no layout of the present RTL: the base's from run M1, `make
+signoff` from a clean clone whose base was built by the scripts of commit
+691c2d4, and from trial E12, the base built in steps; the ECO stepping's
+from trial RT7, five ECO rounds on a copy of E12's final database. Run M2,
+`make signoff` in a clean clone of 2f0e9bf, lays out both steppings of the
+present RTL (`runs/make-m2.rst`). Each figure names its run and commit;
+the runs are listed in `runs/index.rst`.
 
 | Target | Required | Base, 115 MHz | ECO, 120 MHz | Run |
 |---|---|---|---|---|
-| Throughput | 2 pixels per cycle | 2.0 (RTL); every bench test passes on E12's netlist | 2 (FIGURE line); every bench test passes on RT7's round-5 netlist (sign-off gatesim 24 of 24) | sign-off bench and gatesim, E12 (cdeda6e); RT7 round 5 |
-| Latency | 52 cycles | 52 (RTL); every bench test passes on E12's netlist | 52 (FIGURE line), as for throughput | as above |
-| Coverage | 90% of lines and branches | 99.3% lines, 98.0% branches | same RTL | sign-off coverage, 303c447 |
-| Mutants | 85% all, 70% control | 100%, 95%; one survivor, listed below | same RTL | sign-off mutants, 303c447 |
-| Size | about 32,000 cells (estimate) | 45,341 logic cells at NSCALES 2, the smallest scale count; the estimate is corrected to about 45,000, not a miss | same netlist | S1 |
-| Core clock | 8.695 ns base, 8.333 ns ECO | met: setup +0.146 ns at slow (M1, as E13), +0.123 ns (E12) | met: +0.245 ns at slow on round 5's extraction, 0 endpoints below 0 | M1 (691c2d4); E12 (cdeda6e); RT7 round 5 (51daa6a) |
-| Hold | 0 ns at every corner | met: func +0.051 ns, shift +0.043 ns at fast (M1, as E13); +0.050, +0.006 ns (E12) | met: func +0.051 ns, shift +0.006 ns at fast | M1; E12; RT7 round 5 |
-| Instances disturbed | at most 4% of the base's | -- | 601 of 62,854 (0.956%) after round 5; `make eco-disturbed` counts 594 (0.945%, PASS) on round 4's final database; the count passes at 2,514 and fails at 2,515 (`make eco-disturbed-cases`) | RT7; f26d35e |
-| Frozen clock tree, pins, outline, logic | kept by the rounds | -- | sign-off's frozen check (4 of 4) and equivalence (6 of 6) pass on rounds 2 to 5 | RT7 |
-| Macro clock lead | 0.4 to 0.6 ns | 0.181 to 0.757 ns at slow, 14 of 24 pins outside | clock tree kept | E12 (`make clock-report`) |
-| Outline | about 2:1, 53% start | 2,758.08 x 1,379.70 um core, 53.00% | kept | P3, R5 |
-| Routing | no overflow, no DRC | 0 router violations, 0 antenna nets; sign-off DRC and LVS pass | 0 router violations after each round; sign-off DRC, LVS, antenna and routing pass on round 5 | E12; RT7 |
-| Power, static IR drop | IR 5% (sign-off), 2.5% per rail (specification) | 79.37 mW; 0.388% (4.66 mV) (M1); E12: 0.39% VDD, 0.27% VSS | 82.98 mW; 0.406% (4.87 mV) | M1; E12; RT7 round 5 (b661a9d configuration) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS by `make signoff` from a clean checkout (M1: 30 checks passed, the record check included; target check and gate-level runs PASS); also on E12, built in steps | round 5's full run: every design check passes (30 checks: slack, DRC, LVS, equivalence, frozen, gate-level bench, power, IR among them); it ends SIGNOFF FAIL on the record check alone, as `runs/signoff.csv` had no row for the eco variant; the row was then recorded, and no full run has been made since | M1 (base scripts of 691c2d4, clone at b661a9d when it signed off); E12 (cdeda6e); RT7 round 5 (b661a9d configuration) |
+| Throughput | 2 pixels per cycle | 2.0 on the RTL of 2f0e9bf (sign-off bench, 16 of 16); before 2f0e9bf every bench test passed on E12's netlist | before 2f0e9bf, 2 on RT7's round-5 netlist (sign-off gatesim 24 of 24) | sign-off function checks on 2f0e9bf; E12 (cdeda6e); RT7 round 5 |
+| Latency | 52 cycles | 52 on the RTL of 2f0e9bf; before it, on E12's netlist | before 2f0e9bf, 52 on RT7's round-5 netlist | as above |
+| Coverage | 90% of lines and branches | 99.3% lines, 98.0% branches | same RTL | sign-off coverage, 2f0e9bf |
+| Mutants | 85% all, 70% control | 100%, 95%; one survivor, listed below | same RTL | sign-off mutants, 2f0e9bf |
+| Size | about 32,000 cells (estimate) | 45,365 logic cells at NSCALES 2, the smallest scale count, in M2's synthesis; the estimate is corrected to about 45,000, not a miss | same netlist | M2 (2f0e9bf); S1 |
+| Core clock | 8.695 ns base, 8.333 ns ECO | before 2f0e9bf met: setup +0.146 ns at slow (M1), +0.123 ns (E12) | before 2f0e9bf met: +0.245 ns at slow on round 5's extraction | M1 (691c2d4); E12 (cdeda6e); RT7 round 5 (51daa6a) |
+| Hold | 0 ns at every corner | before 2f0e9bf met: func +0.051 ns, shift +0.043 ns at fast (M1); +0.050, +0.006 ns (E12) | before 2f0e9bf met: func +0.051 ns, shift +0.006 ns at fast | M1; E12; RT7 round 5 |
+| Instances disturbed | at most 4% of the base's | -- | before 2f0e9bf, 601 of 62,854 (0.956%) after RT7's round 5; `make eco-disturbed` counts 594 (0.945%, PASS) on round 4's final database; the count passes at 2,514 and fails at 2,515 (`make eco-disturbed-cases`) | RT7; f26d35e |
+| Frozen clock tree, pins, outline, logic | kept by the rounds | -- | before 2f0e9bf, sign-off's frozen check (4 of 4) and equivalence (6 of 6) pass on RT7's rounds 2 to 5 | RT7 |
+| Macro clock lead | 0.4 to 0.6 ns | before 2f0e9bf, 0.181 to 0.757 ns at slow, 14 of 24 pins outside | clock tree kept | E12 (`make clock-report`) |
+| Outline | about 2:1, 53% start | 2,756.64 x 1,379.70 um core, 53.00% | kept | M2's floorplan (2f0e9bf) |
+| Routing | no overflow, no DRC | before 2f0e9bf, 0 router violations, 0 antenna nets; sign-off DRC and LVS pass | before 2f0e9bf, 0 router violations after each round; sign-off DRC, LVS, antenna and routing pass on round 5 | E12; RT7 |
+| Power, static IR drop | IR 5% (sign-off), 2.5% per rail (specification) | before 2f0e9bf, 79.37 mW; 0.388% (4.66 mV) (M1); E12: 0.39% VDD, 0.27% VSS | before 2f0e9bf, 82.98 mW; 0.406% (4.87 mV) | M1; E12; RT7 round 5 (b661a9d configuration) |
+| Sign-off | SIGNOFF PASS | not signed off on the RTL of 2f0e9bf; before it, SIGNOFF PASS by `make signoff` from a clean checkout (M1, 30 checks, the record check included) and on E12 | not signed off on the RTL of 2f0e9bf; before it, RT7's round 5 passed every design check (30) and ended SIGNOFF FAIL on the record check alone, as `runs/signoff.csv` had no eco row then | M1; E12; RT7 round 5 |
 
 ## Status
 
-The base passes sign-off from a clean checkout. Run M1, `make signoff` in a
-clean clone of commit 691c2d4 with an empty build folder (pulled to later
-commits between stages; the base's RTL, constraints, scripts and sign-off
-configuration are those of 691c2d4 at every commit since), wrote the same
-databases as run R8 through the detailed route and the same summaries as
-trial E13 through the final stage (setup +0.146 ns at slow, hold +0.051 ns
-at fast). Its target check and its scan and reset gate-level runs pass, and
-its full sign-off run ended `SIGNOFF PASS chowan_dnr-base: 30 passed` at
-23:43 on 26 December, the record check included (`runs/make-m1.rst`).
-Trial E12, built in steps across commits, had passed before
-(`runs/signoff-e12.rst`).
+The present RTL, commit 2f0e9bf, passes sign-off's function checks (lock,
+design, bench 16 of 16, coverage, mutants) and the forced reset split
+simulation (`make split-sim`, 96 of 96 checks), which fails 20 of its 96
+checks on the RTL before the mend. Neither stepping of the present RTL has
+reached its final database, so neither is signed off. Run M2, `make
+signoff` in a clean clone of 2f0e9bf with an empty build folder, started
+at 11:07 on 27 December (`runs/make-m2.rst`). Its floorplan follows the
+synthesized area, so the core is 1.44 um narrower than before and the
+macros lie 0.48 to 0.96 um further west.
 
-The RTL is frozen at commit aa36270. After the detailed route, the base's
-ECO runs in four stages, each on the extraction of the database before it:
-clock repairs, electrical, setup and hold repairs, and two last passes that
-resize cells for setup and repair hold. `doc/closure.rst` gives the closure
-by class and the ECO rounds; `signoff/pending` lists what sign-off or the
-project's own checks still find open.
+Before the mend the base passed sign-off from a clean checkout. Run M1
+built it with the scripts of commit 691c2d4 and ended `SIGNOFF PASS
+chowan_dnr-base: 30 passed` at 23:43 on 26 December, and its release run
+passed too (`runs/make-m1.rst`). Trial E12, built in steps across commits,
+had passed before (`runs/signoff-e12.rst`). Trial RT7's five ECO rounds on a
+copy of E12's final database reached +0.245 ns at 8.333 ns with 601
+instances disturbed (0.956%), and a full sign-off run on round 5 passed
+every design check and ended SIGNOFF FAIL on the record check alone
+(`runs/rounds-e12.rst`). Run M1's own rounds missed setup on their
+extractions under each of three rule sets (M1c, commit 2400d9d: -0.125,
+-0.091 and -0.143 ns in rounds 1 to 3), and its build folder was lost with
+the machine before rounds 4 and 5 ran.
 
-The ECO stepping is made by five timing ECO rounds at 8.333 ns on the
+The RTL was frozen at commit aa36270 and changed once since, in 2f0e9bf.
+After the detailed route, the base's ECO runs in four stages, each on the
+extraction of the database before it: clock repairs, electrical, setup and
+hold repairs, and two last passes that resize cells for setup and repair
+hold. The ECO stepping is made by five timing ECO rounds at 8.333 ns on the
 base's final database (`make eco-rounds`). Each places a buffer beside the
 weak drivers of long wires on the worst paths, sizes, buffers and splits
 loads, repairs hold, routes its changed nets, and is timed on its
 extraction in both modes. They keep the base's clock tree, pins, outline
-and logic. Trial RT7 ran them on a copy of E12's final database (round 1
-from RT6 with commit ecc8cb5, rounds 2 to 5 with 7dcdaea, e3bb6ed and
-51daa6a): round 5 reads +0.245 ns with hold met at both corners and shift
-hold +0.006 ns at fast, 601 instances disturbed (0.956%). A full sign-off
-run of the eco variant on round 5's final database passes every design
-check (30 of them, DRC, LVS, slack, equivalence, frozen, gate-level bench,
-power and IR among them) and ends SIGNOFF FAIL on the record check alone:
-`runs/signoff.csv` had rows for the base variant only. The eco variant's
-figures were then recorded (`signoff run --record` on the checks that make
-them) and committed; a full run since has not been made
-(`runs/rounds-e12.rst`). Its views are built (`make eco-views`), and its
-scan and reset gate-level runs pass (`make eco-gate-sims`).
+and logic. `doc/closure.rst` gives the closure by class and the ECO
+rounds, and `signoff/pending` lists what sign-off or the project's own
+checks still find open. The rounds' scripts are not tied to one layout, so
+M2 runs them on its own base as they stand; no script or patch that only
+the earlier layout needed remains in the tree.
 
-Run M1 then ran the rounds on its own base. Under the rules of commit
-6297c43 they lost up to 1.4 ns to the route at one driver whose buffers
-the legalizer placed 53 to 60 um away in a 95% full square (rounds 1 to 3:
--0.398, -1.149, -0.468 ns). From commit 56b23bc a round leaves a driver
-that an earlier round's buffer serves to the sizing and takes a
-weak-stage buffer out after placement when it lies too far from its
-driver, 50 um from commit 2400d9d. Round 1 under those rules (run M1c)
-reads -0.125 ns on its extraction, the best round 1 so far, and round 2
--0.091 ns with 3 endpoints (RT7: -0.117 ns, 4), and round 3 -0.143 ns
-with 3 endpoints, 494 instances disturbed (0.786%); rounds 4 and 5 were
-running when these figures were taken
-(`runs/make-m1.rst`).
-
-CI passed on a clean clone of 679112f in 9 min 47 s (`bash .ci/run`,
-`ci: 5 passed, 0 failed`, beside run M1c's second ECO round); the code
-last changed in 2400d9d, and later commits change records only.
+CI figures are given in `runs/index.rst`.
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `dnr_pkg.sv` holds `NSCALES` |
-| `tb/` | Self-checking top-level testbench, scan shift and reset testbenches |
+| `tb/` | Self-checking top-level testbench, scan shift and reset testbenches, forced reset split testbench |
 | `model/` | Bit-exact reference model, case generator and scale check |
 | `tests/cases/` | Bench cases, generated by `model/gen_cases.py` (do not edit) |
 | `constraints/` | SDC for the functional and shift modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, `config.tcl`, `config_route.tcl` and `config_eco.tcl` |
-| `scripts/` | Target check, gate-level simulations, supply feed points, congestion map |
+| `scripts/` | Target check, gate-level simulations, reset split simulation, supply feed points, congestion map |
 | `signoff/` | Sign-off configuration, its variant and feed-point files, and the locked limits |
 | `doc/` | Specification, interface, integration notes, design review |
 | `runs/` | Run table, run records, pictures and report excerpts |
@@ -124,7 +111,7 @@ kit in `$PDK_ROOT` with the OpenROAD flow platform files and utilities in
 | Command | Effect |
 |---|---|
 | `bash .ci/run` | The test command: `make ci` after installing what it needs |
-| `make ci` | Lock, design, bench, coverage and mutants in one sign-off run, scale check, flow to global placement, target check and early sign-off on it |
+| `make ci` | Lock, design, bench, coverage and mutants in one sign-off run, scale check, reset split simulation, flow to global placement, target check and early sign-off on it |
 | `make place` | Flow through detailed placement, with timing at 8.695 and 8.333 ns |
 | `make cts`, `groute`, `droute`, `eco`, `final`, `gds` | Flow through each later stage; `eco` is the ECO's clock stage and its data stage, each on the extraction of the route before it, and `final` runs the two last repair passes, each on the extraction of the route before it, before the final database, and reports setup at 8.333 ns |
 | `make eco-rounds` | The timing ECO rounds at 8.333 ns on the final database, each timed on its extraction in both modes, with the count of disturbed instances |
@@ -137,6 +124,7 @@ kit in `$PDK_ROOT` with the OpenROAD flow platform files and utilities in
 | `make signoff` | Both steppings to GDS with their views, the target check, the gate-level simulations, the disturbed-instance count and a full sign-off run of each variant |
 | `make check-floorplan` | Floorplan and scan target check on the placed database |
 | `make power-sources` | Rewrite the supply feed points from the power grid |
+| `make split-sim` | The RTL with the core-reset flag and the fabric reset forced to resolve apart at an `hclk` edge |
 | `make model-check` | Window-scale means against true rates at NSCALES 2, 3 and 4 |
 | `python3 model/gen_cases.py` | Regenerate the bench cases after a change of `NSCALES` |
 
@@ -146,21 +134,19 @@ script across a hierarchy is needed.
 
 ## Open items
 
-- Run M1's ECO rounds: under the rules of commit 6297c43 they read
-  -0.398, -1.149 and -0.468 ns on the extractions of rounds 1 to 3, each
-  round stacking a buffer 53 to 60 um from one weak driver in a 95% full
-  square, whose net the route then detoured (`runs/make-m1.rst`). Commit
-  56b23bc stops the stacking and takes such a buffer out after placement;
-  commit 2400d9d sets the distance to 50 um from what M1's first round 1
-  routed, and make started the rounds a third time at 03:31 on 27
-  December (run M1c). The ECO stepping's views, gate-level runs and full sign-off
-  run, and release 1.0, wait for the rounds; `make signoff` resumes them
-  from the last round that finished. Until then the ECO stepping's figures
-  come from trial RT7, whose rounds ran at four commits on a copy of E12's
-  final database.
-- The rounds' route takes back part of what the estimate showed (RT7:
-  0.357, 0.199 and 0.284 ns in rounds 2 to 4, 0.006 ns in round 5), so the
-  rounds reach 120 MHz by working on each route's extraction in turn.
+- Layout of the present RTL: run M2 builds both steppings of commit
+  2f0e9bf, their views, target check, gate-level runs, disturbed-instance
+  count and a full sign-off run of each variant, and then `signoff run
+  --release` and release 1.0 follow. Until then neither stepping of the
+  present RTL is signed off, and the layout figures above come from the RTL
+  before 2f0e9bf.
+- ECO rounds: on M1's base, the rounds under the rules of commit 2400d9d
+  (run M1c) read -0.125, -0.091 and -0.143 ns on the extractions of rounds
+  1 to 3, all on the logarithm lookups of lane 0, with 0.786% disturbed.
+  The route took back 0.34 to 0.40 ns of each round's estimate in rounds 2
+  and 3, so five rounds may not close 120 MHz on M2's base either. Earlier
+  rule sets lost up to 1.4 ns at one driver whose buffers the legalizer
+  placed 53 to 60 um away (`runs/make-m1.rst`).
 - The disturbed-instance count stays in `signoff/pending` until a
   make-built ECO stepping is counted (RT7: 0.956%).
 - Thin margins: clock slew 145.98 ps against 150 on the signed-off base
@@ -180,6 +166,6 @@ script across a hierarchy is needed.
   every route on a routed database routes those nets again.
 - One mutant survives: `u_seq.seq_valid` without reset. It cannot be shown at
   the ports, because the clock clears the flop during any core reset of the
-  specified minimum length (mutant run on 303c447).
+  specified minimum length (mutant runs on 303c447 and 2f0e9bf).
 - The RTL comparison leaves 104 of 17,795 compare points (window-test `llr`
   registers) on 20,000 random cycles rather than a proof (sign-off on R5).
