@@ -95,6 +95,9 @@ M1c   2400d9d   ECO round 3      -0.143     -0.301     0.051  30         0     s
 SP1   0dc9865   split simulation --         --         --     --         --    --            ``reset-split.rst``
 SP2   2f0e9bf   split simulation --         --         --     --         --    --            ``reset-split.rst``
 M2    2f0e9bf   synthesis        --         --         --     --         --    622,381 logic ``make-m2.rst``
+M2    2f0e9bf   detailed place   -1.346     -26.4      --     --         --    see record    ``make-m2.rst``
+M2    2f0e9bf   clock tree       -0.820     -39.9      0.049  --         --    see record    ``make-m2.rst``
+M2    2f0e9bf   global route     -1.589     -133.4     -0.662 0          --    see record    ``make-m2.rst``
 ===== ========= ================ ========== ========== ====== ========== ===== ============= ======================
 
 Continuous integration on a clean clone (``bash .ci/run`` with an empty home
