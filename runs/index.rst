@@ -114,4 +114,6 @@ e719275 beside run M1's ECO clock stage and trials E13 and RT6, and 14 min
 1 s on commit b661a9d beside RT7's full sign-off run, and 11 min 0 s on
 commit ac251c1 beside run M1, and 11 min 16 s on commit 41f7801 and
 9 min 47 s on commit 679112f beside run M1's ECO rounds; each ended
-``ci: 5 passed, 0 failed``.
+``ci: 5 passed, 0 failed``. From commit 4c306e0 CI also runs the reset split
+simulation: 8 min 36 s on 4c306e0 beside run M2's placement and tree,
+``ci: 6 passed, 0 failed``.
