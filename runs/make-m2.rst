@@ -26,6 +26,10 @@ When (December 2026)         What
 27th, 11:57                  clock tree database written
 27th, 12:12                  global route database written; detailed route
                              started
+27th, 13:51                  detailed route written (first route 13:12,
+                             then three antenna rounds)
+27th, 14:08                  ECO clock stage written; ECO data stage started
+27th, 14:17                  trial M3 started beside it (section 5)
 ============================ ================================================
 
 2. Synthesis and floorplan
@@ -72,6 +76,17 @@ a logarithm lookup (finding C2). Three weak gates on it drive long nets::
   _101146_/X (sg13g2_xor2_1)     0.08 pF  slew 1.06 ns  delay 0.90 ns
                                  -1.35   slack (VIOLATED)
 
+The target check on M2's placed database (``scripts/check_floorplan.tcl``,
+run by hand on ``place.odb``) passes every line; its summary lines::
+
+  PASS outline: core 2756.64 x 1379.70 um, 1.998:1 east-west
+  PASS placed_utilization: 56.94% (below 70% for routing)
+  PASS pin_edges: 228 pins, 0 on a wrong edge
+  PASS scan_chains: lengths 605 605 605 606 605 605 605 606, spread 1 (at most 4)
+  PASS scan_coverage: 4842 of 4842 scan flops on a chain
+  PASS chain_ends: 8 chain ends, 0 on a synchronizer first stage
+  check_floorplan: all PASS
+
 The tree stage's repair at a 1.0 ns slew limit buffers such nets and ended
 at -0.820 ns. At the global route the worst path launches from
 ``line_dout_b[1]``, whose clock arrives 0.93 ns after the capture
@@ -81,3 +96,42 @@ worst at this stage. Next come five paths from ``scan_en`` to the ``hclk``
 registers' scan enables (-0.36 ns), which the one-core-period bound between
 the clocks times in functional mode. The global route's picture is
 ``groute-m2.png``.
+
+4. Detailed route and the ECO stages
+====================================
+
+The detailed route left 0 router violations, with 5,984,202 um of wire
+after three antenna rounds. One net still breaks an antenna rule
+(``reports/droute_antenna.txt``: 1 net, 2 pins); the ECO stages' antenna
+rounds follow. The ECO stages time the extraction of the route before each.
+Their figures at the slow corner, from ``reports/eco_clock_summary.txt``
+and ``reports/eco_summary.txt``, beside run R8's detailed route, from which
+M1's base was built:
+
+=================================== ============ ============ ============
+Figure, slow corner, extraction     M2 ECO clock M2 ECO data  R8 detailed
+                                    stage        stage        route
+=================================== ============ ============ ============
+Setup WNS at the start              -1.418 ns    -1.339 ns    -0.921 ns
+Setup TNS at the start              -66.6 ns     -55.5 ns     -13.2 ns
+Setup WNS after the stage's repairs -1.418 ns    -0.851 ns    --
+                                    (clock only) (estimate)
+Hold WNS after the repairs          -0.363 ns    +0.080 ns    --
+=================================== ============ ============ ============
+
+The data stage's worst path at its start (``reports/eco_before.txt``, -1.34
+ns) ends at ``g_lane[0].u_ttest.g_scale[2].g_tested.ln_trials[10]``. It
+spends 3.2 ns in the fanout tree of the lookup select
+``g_lane[0].u_ttest.e6_length[0]``, seven buffers deep, three of them
+``sg13g2_buf_1`` cells in series::
+
+  fanout5675/X (sg13g2_buf_1)    5 loads  0.06 pF  slew 0.39 ns  delay 0.47 ns
+  fanout5674/X (sg13g2_buf_1)    8 loads  0.07 pF  slew 0.43 ns  delay 0.52 ns
+  fanout5673/X (sg13g2_buf_1)    8 loads  0.05 pF  slew 0.33 ns  delay 0.47 ns
+  _149493_/X (sg13g2_or3_1)             0.14 pF  slew 0.91 ns  delay 0.80 ns
+  _151167_/X (sg13g2_xor2_1)            0.07 pF  slew 0.91 ns  delay 0.79 ns
+                                 -1.34   slack (VIOLATED)
+
+The three ``buf_1`` cells are in the placed database already, so the
+placement stage's ``repair_design`` built them, and they were still
+``buf_1`` cells when the ECO data stage started.
