@@ -98,6 +98,8 @@ M2    2f0e9bf   synthesis        --         --         --     --         --    6
 M2    2f0e9bf   detailed place   -1.346     -26.4      --     --         --    see record    ``make-m2.rst``
 M2    2f0e9bf   clock tree       -0.820     -39.9      0.049  --         --    see record    ``make-m2.rst``
 M2    2f0e9bf   global route     -1.589     -133.4     -0.662 0          --    see record    ``make-m2.rst``
+M2    2f0e9bf   detailed route   -1.418     -66.6      --     0          0     see record    ``make-m2.rst``
+M3    2f0e9bf   detailed place   -1.396     -229.5     --     --         --    see record    ``make-m2.rst``
 ===== ========= ================ ========== ========== ====== ========== ===== ============= ======================
 
 Continuous integration on a clean clone (``bash .ci/run`` with an empty home

@@ -135,3 +135,28 @@ spends 3.2 ns in the fanout tree of the lookup select
 The three ``buf_1`` cells are in the placed database already, so the
 placement stage's ``repair_design`` built them, and they were still
 ``buf_1`` cells when the ECO data stage started.
+
+5. Trial M3: no buf_1 in the placement's electrical repair
+==========================================================
+
+Trial M3 took M2's globally placed database and ran the placement stage
+again with ``sg13g2_buf_1`` left out of its ``repair_design`` only, as the
+ECO stage does, to see whether a fanout tree of stronger buffers on the
+lookup selects would start the closure nearer R8's. It was judged at the
+placement stage's own setup repair, from the log:
+
+=============================== ============ ============ ============
+Figure, slow corner, placement  M2           M3           R8
+=============================== ============ ============ ============
+Setup WNS after the first pass  -1.315 ns    -1.288 ns    -0.937 ns
+Setup WNS after the second pass -1.325 ns    -1.396 ns    -0.455 ns
+Setup TNS after the second pass -226.9 ns    -229.5 ns    --
+Endpoints below 0               62           73           --
+=============================== ============ ============ ============
+
+The change gained nothing at placement, where the worst path lies in the
+lookups of lane 1 instead of lane 0, so M3 was stopped in its tree stage
+and the change was not taken into the flow. The placement's worst paths in
+both runs stay in the logarithm lookups of scale 2 (finding C2), which the
+placement stage's repair leaves about 0.9 ns further from closure than R8's
+placement did on the RTL before 2f0e9bf.
