@@ -120,7 +120,7 @@ $(FLOW)/extract_eco.sig: $(FLOW)/eco.odb FORCE
 	$(call signature,$(FLOW)/eco.odb flow/extract.tcl flow/names.tcl $(SETTINGS),$(THREADS))
 
 $(FLOW)/eco_last.sig: $(FLOW)/eco.odb $(FLOW)/eco.spef FORCE
-	$(call signature,$(FLOW)/eco.odb $(FLOW)/eco.spef flow/eco_last.tcl $(ECO_SCRIPTS) $(LATE_SETTINGS),$(DRT_THREADS))
+	$(call signature,$(FLOW)/eco.odb $(FLOW)/eco.spef flow/eco_last.tcl eco/wire.tcl $(ECO_SCRIPTS) $(LATE_SETTINGS),$(DRT_THREADS))
 
 $(FLOW)/eco_last_finish.sig: $(FLOW)/eco_last_routed.odb FORCE
 	$(call signature,$(FLOW)/eco_last_routed.odb flow/eco_finish.tcl flow/eco_route.tcl flow/config_eco.tcl $(LATE_SETTINGS),$(DRT_THREADS))
@@ -129,7 +129,7 @@ $(FLOW)/extract_last.sig: $(FLOW)/eco_last.odb FORCE
 	$(call signature,$(FLOW)/eco_last.odb flow/extract.tcl flow/names.tcl $(SETTINGS),$(THREADS))
 
 $(FLOW)/eco_last2.sig: $(FLOW)/eco_last.odb $(FLOW)/eco_last.spef FORCE
-	$(call signature,$(FLOW)/eco_last.odb $(FLOW)/eco_last.spef flow/eco_last.tcl $(ECO_SCRIPTS) $(LATE_SETTINGS),$(DRT_THREADS))
+	$(call signature,$(FLOW)/eco_last.odb $(FLOW)/eco_last.spef flow/eco_last.tcl eco/wire.tcl $(ECO_SCRIPTS) $(LATE_SETTINGS),$(DRT_THREADS))
 
 $(FLOW)/eco_last2_finish.sig: $(FLOW)/eco_last2_routed.odb FORCE
 	$(call signature,$(FLOW)/eco_last2_routed.odb flow/eco_finish.tcl flow/eco_route.tcl flow/config_eco.tcl $(LATE_SETTINGS),$(DRT_THREADS))
