@@ -30,6 +30,13 @@ When (December 2026)         What
                              then three antenna rounds)
 27th, 14:08                  ECO clock stage written; ECO data stage started
 27th, 14:17                  trial M3 started beside it (section 5)
+27th, 14:46                  ECO data stage written; first last pass started
+27th, 15:02                  first last pass written (-1.351 ns on its
+                             extraction, unchanged)
+27th, 15:08                  the clone pulled to commit 46ed82a (weak-stage
+                             buffers in the last passes, section 6); make
+                             stopped and started again, and the first last
+                             pass reran from the ECO data stage's database
 ============================ ================================================
 
 2. Synthesis and floorplan
@@ -160,3 +167,45 @@ and the change was not taken into the flow. The placement's worst paths in
 both runs stay in the logarithm lookups of scale 2 (finding C2), which the
 placement stage's repair leaves about 0.9 ns further from closure than R8's
 placement did on the RTL before 2f0e9bf.
+
+6. The last passes and the weak stages
+======================================
+
+The ECO data stage ended at -1.354 ns on its extraction, and the first last
+pass under the scripts of 2f0e9bf, which resizes cells only, left
+-1.351 ns (the second pass's starting figure). The worst path after the
+data stage (``reports/eco_last_before.txt``) runs through three cells that
+have no larger size and drive long wires::
+
+  _149596_/Y (sg13g2_nor2_2)     0.19 pF  slew 1.20 ns  delay 0.90 ns
+  _149635_/Y (sg13g2_nor4_2)     0.04 pF  slew 0.38 ns  delay 0.63 ns
+  _151157_/Y (sg13g2_nand3_1)    0.08 pF  slew 1.05 ns  delay 0.89 ns
+                                 -1.35   slack (VIOLATED)
+
+The timing ECO rounds already mend such a stage with a buffer beside its
+driver (``eco/wire.tcl``). Trial W1 ran the first last pass by hand on the
+data stage's database with that step added after the sizing, without a
+route. It kept 22 of 30 buffers and took the clock's worst path from -1.354
+to -0.09 ns on the estimate after placement, the first three buffers
+being those of the stages above (-1.354, -0.685, -0.547 and then -0.144 ns
+at ``ln_trials[12]``). The paths from ``scan_en`` to the fabric registers'
+scan enables (-0.39 ns) were then the worst of the flow's timing; sign-off's
+functional mode holds ``scan_en`` at 0 and its shift mode times it at 40 ns.
+
+Commit 46ed82a puts both into ``flow/eco_last.tcl``: a setup false path from
+``scan_en`` for the passes' repairs, as in the ECO rounds, and the weak-stage
+buffers after the sizing, a second sizing behind them, and the take-out of
+a buffer that the legalizer moves more than 50 um from its driver. The
+first last pass under it (``reports/eco_last_summary.txt``), before its
+route:
+
+=============================== ============ ============
+Step, slow corner, estimate     Setup WNS    Setup TNS
+=============================== ============ ============
+Start (extraction)              -1.354 ns    -11.051 ns
+Sizing                          -1.354 ns    -5.711 ns
+Weak-stage buffers, 22 kept     -0.417 ns    -0.528 ns
+Second sizing                   +0.026 ns    0
+Hold repair, SRAM inputs        +0.026 ns    0
+Placed, 0 buffers taken out     +0.026 ns    0
+=============================== ============ ============
