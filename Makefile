@@ -12,7 +12,7 @@ FLOW         ?= build/flow
 # The router's thread count is part of every routed stage's signature: the
 # route repeats exactly only at a fixed count. Trials R8 to E12 used 10.
 DRT_THREADS  ?= 10
-FINAL_INPUT  ?= eco_last2
+FINAL_INPUT  ?= eco_last3
 PYTHON_EXE   ?= python3
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -134,6 +134,15 @@ $(FLOW)/eco_last2.sig: $(FLOW)/eco_last.odb $(FLOW)/eco_last.spef FORCE
 $(FLOW)/eco_last2_finish.sig: $(FLOW)/eco_last2_routed.odb FORCE
 	$(call signature,$(FLOW)/eco_last2_routed.odb flow/eco_finish.tcl flow/eco_route.tcl flow/config_eco.tcl $(LATE_SETTINGS),$(DRT_THREADS))
 
+$(FLOW)/extract_last2.sig: $(FLOW)/eco_last2.odb FORCE
+	$(call signature,$(FLOW)/eco_last2.odb flow/extract.tcl flow/names.tcl $(SETTINGS),$(THREADS))
+
+$(FLOW)/eco_last3.sig: $(FLOW)/eco_last2.odb $(FLOW)/eco_last2.spef FORCE
+	$(call signature,$(FLOW)/eco_last2.odb $(FLOW)/eco_last2.spef flow/eco_last.tcl eco/wire.tcl $(ECO_SCRIPTS) $(LATE_SETTINGS),$(DRT_THREADS))
+
+$(FLOW)/eco_last3_finish.sig: $(FLOW)/eco_last3_routed.odb FORCE
+	$(call signature,$(FLOW)/eco_last3_routed.odb flow/eco_finish.tcl flow/eco_route.tcl flow/config_eco.tcl $(LATE_SETTINGS),$(DRT_THREADS))
+
 $(FLOW)/final.sig: $(FLOW)/$(FINAL_INPUT).odb FORCE
 	$(call signature,$(FLOW)/$(FINAL_INPUT).odb flow/final.tcl flow/names.tcl flow/parasitics.tcl $(LATE_SETTINGS),$(THREADS))
 
@@ -206,7 +215,7 @@ $(FLOW)/eco.odb: $(FLOW)/eco_finish.sig
 
 # The last repair passes on the ECO stage's route: its extraction, sizing for
 # setup, hold, the route of the changed nets, then antenna rounds and fill;
-# twice
+# three times
 $(FLOW)/eco.spef: $(FLOW)/extract_eco.sig
 	$(STAGE_ENV) EXTRACT_NAME=eco $(OPENROAD) flow/extract.tcl > $(FLOW)/logs/extract_eco.log 2>&1
 
@@ -227,6 +236,19 @@ $(FLOW)/eco_last2_routed.odb: $(FLOW)/eco_last2.sig
 $(FLOW)/eco_last2.odb: $(FLOW)/eco_last2_finish.sig
 	$(STAGE_ENV) THREADS=$(DRT_THREADS) FINISH_INPUT=$(FLOW)/eco_last2_routed.odb FINISH_OUTPUT=$@ \
 	  $(OPENROAD) flow/eco_finish.tcl > $(FLOW)/logs/eco_last2_finish.log 2>&1
+
+# A third pass: on run M2 each pass's route brought a new weak stage to the
+# worst path, and the second pass's final database read -0.197 ns on one
+# endpoint behind a nand4_1 at 0.85 ns of slew.
+$(FLOW)/eco_last2.spef: $(FLOW)/extract_last2.sig
+	$(STAGE_ENV) EXTRACT_NAME=eco_last2 $(OPENROAD) flow/extract.tcl > $(FLOW)/logs/extract_last2.log 2>&1
+
+$(FLOW)/eco_last3_routed.odb: $(FLOW)/eco_last3.sig
+	$(STAGE_ENV) THREADS=$(DRT_THREADS) LAST_INPUT=eco_last2 LAST_OUTPUT=eco_last3 $(OPENROAD) flow/eco_last.tcl > $(FLOW)/logs/eco_last3.log 2>&1
+
+$(FLOW)/eco_last3.odb: $(FLOW)/eco_last3_finish.sig
+	$(STAGE_ENV) THREADS=$(DRT_THREADS) FINISH_INPUT=$(FLOW)/eco_last3_routed.odb FINISH_OUTPUT=$@ \
+	  $(OPENROAD) flow/eco_finish.tcl > $(FLOW)/logs/eco_last3_finish.log 2>&1
 
 $(FLOW)/final.odb: $(FLOW)/final.sig
 	$(STAGE_ENV) FINAL_INPUT=$(FINAL_INPUT).odb $(OPENROAD) flow/final.tcl > $(FLOW)/logs/final.log 2>&1

@@ -6,8 +6,9 @@
 # fill, or the pass before) and its extraction LAST_INPUT.spef, writes
 # LAST_OUTPUT_routed.odb for another pass of antenna rounds
 # (flow/eco_finish.tcl); report files and new cells are named from
-# LAST_OUTPUT. The flow runs two passes: on trial E10 one pass left setup
-# at -0.041 ns, and a second on its database (trial E12) met it. The ECO stage's repairs are timed on
+# LAST_OUTPUT. The flow runs three passes: on trial E10 one pass left setup
+# at -0.041 ns, and a second on its database (trial E12) met it; on run M2
+# the second left -0.197 ns. The ECO stage's repairs are timed on
 # the placement estimate of the nets that they change, and the route of
 # those nets took back what they gained on the lookups of finding C2: on
 # trial E8 the setup repair ended at +0.144 ns on the estimate and the final

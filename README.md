@@ -69,7 +69,7 @@ the machine before rounds 4 and 5 ran.
 The RTL was frozen at commit aa36270 and changed once since, in 2f0e9bf.
 After the detailed route, the base's ECO runs in four stages, each on the
 extraction of the database before it: clock repairs, electrical, setup and
-hold repairs, and two last passes that resize cells for setup and repair
+hold repairs, and three last passes that resize cells for setup and repair
 hold. The ECO stepping is made by five timing ECO rounds at 8.333 ns on the
 base's final database (`make eco-rounds`). Each places a buffer beside the
 weak drivers of long wires on the worst paths, sizes, buffers and splits
@@ -115,7 +115,7 @@ kit in `$PDK_ROOT` with the OpenROAD flow platform files and utilities in
 | `bash .ci/run` | The test command: `make ci` after installing what it needs |
 | `make ci` | Lock, design, bench, coverage and mutants in one sign-off run, scale check, reset split simulation, flow to global placement, target check and early sign-off on it |
 | `make place` | Flow through detailed placement, with timing at 8.695 and 8.333 ns |
-| `make cts`, `groute`, `droute`, `eco`, `final`, `gds` | Flow through each later stage; `eco` is the ECO's clock stage and its data stage, each on the extraction of the route before it, and `final` runs the two last repair passes, each on the extraction of the route before it, before the final database, and reports setup at 8.333 ns |
+| `make cts`, `groute`, `droute`, `eco`, `final`, `gds` | Flow through each later stage; `eco` is the ECO's clock stage and its data stage, each on the extraction of the route before it, and `final` runs the three last repair passes, each on the extraction of the route before it, before the final database, and reports setup at 8.333 ns |
 | `make eco-rounds` | The timing ECO rounds at 8.333 ns on the final database, each timed on its extraction in both modes, with the count of disturbed instances |
 | `make eco-disturbed` | Instances that the ECO rounds added, resized, moved or removed, against the 4% limit |
 | `make eco-disturbed-cases` | The count on two copies of the base: at the limit it must pass, one cell over it must fail |
