@@ -37,6 +37,15 @@ When (December 2026)         What
                              buffers in the last passes, section 6); make
                              stopped and started again, and the first last
                              pass reran from the ECO data stage's database
+27th, 15:25                  first last pass written: -0.396 ns on its
+                             extraction
+27th, 15:42                  second last pass and final database written:
+                             -0.197 ns at 8.695 ns, one endpoint
+27th, 15:47                  the clone pulled to commit fa3b359 (a third
+                             last pass); make stopped and started again.
+                             The commit also changed the header comment of
+                             ``flow/eco_last.tcl``, so all three passes run
+                             again from the ECO data stage's database
 ============================ ================================================
 
 2. Synthesis and floorplan
@@ -209,3 +218,33 @@ Second sizing                   +0.026 ns    0
 Hold repair, SRAM inputs        +0.026 ns    0
 Placed, 0 buffers taken out     +0.026 ns    0
 =============================== ============ ============
+
+After its route, antenna rounds and fill, the first pass under 46ed82a read
+-0.396 ns on its extraction (TNS -0.739 ns): its route took back 0.42 ns of
+the estimate. The second pass kept 6 of 10 weak-stage buffers and ended its
+estimate at -0.045 ns, and the final database read -0.197 ns at 8.695 ns on
+one endpoint (TNS -0.197 ns), hold +0.054 ns, and -0.559 ns with 64
+endpoints below 0 at 8.333 ns (``reports/final_summary.txt``,
+``reports/route_8.333.txt``). Its worst path (``reports/final_timing.txt``)
+again ends at ``ln_trials[11]`` of lane 0 and scale 2, now behind a
+``sg13g2_nand4_1`` that drives 0.05 pF at 0.85 ns of slew::
+
+  _149559_/Y (sg13g2_nand4_1)    0.05 pF  slew 0.85 ns  delay 0.86 ns
+                                 -0.20   slack (VIOLATED)
+
+The passes' worst slack on their extractions went -1.354, -0.396 and
+-0.197 ns. Each route brings a stage that the pass before could not see to
+the worst path, so commit fa3b359 adds a third pass. The base's sign-off run
+started on the -0.197 ns database was stopped with it.
+
+============================ ============ ============ ============
+Base, slow corner, 8.695 ns  Setup WNS    Setup TNS    Hold WNS
+============================ ============ ============ ============
+ECO data stage, extraction   -1.354 ns    -26.7 ns     -0.027 ns
+First last pass, extraction  -0.396 ns    -0.739 ns    +0.005 ns
+Second last pass (final)     -0.197 ns    -0.197 ns    +0.054 ns
+M1 final, RTL before 2f0e9bf +0.146 ns    0            +0.051 ns
+============================ ============ ============ ============
+
+The first two rows' TNS differ in kind: the ECO data stage's includes the
+paths from ``scan_en``, which the last passes leave out.

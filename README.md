@@ -46,12 +46,19 @@ the runs are listed in `runs/index.rst`.
 The present RTL, commit 2f0e9bf, passes sign-off's function checks (lock,
 design, bench 16 of 16, coverage, mutants) and the forced reset split
 simulation (`make split-sim`, 96 of 96 checks), which fails 20 of its 96
-checks on the RTL before the mend. Neither stepping of the present RTL has
-reached its final database, so neither is signed off. Run M2, `make
-signoff` in a clean clone of 2f0e9bf with an empty build folder, started
-at 11:07 on 27 December (`runs/make-m2.rst`). Its floorplan follows the
-synthesized area, so the core is 1.44 um narrower than before and the
-macros lie 0.48 to 0.96 um further west.
+checks on the RTL before the mend. Neither stepping of the present RTL is
+signed off. Run M2, `make signoff` in a clean clone of 2f0e9bf with an
+empty build folder, started at 11:07 on 27 December (`runs/make-m2.rst`).
+Its floorplan follows the synthesized area, so the core is 1.44 um
+narrower than before and the macros lie 0.48 to 0.96 um further west.
+Its placement and route ended further from closure than run R8's (global
+route -1.589 ns against -1.168 ns, ECO data stage -1.354 ns on its
+extraction), with the logarithm lookups of lane 0 as the worst paths. From
+commit 46ed82a the base's last passes buffer the weak stages of those paths
+as the ECO rounds do, and M2's second pass then gave a final database at
+-0.197 ns at 8.695 ns on one endpoint, hold +0.054 ns: the base misses 115
+MHz there. Commit fa3b359 adds a third pass, which M2 was running when
+these figures were taken.
 
 Before the mend the base passed sign-off from a clean checkout. Run M1
 built it with the scripts of commit 691c2d4 and ended `SIGNOFF PASS
@@ -141,7 +148,10 @@ script across a hierarchy is needed.
   count and a full sign-off run of each variant, and then `signoff run
   --release` and release 1.0 follow. Until then neither stepping of the
   present RTL is signed off, and the layout figures above come from the RTL
-  before 2f0e9bf.
+  before 2f0e9bf. M2's base read -0.197 ns at 8.695 ns after two last
+  passes (one endpoint, `ln_trials[11]` of lane 0 and scale 2); the third
+  pass of fa3b359 had not finished. Each pass's route took back about
+  0.4 ns of its estimate.
 - ECO rounds: on M1's base, the rounds under the rules of commit 2400d9d
   (run M1c) read -0.125, -0.091 and -0.143 ns on the extractions of rounds
   1 to 3, all on the logarithm lookups of lane 0, with 0.786% disturbed.
