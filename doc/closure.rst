@@ -17,8 +17,12 @@ Every run in this note laid out the RTL before commit 2f0e9bf, which changed
 the AHB slave's handling of the core reset (design review table, row A1).
 On that RTL the base passed sign-off from a clean checkout (run M1), and the
 ECO stepping's trial RT7 passed every design check. Neither stepping of the
-present RTL is signed off: run M2 lays both out again from 2f0e9bf with the
-same scripts (``runs/make-m2.rst``).
+present RTL is signed off: run M2 lays both out again from 2f0e9bf
+(``runs/make-m2.rst``). Its base ended further from closure than R8's, with
+weak cells on long wires in the logarithm lookups that sizing could not
+mend, so the base's last passes also buffer such stages from commit 46ed82a,
+as the ECO rounds do, and there are three passes from commit fa3b359. The
+second pass left M2's base at -0.197 ns at 8.695 ns.
 
 1. Base closure by class
 ========================
