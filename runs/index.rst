@@ -100,6 +100,7 @@ M2    2f0e9bf   clock tree       -0.820     -39.9      0.049  --         --    s
 M2    2f0e9bf   global route     -1.589     -133.4     -0.662 0          --    see record    ``make-m2.rst``
 M2    2f0e9bf   detailed route   -1.418     -66.6      --     0          0     see record    ``make-m2.rst``
 M3    2f0e9bf   detailed place   -1.396     -229.5     --     --         --    see record    ``make-m2.rst``
+M4    2f0e9bf   detailed place   -11.747    -10467.5   --     --         --    see record    ``make-m2.rst``
 M2    2f0e9bf   ECO data stage   -1.354     -26.7      -0.027 --         0     see record    ``make-m2.rst``
 W1    by hand   last pass, est.  -0.09      --         --     --         --    see record    ``make-m2.rst``
 M2    46ed82a   first last pass  -0.396     -0.739     0.005  --         0     see record    ``make-m2.rst``

@@ -152,8 +152,8 @@ The three ``buf_1`` cells are in the placed database already, so the
 placement stage's ``repair_design`` built them, and they were still
 ``buf_1`` cells when the ECO data stage started.
 
-5. Trial M3: no buf_1 in the placement's electrical repair
-==========================================================
+5. Trials M3 and M4: the placement stage
+========================================
 
 Trial M3 took M2's globally placed database and ran the placement stage
 again with ``sg13g2_buf_1`` left out of its ``repair_design`` only, as the
@@ -176,6 +176,14 @@ and the change was not taken into the flow. The placement's worst paths in
 both runs stay in the logarithm lookups of scale 2 (finding C2), which the
 placement stage's repair leaves about 0.9 ns further from closure than R8's
 placement did on the RTL before 2f0e9bf.
+
+Trial M4 then ran global placement in its timing-driven mode
+(``timing_driven`` 1 in ``flow/config.tcl``), from synthesis in the same
+folder. Global placement grew the cells by 8.18% for timing on top of 20.24%
+for routability, and the placement stage's repair started at -23.847 ns
+(1,969 endpoints) and ended at -12.018 and -11.747 ns after its two passes
+(1,906 endpoints), against M2's -12.401, -1.315 and -1.325 ns. M4 was
+stopped there, and the setting stays off.
 
 6. The last passes and the weak stages
 ======================================
