@@ -88,9 +88,9 @@ checks still find open. The rounds' scripts are not tied to one layout, so
 M2 runs them on its own base as they stand; no script or patch that only
 the earlier layout needed remains in the tree.
 
-CI passed on a clean clone of 4c306e0 in 8 min 36 s (`bash .ci/run`,
+CI passed on a clean clone of c2ff35c in 6 min 20 s (`bash .ci/run`,
 `ci: 6 passed, 0 failed`, the reset split simulation among them), beside
-run M2's placement and clock tree.
+run M2's last passes; later commits change records and documents only.
 
 ## Layout of the repository
 
