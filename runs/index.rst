@@ -105,6 +105,7 @@ M2    2f0e9bf   ECO data stage   -1.354     -26.7      -0.027 --         0     s
 W1    by hand   last pass, est.  -0.09      --         --     --         --    see record    ``make-m2.rst``
 M2    46ed82a   first last pass  -0.396     -0.739     0.005  --         0     see record    ``make-m2.rst``
 M2    46ed82a   final            -0.197     -0.197     0.054  --         0     see record    ``make-m2.rst``
+M2    fa3b359   final            -0.111     -0.111     0.052  --         0     see record    ``make-m2.rst``
 ===== ========= ================ ========== ========== ====== ========== ===== ============= ======================
 
 Continuous integration on a clean clone (``bash .ci/run`` with an empty home

@@ -46,6 +46,15 @@ When (December 2026)         What
                              The commit also changed the header comment of
                              ``flow/eco_last.tcl``, so all three passes run
                              again from the ECO data stage's database
+27th, 16:00 to 16:07         the first two passes wrote the same routed
+                             databases as before, so their antenna rounds,
+                             fill and extractions were kept
+27th, 16:22                  third pass and final database written:
+                             -0.111 ns at 8.695 ns, one endpoint
+27th, 16:24 to 16:26         target check PASS, scan and reset gate-level
+                             runs PASS, disturbed-count cases PASS; the
+                             base's sign-off run and the ECO rounds started
+                             and were stopped with the session
 ============================ ================================================
 
 2. Synthesis and floorplan
@@ -256,3 +265,31 @@ M1 final, RTL before 2f0e9bf +0.146 ns    0            +0.051 ns
 
 The first two rows' TNS differ in kind: the ECO data stage's includes the
 paths from ``scan_en``, which the last passes leave out.
+
+7. The third pass
+=================
+
+The third pass kept 2 of 2 weak-stage buffers and ended its estimate at
+-0.072 ns; the final database reads -0.111 ns at 8.695 ns on one endpoint
+(TNS -0.111 ns), hold +0.052 ns, and -0.473 ns with 58 endpoints below 0 at
+8.333 ns (``reports/final_summary.txt``, ``reports/route_8.333.txt``). The
+worst path still ends at ``g_lane[0].u_ttest.g_scale[2].g_tested.ln_trials[11]``.
+No stage on it is a weak cell on a long wire any more: it is 36 stages
+deep, with 2.1 ns in the fanout tree of the select ``e6_length[0]``, about
+1.6 ns in the multiplexer and its wire buffers, and 2.3 ns in the adder
+behind the lookup. The base therefore misses 115 MHz by 0.111 ns on the
+logarithm lookups of finding C2, after three passes.
+
+The target check on the final database passes every line (``check_floorplan:
+all PASS``, 0 wire segments above Metal5 on 63,607 routed nets). The scan
+gate-level run passes (8 chains, 1,946 cycles at 40 ns, 0 failures, 120 s),
+the reset run passes, and the disturbed-count cases pass at the limit and
+fail one cell over it. The base's full sign-off run and the ECO rounds had
+started when the session ended them, and neither has a result.
+
+============================ ============ ============ ============
+Base, slow corner, 8.695 ns  Setup WNS    Setup TNS    Hold WNS
+============================ ============ ============ ============
+Second last pass             -0.197 ns    -0.197 ns    +0.054 ns
+Third last pass (final)      -0.111 ns    -0.111 ns    +0.052 ns
+============================ ============ ============ ============

@@ -55,10 +55,12 @@ Its placement and route ended further from closure than run R8's (global
 route -1.589 ns against -1.168 ns, ECO data stage -1.354 ns on its
 extraction), with the logarithm lookups of lane 0 as the worst paths. From
 commit 46ed82a the base's last passes buffer the weak stages of those paths
-as the ECO rounds do, and M2's second pass then gave a final database at
--0.197 ns at 8.695 ns on one endpoint, hold +0.054 ns: the base misses 115
-MHz there. Commit fa3b359 adds a third pass, which M2 was running when
-these figures were taken.
+as the ECO rounds do, and from commit fa3b359 there are three passes. M2's
+final database after them reads -0.111 ns at 8.695 ns on one endpoint
+(`ln_trials[11]` of lane 0 and scale 2), hold +0.052 ns, and -0.473 ns at
+8.333 ns: the base of the present RTL misses 115 MHz by 0.111 ns. Its target
+check, scan and reset gate-level runs and disturbed-count cases pass; its
+sign-off run and ECO rounds had no result when the session stopped them.
 
 Before the mend the base passed sign-off from a clean checkout. Run M1
 built it with the scripts of commit 691c2d4 and ended `SIGNOFF PASS
@@ -148,10 +150,12 @@ script across a hierarchy is needed.
   count and a full sign-off run of each variant, and then `signoff run
   --release` and release 1.0 follow. Until then neither stepping of the
   present RTL is signed off, and the layout figures above come from the RTL
-  before 2f0e9bf. M2's base read -0.197 ns at 8.695 ns after two last
-  passes (one endpoint, `ln_trials[11]` of lane 0 and scale 2); the third
-  pass of fa3b359 had not finished. Each pass's route took back about
-  0.4 ns of its estimate.
+  before 2f0e9bf. M2's base reads -0.111 ns at 8.695 ns after three last
+  passes (-1.354, -0.396, -0.197 and -0.111 ns from the ECO data stage on),
+  one endpoint, `ln_trials[11]` of lane 0 and scale 2 (finding C2). Its worst
+  path has no weak stage left: 2.1 ns of it is the fanout tree of the
+  lookup select and 2.3 ns the adder behind the lookup. Each pass's route
+  took back 0.03 to 0.42 ns of its estimate.
 - ECO rounds: on M1's base, the rounds under the rules of commit 2400d9d
   (run M1c) read -0.125, -0.091 and -0.143 ns on the extractions of rounds
   1 to 3, all on the logarithm lookups of lane 0, with 0.786% disturbed.
