@@ -155,7 +155,7 @@ script across a hierarchy is needed.
   one endpoint, `ln_trials[11]` of lane 0 and scale 2 (finding C2). Its worst
   path has no weak stage left: 2.1 ns of it is the fanout tree of the
   lookup select and 2.3 ns the adder behind the lookup. Each pass's route
-  took back 0.03 to 0.42 ns of its estimate.
+  took back 0.04 to 0.42 ns of its estimate.
 - ECO rounds: on M1's base, the rounds under the rules of commit 2400d9d
   (run M1c) read -0.125, -0.091 and -0.143 ns on the extractions of rounds
   1 to 3, all on the logarithm lookups of lane 0, with 0.786% disturbed.
