@@ -90,9 +90,10 @@ checks still find open. The rounds' scripts are not tied to one layout, so
 M2 runs them on its own base as they stand; no script or patch that only
 the earlier layout needed remains in the tree.
 
-CI passed on a clean clone of c2ff35c in 6 min 20 s (`bash .ci/run`,
+CI passed on a clean clone of 125d277 in 8 min 56 s (`bash .ci/run`,
 `ci: 6 passed, 0 failed`, the reset split simulation among them), beside
-run M2's last passes; later commits change records and documents only.
+run M2's sign-off and ECO rounds; the figures above come from that commit's
+records, and later commits change records only.
 
 ## Layout of the repository
 
