@@ -12,7 +12,7 @@ FLOW         ?= build/flow
 # The router's thread count is part of every routed stage's signature: the
 # route repeats exactly only at a fixed count. Trials R8 to E12 used 10.
 DRT_THREADS  ?= 10
-FINAL_INPUT  ?= eco_last3
+FINAL_INPUT  ?= eco_shift
 PYTHON_EXE   ?= python3
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -143,6 +143,24 @@ $(FLOW)/eco_last3.sig: $(FLOW)/eco_last2.odb $(FLOW)/eco_last2.spef FORCE
 $(FLOW)/eco_last3_finish.sig: $(FLOW)/eco_last3_routed.odb FORCE
 	$(call signature,$(FLOW)/eco_last3_routed.odb flow/eco_finish.tcl flow/eco_route.tcl flow/config_eco.tcl $(LATE_SETTINGS),$(DRT_THREADS))
 
+$(FLOW)/extract_last3.sig: $(FLOW)/eco_last3.odb FORCE
+	$(call signature,$(FLOW)/eco_last3.odb flow/extract.tcl flow/names.tcl $(SETTINGS),$(THREADS))
+
+$(FLOW)/eco_close.sig: $(FLOW)/eco_last3.odb $(FLOW)/eco_last3.spef FORCE
+	$(call signature,$(FLOW)/eco_last3.odb $(FLOW)/eco_last3.spef flow/eco_close.tcl flow/close_repairs.tcl $(ECO_SCRIPTS) $(LATE_SETTINGS),$(DRT_THREADS))
+
+$(FLOW)/eco_close_finish.sig: $(FLOW)/eco_close_routed.odb FORCE
+	$(call signature,$(FLOW)/eco_close_routed.odb flow/eco_finish.tcl flow/eco_route.tcl flow/config_eco.tcl $(LATE_SETTINGS),$(DRT_THREADS))
+
+$(FLOW)/extract_close.sig: $(FLOW)/eco_close.odb FORCE
+	$(call signature,$(FLOW)/eco_close.odb flow/extract.tcl flow/names.tcl $(SETTINGS),$(THREADS))
+
+$(FLOW)/eco_shift.sig: $(FLOW)/eco_close.odb $(FLOW)/eco_close.spef FORCE
+	$(call signature,$(FLOW)/eco_close.odb $(FLOW)/eco_close.spef flow/eco_shift.tcl constraints/chowan_dnr_shift.sdc $(ECO_SCRIPTS) $(LATE_SETTINGS),$(DRT_THREADS))
+
+$(FLOW)/eco_shift_finish.sig: $(FLOW)/eco_shift_routed.odb FORCE
+	$(call signature,$(FLOW)/eco_shift_routed.odb flow/eco_finish.tcl flow/eco_route.tcl flow/config_eco.tcl $(LATE_SETTINGS),$(DRT_THREADS))
+
 $(FLOW)/final.sig: $(FLOW)/$(FINAL_INPUT).odb FORCE
 	$(call signature,$(FLOW)/$(FINAL_INPUT).odb flow/final.tcl flow/names.tcl flow/parasitics.tcl $(LATE_SETTINGS),$(THREADS))
 
@@ -249,6 +267,31 @@ $(FLOW)/eco_last3_routed.odb: $(FLOW)/eco_last3.sig
 $(FLOW)/eco_last3.odb: $(FLOW)/eco_last3_finish.sig
 	$(STAGE_ENV) THREADS=$(DRT_THREADS) FINISH_INPUT=$(FLOW)/eco_last3_routed.odb FINISH_OUTPUT=$@ \
 	  $(OPENROAD) flow/eco_finish.tcl > $(FLOW)/logs/eco_last3_finish.log 2>&1
+
+# The closing pass on the third pass's route and extraction: far clock
+# sinks, early port leaves, capacitance on routed nets, a delay cell at the
+# clock pin of a register still short of setup, then sizing, hold and SRAM
+# inputs (flow/eco_close.tcl); then shift mode's hold in a session of its
+# own (flow/eco_shift.tcl).
+$(FLOW)/eco_last3.spef: $(FLOW)/extract_last3.sig
+	$(STAGE_ENV) EXTRACT_NAME=eco_last3 $(OPENROAD) flow/extract.tcl > $(FLOW)/logs/extract_last3.log 2>&1
+
+$(FLOW)/eco_close_routed.odb: $(FLOW)/eco_close.sig
+	$(STAGE_ENV) THREADS=$(DRT_THREADS) $(OPENROAD) flow/eco_close.tcl > $(FLOW)/logs/eco_close.log 2>&1
+
+$(FLOW)/eco_close.odb: $(FLOW)/eco_close_finish.sig
+	$(STAGE_ENV) THREADS=$(DRT_THREADS) FINISH_INPUT=$(FLOW)/eco_close_routed.odb FINISH_OUTPUT=$@ \
+	  $(OPENROAD) flow/eco_finish.tcl > $(FLOW)/logs/eco_close_finish.log 2>&1
+
+$(FLOW)/eco_close.spef: $(FLOW)/extract_close.sig
+	$(STAGE_ENV) EXTRACT_NAME=eco_close $(OPENROAD) flow/extract.tcl > $(FLOW)/logs/extract_close.log 2>&1
+
+$(FLOW)/eco_shift_routed.odb: $(FLOW)/eco_shift.sig
+	$(STAGE_ENV) THREADS=$(DRT_THREADS) $(OPENROAD) flow/eco_shift.tcl > $(FLOW)/logs/eco_shift.log 2>&1
+
+$(FLOW)/eco_shift.odb: $(FLOW)/eco_shift_finish.sig
+	$(STAGE_ENV) THREADS=$(DRT_THREADS) FINISH_INPUT=$(FLOW)/eco_shift_routed.odb FINISH_OUTPUT=$@ \
+	  $(OPENROAD) flow/eco_finish.tcl > $(FLOW)/logs/eco_shift_finish.log 2>&1
 
 $(FLOW)/final.odb: $(FLOW)/final.sig
 	$(STAGE_ENV) FINAL_INPUT=$(FINAL_INPUT).odb $(OPENROAD) flow/final.tcl > $(FLOW)/logs/final.log 2>&1

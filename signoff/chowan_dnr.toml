@@ -132,6 +132,6 @@ reason = "request held without change from before the request rises until the ac
 [[crossing]]
 scheme = "qualified"
 from   = ["resp_error", "resp_rdata"]
-to     = ["ahb_hrdata", "ahb_hreadyout", "ahb_hresp"]
-reason = "response held by the core from before the acknowledge rises until the request falls, used by the fabric only after its acknowledge synchronizer"
+to     = ["ahb_hrdata", "ahb_hreadyout", "ahb_hresp", "u_ahb.slave_ready"]
+reason = "response held by the core from before the acknowledge rises until the request falls, used by the fabric only after its acknowledge synchronizer (u_ahb.slave_ready is the copy of hreadyout without reset that the transfer decisions take)"
 
