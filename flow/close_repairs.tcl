@@ -31,9 +31,30 @@ set port_leaf_early        0.35
 set port_leaf_early_aim    0.15
 set port_leaf_early_margin 0.10
 
+# Registers on port paths: those of useful_skew::port_registers, and the
+# register behind each output traced back through buffers, inverters and
+# delay cells (useful_skew::driving_register). The first traces through
+# buffers and inverters only, and on run M2 the hold repair's delay cells
+# between the pix_out registers and their output buffers hid all 20 of
+# them: sign-off read pix_out_data[15] 0.577 ns before the mean after the
+# first closing pass, which had delayed only the leaves of u_nbr.u1.
+proc close_port_registers {block} {
+  set ports [useful_skew::port_registers $block]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set register [useful_skew::driving_register [$bterm getNet]]
+    if {$register ne ""} {
+      dict set ports [useful_skew::key [$register getName]] 1
+    }
+  }
+  return $ports
+}
+
 proc delay_early_port_leaves {block prefix} {
   global port_leaf_early port_leaf_early_aim port_leaf_early_margin port_leaf_late
-  set ports [useful_skew::port_registers $block]
+  set ports [close_port_registers $block]
   set mean  [mean_of clk_core slow]
   set earliest [dict create]
   set latest   [dict create]
@@ -111,7 +132,7 @@ proc delay_early_port_leaves {block prefix} {
 # capture registers of hops between clocks are left alone.
 proc skew_capture_registers {block target max_cells prefix} {
   global skew_hold_floor skew_min_delay
-  set ports [useful_skew::port_registers $block]
+  set ports [close_port_registers $block]
   foreach hop [useful_skew::clock_hops $block] {
     dict set ports [useful_skew::key [[lindex $hop 0] getName]] 1
   }
