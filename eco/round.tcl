@@ -230,7 +230,7 @@ if {$electrical_misses > 0} {
   repair_design -max_utilization $eco_max_utilization -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   unset_dont_use [get_lib_cells [lmap cell $eco_design_dont_use {string cat */ $cell}]]
 } else {
-  note design "no slew, capacitance or fanout miss on the extraction: repair_design left out"
+  note design "no slew or capacitance miss on the extraction: repair_design left out"
 }
 summary design
 
