@@ -338,7 +338,7 @@ $(FLOW)/reports/place.done: $(FLOW)/report.sig
 ECO_DIR      ?= build/eco
 ECO_PERIOD   := 8.333
 ECO_ENV       = $(STAGE_ENV) OUT_DIR=$(ECO_DIR) CORE_PERIOD=$(ECO_PERIOD) ECO_BASE_DB=$(ECO_BASE_DB)
-ECO_SOURCES  := eco/round.tcl eco/config.tcl eco/budget.tcl eco/wire.tcl flow/useful_skew.tcl flow/eco_repairs.tcl flow/config_eco.tcl flow/eco_route.tcl flow/eco_finish.tcl \
+ECO_SOURCES  := eco/round.tcl eco/config.tcl eco/budget.tcl eco/wire.tcl eco/chains.tcl flow/useful_skew.tcl flow/eco_repairs.tcl flow/config_eco.tcl flow/eco_route.tcl flow/eco_finish.tcl \
                 flow/macro_abstract.tcl flow/names.tcl flow/parasitics.tcl flow/wire_rc.tcl $(LATE_SETTINGS)
 ECO_INPUT_1  ?= $(FLOW)/final
 ECO_INPUT_2   = $(ECO_DIR)/round1

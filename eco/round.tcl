@@ -12,6 +12,7 @@ source flow/parasitics.tcl
 source eco/config.tcl
 source eco/budget.tcl
 source flow/useful_skew.tcl
+source eco/chains.tcl
 source flow/eco_repairs.tcl
 source eco/wire.tcl
 
@@ -300,10 +301,22 @@ foreach sequence [dict get $eco_round_moves $round] {
     repair_timing -setup -sequence $sequence -setup_margin $eco_setup_margin {*}$passes \
       -repair_tns [expr {100.0 * $endpoints / $violators}] -skip_buffer_removal \
       -skip_last_gasp -skip_crit_vt_swap -max_utilization $eco_max_utilization
+    # Chains that the buffering strung are taken out at once, and the
+    # sequence ends there: run P2's repair, let buffer again, strung the
+    # same chain a second time (eco/chains.tcl). The next round sizes the
+    # paths that they were on.
+    set chained 0
+    if {"buffer" in $sequence} {
+      set chained [take_out_chain_cells $block $before]
+    }
     set gain [expr {[sta::total_negative_slack -max -corner slow] - $tns}]
     set wns_gain [expr {[sta::worst_slack -max -corner slow] - $wns}]
-    note $label [format "chunk %d: %d of %d endpoints, tns gain %.3f ns, wns gain %.3f ns, %d disturbed before" \
-      $chunk $endpoints $violators $gain $wns_gain $disturbed]
+    note $label [format "chunk %d: %d of %d endpoints, tns gain %.3f ns, wns gain %.3f ns, %d disturbed before, %d chain cells taken out" \
+      $chunk $endpoints $violators $gain $wns_gain $disturbed $chained]
+    if {$chained > 0} {
+      set stop "rebuffer chain taken out"
+      break
+    }
     if {$gain < $eco_min_gain && $wns_gain < $eco_min_wns_gain} {
       set stop "gain below $eco_min_gain ns of TNS and $eco_min_wns_gain ns of WNS"
       break
