@@ -13,19 +13,65 @@ gives the base's closure by class of violation and the ECO rounds' changes
 and figures, each with the run that made it. The run records lie in
 ``runs/``, listed in ``runs/index.rst``.
 
-Every run in this note laid out the RTL before commit 2f0e9bf, which changed
-the AHB slave's handling of the core reset (design review table, row A1).
-On that RTL the base passed sign-off from a clean checkout (run M1), and the
-ECO stepping's trial RT7 passed every design check. Neither stepping of the
-present RTL is signed off: run M2 lays both out again from 2f0e9bf
-(``runs/make-m2.rst``). Its base ended further from closure than R8's, with
-weak cells on long wires in the logarithm lookups that sizing could not
-mend, so the base's last passes also buffer such stages from commit 46ed82a,
-as the ECO rounds do, and there are three passes from commit fa3b359. The
-second pass left M2's base at -0.197 ns at 8.695 ns.
+Commit 2f0e9bf changed the AHB slave's handling of the core reset (design
+review table, row A1), so both steppings were laid out again from it (run
+M2, ``runs/make-m2.rst``). Section 1 gives the base of the present RTL,
+which passes sign-off at 115 MHz (``runs/signoff-m2.rst``). The earlier
+runs in sections 2 and 3 laid out the RTL before 2f0e9bf: on it the base
+passed sign-off from a clean checkout (run M1), and the ECO stepping's
+trial RT7 passed every design check. No ECO stepping of the present RTL has
+been built to its end.
 
-1. Base closure by class
-========================
+1. Base of the present RTL (run M2)
+===================================
+
+Run M2's base ended the ECO data stage at -1.354 ns, further from closure
+than run R8 had, with weak cells on long wires in the logarithm lookups
+(finding C2). The last passes buffer such stages from commit 46ed82a, and
+there are three passes from commit fa3b359; the third left -0.111 ns on one
+endpoint. Sign-off's run on that database then found the misses in the
+table's middle column, and two stages after the passes mend them (commits
+ed111e0 and 62b774a): a closing pass on the functional constraints and a
+shift-mode hold stage on the shift constraints alone.
+
+=================== ========================= ========================= ===============================
+Class               Third last pass           Final (62b774a),          Cause and fix
+                    (fa3b359), sign-off       full sign-off
+=================== ========================= ========================= ===============================
+Setup, slow         -0.111 ns, 1 endpoint     met: +0.0749 ns           The lookup's select and capture
+                                                                        register share one leaf, so a
+                                                                        delay cell (0.20 ns) goes at
+                                                                        the register's clock pin, which
+                                                                        had +2.2 ns of setup out of it
+Hold, shift         -0.201 ns fast, removal   met: +0.0298 ns fast      The test clock tap lies 1.1 mm
+                    -0.180 ns                                           from the fabric multiplexer, so
+                                                                        the fabric is 0.19 ns late;
+                                                                        hold repair with the shift
+                                                                        constraints (98 buffers)
+Hold, func          met: +0.052 ns            met: +0.0298 ns           Hold repair after the clock
+                                                                        changes of the closing pass
+Port skew           0.561 ns (27 of 136)      met: 0.353 ns             Useful skew moved the mean 0.11
+                                                                        ns later; delay cells ahead of
+                                                                        ten early port leaves, with the
+                                                                        output registers traced through
+                                                                        delay cells (62b774a)
+Clock slew          222.98 ps                 met: 131.09 ps            Far-sink repair again on the
+                                                                        last pass's extraction
+Capacitance         2 pins, 313 fF            met: none                 Nets routed round a bank in
+                                                                        twice their box, which
+                                                                        repair_design's estimate does
+                                                                        not see; the driver resized
+Crossings           one unlisted              met                       ``u_ahb.slave_ready`` named in
+                                                                        the response's qualified
+                                                                        crossing
+=================== ========================= ========================= ===============================
+
+The margins are thin: setup +0.075 ns, hold +0.030 ns at fast in both
+modes. At 8.333 ns the final database reads -0.287 ns with 67 endpoints,
+the gap that the ECO rounds start from.
+
+2. Earlier bases, RTL before 2f0e9bf
+====================================
 
 The last full sign-off runs of the base are run R5's, trial E7's and
 trial E9's (see below). Trials E10 and E12 were judged by sign-off's
@@ -106,7 +152,7 @@ equivalence, the RTL comparison, both benches, power (79.34 mW) and IR drop
 ns fast, shift hold -0.106 ns fast). E10 differs from E9 only by the last
 pass; its full run has not been made.
 
-2. ECO rounds to 120 MHz
+3. ECO rounds to 120 MHz
 ========================
 
 The rounds (``eco/round.tcl``, ``make eco-rounds``) read the routed base and

@@ -222,6 +222,6 @@ A1    Serious   The fabric side's core-reset flag, set at any moment by      One
                 A fall inside an edge's capture window could leave the       phase; the holding registers load on enables from            answered ERROR sets ``ENABLE`` and a write
                 request high with the access ended, so a write answered      registers without reset (commit 2f0e9bf)                     takes data driven after its request; 96 of 96
                 with ERROR was executed after the reset and the next access                                                               pass on 2f0e9bf; ``core_reset`` passes;
-                took its response. The skew of ``hresetn`` between two                                                                    layout run M2 from 2f0e9bf
-                registers could open the write holding register's enable
+                took its response. The skew of ``hresetn`` between two                                                                    run M2's base, laid out from 2f0e9bf,
+                registers could open the write holding register's enable                                                                  passes sign-off (``runs/signoff-m2.rst``)
 ===== ========= ============================================================ ============================================================ ===============================================

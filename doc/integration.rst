@@ -45,10 +45,10 @@ vias to every TopMetal1 strap of the same net that they cross. The static IR
 drop of the block is analyzed with those crossings as ideal feed points
 (``scripts/power_sources.tcl`` writes them for sign-off), so the drop that the
 chip's own grid adds up to the TopMetal2 straps comes on top. The requirement
-of 2.5% per rail is for the whole path. On trial E12's final database the
-full sign-off run read a static drop of 0.39% on ``VDD`` and 0.27% on
-``VSS`` from those feed points, at 79.37 mW (``runs/signoff-e12.rst``), so
-the chip's grid up to the TopMetal2 straps may add up to about 2.1% per rail.
+of 2.5% per rail is for the whole path. On run M2's base the full sign-off
+run read a static drop of 0.341% (4.09 mV, the worse rail) from those feed
+points, at 81.10 mW (``runs/signoff-m2.rst``), so the chip's grid up to the
+TopMetal2 straps may add up to about 2.1% per rail.
 
 3. Clocks and resets
 ====================
@@ -58,18 +58,16 @@ stepping) and ``hclk`` the fabric clock at 50 MHz. The two are asynchronous.
 Both clocks must run in functional mode, because a core-register access waits
 on both. The block's clock trees start at the two clock pins. The chip
 balances the readout and formatter registers against their insertion delay,
-which the project's clock report read on trial E12's final database and its
-extraction as the table gives (register clock pins, ns). Trial E12 is a
-layout of the RTL before commit 2f0e9bf, which adds three ``hclk``
-registers.
+which the project's clock report read on run M2's base and its extraction
+as the table gives (register clock pins, ns; ``make clock-report``).
 
 ============== ====== ========= ======= ======= ======= =====
 Clock          Corner Registers Minimum Mean    Maximum Skew
 ============== ====== ========= ======= ======= ======= =====
-``clk_core``   slow   4,788     2.807   3.136   4.059   1.252
-``clk_core``   fast   4,788     1.276   1.460   1.872   0.596
-``hclk``       slow   51        0.740   0.747   0.759   0.019
-``hclk``       fast   51        0.316   0.319   0.324   0.008
+``clk_core``   slow   4,788     2.927   3.525   4.626   1.699
+``clk_core``   fast   4,788     1.379   1.713   2.282   0.903
+``hclk``       slow   54        0.749   0.752   0.758   0.009
+``hclk``       fast   54        0.320   0.323   0.325   0.005
 ============== ====== ========= ======= ======= ======= =====
 
 The spread of ``clk_core`` is intended: useful skew delays the leaves of
@@ -97,8 +95,8 @@ Reset           Minimum length
 In test mode (``test_mode`` high) the fabric registers run on ``clk_core``, the
 core reset synchronizer is bypassed, and every register lies on one of eight
 scan chains from ``scan_in[k]`` to ``scan_out[k]``. Shift runs at 25 MHz with
-``scan_en`` high. The 4,839 scan flops lie on chains of 604 and 605 flops
-(trial E12's scan stage), so a load takes 605 shift cycles. The functional
+``scan_en`` high. The 4,842 scan flops lie on chains of 605 and 606 flops
+(run M2's scan stage), so a load takes 606 shift cycles. The functional
 mode holds ``test_mode`` and ``scan_en`` at 0, and the timing models are of
 that mode. The SRAM macros are tested through the BIST port on the north
 edge, synchronous to ``clk_core``, while the block is idle; the macro
@@ -210,33 +208,27 @@ the timing models, SPEF, netlist and GDS of the stepping that it builds,
 since arcs differ. The functional SDC of the ECO stepping sets
 ``clk_core`` to 8.333 ns; the shift SDC is the same for both.
 
-================================ ================ ================ ========================
-Figure                           Base (M1)        Base (E12)       ECO (RT7 r5, 8.333 ns)
-================================ ================ ================ ========================
-Setup slack, slow                +0.146 ns        +0.123 ns        +0.245 ns
-Hold slack, func, fast           +0.051 ns        +0.050 ns        +0.051 ns
-Hold slack, shift, fast          +0.043 ns        +0.006 ns        +0.006 ns
-Power (sign-off workload)        79.37 mW         79.37 mW         82.98 mW
-Static IR drop (sign-off)        0.388%           0.39% VDD,       0.406% (4.87 mV)
-                                                  0.27% VSS
-Instances disturbed              --               --               601 of 62,854 (0.956%)
-================================ ================ ================ ========================
+================================ ======================== ========================
+Figure                           Base (M2, 8.695 ns)      ECO (RT7 r5, 8.333 ns)
+================================ ======================== ========================
+Setup slack, slow                +0.075 ns                +0.245 ns
+Hold slack, func, fast           +0.030 ns                +0.051 ns
+Hold slack, shift, fast          +0.030 ns                +0.006 ns
+Power (sign-off workload)        81.10 mW                 82.98 mW
+Static IR drop (sign-off)        0.341% (4.09 mV)         0.406% (4.87 mV)
+Instances disturbed              --                       601 of 62,854 (0.956%)
+================================ ======================== ========================
 
-The base's figures come from run M1 (``runs/make-m1.rst``), ``make
-signoff`` from a clean checkout, whose base passes a full sign-off run,
-and from trial E12, the base built in steps across commits, whose final
-database the ECO trial RT7 started from. Both bases run at 8.695 ns.
+The base's figures come from run M2's full sign-off run (``runs/signoff-m2.rst``,
+``SIGNOFF PASS``), on the RTL of commit 2f0e9bf laid out by ``make`` with the
+scripts of commit 62b774a; ``make views`` built its views from that final
+database.
 
-The ECO figures come from trial RT7 (``runs/rounds-e12.rst``): five rounds
-on a copy of E12's final database, at commits ecc8cb5 (round 1), 7dcdaea
-(rounds 2 and 3), e3bb6ed (round 4) and 51daa6a (round 5), and from
-sign-off's full run on round 5's final database with the power workload at
-8.333 ns (commit b661a9d's configuration). Both
-steppings' views (``make views``, ``make eco-views``) were built from
-these databases. Run M1 built the base's views from a clean checkout; its
-ECO rounds had not finished when its build folder was lost.
-
-Every figure of this section comes from layouts of the RTL before commit
-2f0e9bf (design review table, row A1). Run M2 lays out both steppings of the
-present RTL and had not reached its final database when these notes were
-written, so no view of the present RTL has been built.
+The ECO figures come from trial RT7 (``runs/rounds-e12.rst``), a layout of
+the RTL before commit 2f0e9bf (design review table, row A1): five rounds on
+a copy of trial E12's final database, at commits ecc8cb5 (round 1), 7dcdaea
+(rounds 2 and 3), e3bb6ed (round 4) and 51daa6a (round 5), and sign-off's
+full run on round 5's final database with the power workload at 8.333 ns
+(commit b661a9d's configuration). No ECO stepping of the present RTL has
+been built to its end, so the ECO stepping's views of the present RTL do
+not exist yet.

@@ -106,6 +106,10 @@ W1    by hand   last pass, est.  -0.09      --         --     --         --    s
 M2    46ed82a   first last pass  -0.396     -0.739     0.005  --         0     see record    ``make-m2.rst``
 M2    46ed82a   final            -0.197     -0.197     0.054  --         0     see record    ``make-m2.rst``
 M2    fa3b359   final            -0.111     -0.111     0.052  --         0     see record    ``make-m2.rst``
+M2    ed111e0   final            0.078      0          0.031  --         0     see record    ``make-m2.rst``
+M2    ed111e0   sign-off         0.0775     0          0.0307 --         0     see record    ``make-m2.rst``
+M2    62b774a   final            0.075      0          0.030  --         0     973,104 cells ``make-m2.rst``
+M2    62b774a   sign-off         0.0749     0          0.0298 --         0     973,104 cells ``signoff-m2.rst``
 ===== ========= ================ ========== ========== ====== ========== ===== ============= ======================
 
 Continuous integration on a clean clone (``bash .ci/run`` with an empty home

@@ -54,7 +54,26 @@ When (December 2026)         What
 27th, 16:24 to 16:26         target check PASS, scan and reset gate-level
                              runs PASS, disturbed-count cases PASS; the
                              base's sign-off run and the ECO rounds started
-                             and were stopped with the session
+                             and were stopped with the session, the
+                             sign-off run after its timing and function
+                             groups (section 8)
+27th, 17:04                  the clone's working tree given the closing
+                             stages of commit ed111e0 (section 9);
+                             ``make final``: extraction of the third pass
+27th, 17:12 to 17:32         closing pass, its extraction, shift stage,
+                             its three antenna rounds and fill, final
+                             database (+0.078 ns at 8.695 ns)
+27th, 17:36 to 18:05         ``make -j3 signoff`` at ed111e0: the base's
+                             sign-off run, ``SIGNOFF FAIL`` on port skew
+                             and the record alone; the ECO rounds started
+                             beside it and were stopped in round 1
+27th, 17:47                  clone ``rel2`` of commit 62b774a (section 10)
+                             with a copy of the first clone's build folder,
+                             ``make -j3 signoff``; the closing pass runs
+                             again
+27th, 18:18                  final database written (+0.075 ns); the
+                             sign-off run that make started was stopped,
+                             and a run with ``--record`` started by hand
 ============================ ================================================
 
 2. Synthesis and floorplan
@@ -293,3 +312,159 @@ Base, slow corner, 8.695 ns  Setup WNS    Setup TNS    Hold WNS
 Second last pass             -0.197 ns    -0.197 ns    +0.054 ns
 Third last pass (final)      -0.111 ns    -0.111 ns    +0.052 ns
 ============================ ============ ============ ============
+
+8. Sign-off on the third pass's database
+========================================
+
+The base's sign-off run that make had started on the third pass's final
+database (commit fa3b359) ran its groups before the session stopped it; DRC,
+LVS and IR drop had not ended. Its printed results (make's log of the run):
+
+=============================== ==============================================
+Item                            Result
+=============================== ==============================================
+setup, func, slow               -0.111 ns, 1 endpoint (``e6_length[0]`` to
+                                ``ln_trials[11]``, lane 0, scale 2)
+hold, shift, slow / typ / fast  -0.024 / -0.153 / -0.201 ns, 6 / 32 / 34
+                                endpoints (``ahb_haddr`` to ``hold_addr``,
+                                ``ahb_hwdata`` to ``hold_wdata``)
+removal, shift, typ / fast      -0.111 / -0.180 ns, 18 / 28 endpoints
+                                (``hresetn`` to the fabric registers)
+capacitance, slow               2 pins: ``bank_dout[491]`` 313.2 fF and
+                                ``bank_dout[401]`` 312 fF against 300
+port skew, func, slow, clk_core 0.561 ns against 0.5: ``u_nbr.u1[30]`` at
+                                2.94 ns, mean 3.501 ns; 27 of 136 over
+clock slew, typical             222.98 ps against 150 at
+                                ``trials_log[515]``, 5 of 4,842 pins
+crossings                       one unlisted: ``resp_error`` (clk_core) to
+                                ``u_ahb.slave_ready`` (hclk)
+=============================== ==============================================
+
+Lock, design, size, structure, placement, antenna, equivalence, bench (16
+of 16), grid, parasitics, corners, coverage, macros, gatesim, constrained,
+exceptions, sdc, power, mutants, routing and the RTL comparison passed.
+
+Probe sessions on that database and its extraction (``flow/eco_setup.tcl``'s
+``eco_open``, no change written) found these causes:
+
+- Shift hold and removal. In shift mode the fabric registers are clocked
+  from the core tree through the multiplexer's test input. The tap that the
+  ECO clock stage chose (``clknet_3_1_1_clk_core_regs``, driver at (1136,
+  248) um) lies about 1.1 mm from the multiplexer at (983, 1255) um; that
+  wire alone takes 0.364 ns at the slow corner and reaches the branch
+  buffer at 0.694 ns of slew. The fabric registers arrive 0.19 ns after the
+  core mean at both corners without derates, against 0.02 ns before it in
+  the clock stage's estimate, and the derates take the rest of the margin.
+  ``repair_timing -hold`` with the shift constraints alone put 41 buffers
+  on those inputs and read +0.052 ns at both corners, removal included.
+  The shift constraints cannot be read over the functional ones in one
+  session (an input delay with a reference pin cannot be replaced).
+- Capacitance. Each net runs from its register past an SRAM bank to two
+  loads about 465 um away and is routed in about twice its bounding box
+  (0.30 pF of wire). ``repair_design`` estimates the net that it repairs
+  and finds no violation; on that database it changed one cell and took
+  setup from -0.111 to -0.367 ns on its estimate. The next size of the
+  register (``sg13g2_sdfrbpq_2``) meets the limit.
+- Port skew. The ECO data stage's useful skew had moved the core mean 0.11
+  ns later than the clock stage saw it (3.394 to 3.501 ns), which left the
+  ``pix_out`` and ``u_nbr.u1`` registers 0.50 to 0.57 ns before it.
+- Clock slew. One buffer of the ``u_cfg.g_log[34]`` gate drives five
+  registers spread over 466 um; the far-sink repair had not seen them at
+  its slew bound when it ran in the clock stage.
+- Setup. The lookup's select ``e6_length[0]`` and the capture register
+  ``ln_trials[11]`` hang on the same leaf (``clkbuf_leaf_59``), so the leaf
+  delays of the ECO stage cannot help it; the register's setup slack out
+  is +2.204 ns and its hold slack +0.515 ns.
+- Crossing. ``u_ahb.slave_ready``, the copy of ``hreadyout`` without reset
+  of commit 2f0e9bf, takes ``resp_error`` through the same logic as
+  ``hreadyout``, which the response's qualified crossing already lists.
+
+9. The closing stages
+=====================
+
+Commit ed111e0 adds two stages after the third pass (``make final``):
+
+- ``flow/eco_close.tcl`` on the third pass and its extraction: the
+  far-sink repair again, a delay cell ahead of each leaf whose port
+  registers lie more than 0.35 ns before the core mean, the next size for
+  each driver over its capacitance limit on the extraction, a delay cell at
+  the clock pin of a register whose setup slack stays below +0.05 ns, then
+  sizing, hold repair and SRAM inputs as in the last passes;
+- ``flow/eco_shift.tcl`` on the closing pass and its extraction, with the
+  shift constraints alone: hold repair and SRAM inputs.
+
+The response's qualified crossing names ``u_ahb.slave_ready`` too
+(``signoff/chowan_dnr.toml``).
+
+In the first clone at ed111e0, the closing pass renamed the ECO stage's
+324 far-sink cells and nets, buffered 25 far registers with 21 buffers,
+delayed three early port leaves by 0.28 ns, resized the two SRAM output
+registers and put a ``sg13g2_dlygate4sd1_1`` (0.20 ns) at
+``ln_trials[11]``'s clock pin; its estimate read setup +0.121 ns and hold
++0.080 ns, and its route of 3,192 nets left no violation. On its
+extraction the functional group clk_core read +0.08 ns. The shift stage
+found shift hold -0.201 ns and put 98 buffers on the AHB inputs and
+``hresetn`` (+0.080 ns on its estimate); its route needed three antenna
+rounds. The final database read setup +0.078 ns and hold +0.031 ns at
+8.695 ns, and -0.284 ns with 60 endpoints at 8.333 ns.
+
+The base's sign-off run on it (``make -j3 signoff``, 17:36 to 18:05):
+``SIGNOFF FAIL chowan_dnr-base (not signed off): 27 passed; failed: slack,
+clocks, record``.
+
+- slack: every timing item passes (setup +0.0775 ns at slow; hold +0.0307
+  ns func and shift at fast); the item that fails is the pending row
+  ``chowan_dnr-base:slack``, under which nothing fails any more.
+- clocks: port skew 0.5766 ns against 0.5, ``pix_out_data[15]`` at 2.946
+  ns against the mean 3.522 ns, 24 of 136 port registers over; clock slew
+  passes at 130.93 ps.
+- record: four figures outside 2% of ``runs/signoff.csv``, which holds run
+  M1's base: cell area 972,889 against 950,909 um2, wire length 6.066 against
+  5.870 m, power 81.07 against 79.37 mW, excepted endpoints 2,432 against
+  2,438.
+- DRC 3 of 3 (1,752 s), LVS 11 of 11, IR drop 0.341% (4.09 mV), electrical
+  19 of 19 and crossings 8 of 8 pass.
+
+An LVS run of sign-off on the third pass's database (``--only drc,lvs``,
+a copy of its files) passed 11 of 11 in 778 s; its DRC was stopped
+unfinished when the run above started.
+
+10. Port registers behind delay cells
+=====================================
+
+``useful_skew::port_registers`` traces each output back to its register
+through buffers and inverters. The hold repair had put delay cells between
+the ``pix_out`` registers and their output buffers, so the trace ended at
+a delay cell and none of the 20 counted; the closing pass delayed only the
+leaves of ``u_nbr.u1``. Commit 62b774a adds the register behind each output
+traced through delay cells too (``close_port_registers``), for the closing
+pass's early leaves and its register delay cells. A probe on the first
+closing pass's final database found 189 port registers and 8 more early
+leaves; after their delay cells the port registers lay 0.354 ns before to
+0.032 ns after the mean on the estimate.
+
+The second clone (``rel2``, commit 62b774a, the first clone's build folder
+copied) reran the closing pass from the third pass's extraction: 21
+far-sink buffers, 10 early port leaves delayed by 0.28 ns (the
+``u_nbr.u1`` leaves and the six ``pix_out`` leaves among them), the same two
+registers resized and the same delay cell at ``ln_trials[11]``; estimate
+setup +0.121 ns, hold +0.080 ns. The shift stage again put 98 buffers on
+the AHB inputs and ``hresetn``. The final database reads setup +0.075 ns
+and hold +0.030 ns at 8.695 ns, and -0.287 ns with 67 endpoints at 8.333 ns
+(``reports/final_summary.txt``, ``reports/route_8.333.txt``).
+
+Sign-off's run on that database with ``--record`` (``runs/signoff-m2.rst``,
+18:20 to 18:57) ends ``SIGNOFF PASS chowan_dnr-base: 29 passed``: setup
++0.0749 ns at slow, hold +0.0298 ns at fast in both modes, port skew 0.353
+ns, clock slew 131.09 ps, power 81.10 mW, IR drop 0.341%, DRC and LVS pass.
+The base of the RTL of 2f0e9bf is signed off at 115 MHz. The
+``chowan_dnr-base:slack`` row is gone from ``signoff/pending``, and
+``runs/signoff.csv`` holds this run's base figures.
+
+=============================== ============ ============ ============ ============
+Base, 8.695 ns                  Setup, slow  Hold, fast   Port skew    Clock slew
+=============================== ============ ============ ============ ============
+Third pass (fa3b359)            -0.111 ns    shift -0.201 0.561 ns     222.98 ps
+First closing pass (ed111e0)    +0.0775 ns   +0.0307 ns   0.577 ns     130.93 ps
+Second closing pass (62b774a)   +0.0749 ns   +0.0298 ns   0.353 ns     131.09 ps
+=============================== ============ ============ ============ ============

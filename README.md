@@ -8,92 +8,93 @@ weighted by window length, and presents the Anscombe-transformed pair exactly
 52 cycles later. The block is one flat level with eight 512x64 window-state
 banks and two 256x32 line buffers.
 
-![Routed layout of trial E12, the RTL before commit 2f0e9bf](runs/final-e12.png)
+![Routed layout of run M2's base, the RTL of commit 2f0e9bf](runs/final-m2.png)
 
 ## Targets and results
 
-The RTL changed after both steppings had been laid out: commit 2f0e9bf
-mends the AHB slave's handling of the core reset (`doc/design_review.rst`,
-row A1). The function figures below are those of the present RTL. The
-layout figures come from layouts of the RTL before that commit, so they
-describe no layout of the present RTL: the base's from run M1, `make
-signoff` from a clean clone whose base was built by the scripts of commit
-691c2d4, and from trial E12, the base built in steps; the ECO stepping's
-from trial RT7, five ECO rounds on a copy of E12's final database. Run M2,
-`make signoff` in a clean clone of 2f0e9bf, lays out both steppings of the
-present RTL (`runs/make-m2.rst`). Each figure names its run and commit;
-the runs are listed in `runs/index.rst`.
+Commit 2f0e9bf mends the AHB slave's handling of the core reset
+(`doc/design_review.rst`, row A1), and run M2 lays both steppings out again
+from it (`runs/make-m2.rst`). The base of the present RTL is signed off at
+115 MHz: sign-off's full run on M2's base ends `SIGNOFF PASS
+chowan_dnr-base: 29 passed` (`runs/signoff-m2.rst`). No ECO stepping of
+the present RTL has been built to its end yet, so the ECO column still
+gives trial RT7, five ECO rounds on trial E12's base, a layout of the RTL
+before 2f0e9bf. Each figure names its run and commit; the runs are listed
+in `runs/index.rst`.
 
 | Target | Required | Base, 115 MHz | ECO, 120 MHz | Run |
 |---|---|---|---|---|
-| Throughput | 2 pixels per cycle | 2.0 on the RTL of 2f0e9bf (sign-off bench, 16 of 16); before 2f0e9bf every bench test passed on E12's netlist | before 2f0e9bf, 2 on RT7's round-5 netlist (sign-off gatesim 24 of 24) | sign-off function checks on 2f0e9bf; E12 (cdeda6e); RT7 round 5 |
-| Latency | 52 cycles | 52 on the RTL of 2f0e9bf; before it, on E12's netlist | before 2f0e9bf, 52 on RT7's round-5 netlist | as above |
-| Coverage | 90% of lines and branches | 99.3% lines, 98.0% branches | same RTL | sign-off coverage, 2f0e9bf |
-| Mutants | 85% all, 70% control | 100%, 95%; one survivor, listed below | same RTL | sign-off mutants, 2f0e9bf |
-| Size | about 32,000 cells (estimate) | 45,365 logic cells at NSCALES 2, the smallest scale count, in M2's synthesis; the estimate is corrected to about 45,000, not a miss | same netlist | M2 (2f0e9bf); S1 |
-| Core clock | 8.695 ns base, 8.333 ns ECO | before 2f0e9bf met: setup +0.146 ns at slow (M1), +0.123 ns (E12) | before 2f0e9bf met: +0.245 ns at slow on round 5's extraction | M1 (691c2d4); E12 (cdeda6e); RT7 round 5 (51daa6a) |
-| Hold | 0 ns at every corner | before 2f0e9bf met: func +0.051 ns, shift +0.043 ns at fast (M1); +0.050, +0.006 ns (E12) | before 2f0e9bf met: func +0.051 ns, shift +0.006 ns at fast | M1; E12; RT7 round 5 |
-| Instances disturbed | at most 4% of the base's | -- | before 2f0e9bf, 601 of 62,854 (0.956%) after RT7's round 5; `make eco-disturbed` counts 594 (0.945%, PASS) on round 4's final database; the count passes at 2,514 and fails at 2,515 (`make eco-disturbed-cases`) | RT7; f26d35e |
+| Throughput | 2 pixels per cycle | 2.0 (sign-off bench 16 of 16, gatesim 24 of 24 on M2's netlist) | before 2f0e9bf, 2 on RT7's round-5 netlist (sign-off gatesim 24 of 24) | M2 sign-off (62b774a); RT7 round 5 |
+| Latency | 52 cycles | 52 | before 2f0e9bf, 52 on RT7's round-5 netlist | as above |
+| Coverage | 90% of lines and branches | 99.34% lines, 98.05% branches | same RTL | M2 sign-off |
+| Mutants | 85% all, 70% control | 100%, 95%; one survivor, listed below | same RTL | M2 sign-off |
+| Size | about 32,000 cells (estimate) | 45,360 logic cells at NSCALES 2, the smallest scale count; the estimate is corrected to about 45,000, not a miss | same netlist | M2 sign-off; S1 |
+| Core clock | 8.695 ns base, 8.333 ns ECO | met: setup +0.0749 ns at slow | before 2f0e9bf met: +0.245 ns at slow on round 5's extraction | M2 sign-off (62b774a); RT7 round 5 (51daa6a) |
+| Hold | 0 ns at every corner | met: +0.0298 ns at fast in func and in shift | before 2f0e9bf met: func +0.051 ns, shift +0.006 ns at fast | M2 sign-off; RT7 round 5 |
+| Instances disturbed | at most 4% of the base's | -- | before 2f0e9bf, 601 of 62,854 (0.956%) after RT7's round 5; on M2's base the count passes at 2,555 and fails at 2,556 (`make eco-disturbed-cases`) | RT7; M2 |
 | Frozen clock tree, pins, outline, logic | kept by the rounds | -- | before 2f0e9bf, sign-off's frozen check (4 of 4) and equivalence (6 of 6) pass on RT7's rounds 2 to 5 | RT7 |
-| Macro clock lead | 0.4 to 0.6 ns | before 2f0e9bf, 0.181 to 0.757 ns at slow, 14 of 24 pins outside | clock tree kept | E12 (`make clock-report`) |
+| Clocks | port skew 0.5 ns, clock slew 150 ps | port skew 0.353 ns at slow, clock slew 131.09 ps at typical | before 2f0e9bf, met | M2 sign-off; RT7 |
+| Macro clock lead | 0.4 to 0.6 ns | 0.422 to 0.859 ns at slow, 12 of 24 pins outside | clock tree kept | M2 (`make clock-report`) |
 | Outline | about 2:1, 53% start | 2,756.64 x 1,379.70 um core, 53.00% | kept | M2's floorplan (2f0e9bf) |
-| Routing | no overflow, no DRC | before 2f0e9bf, 0 router violations, 0 antenna nets; sign-off DRC and LVS pass | before 2f0e9bf, 0 router violations after each round; sign-off DRC, LVS, antenna and routing pass on round 5 | E12; RT7 |
-| Power, static IR drop | IR 5% (sign-off), 2.5% per rail (specification) | before 2f0e9bf, 79.37 mW; 0.388% (4.66 mV) (M1); E12: 0.39% VDD, 0.27% VSS | before 2f0e9bf, 82.98 mW; 0.406% (4.87 mV) | M1; E12; RT7 round 5 (b661a9d configuration) |
-| Sign-off | SIGNOFF PASS | not signed off on the RTL of 2f0e9bf; before it, SIGNOFF PASS by `make signoff` from a clean checkout (M1, 30 checks, the record check included) and on E12 | not signed off on the RTL of 2f0e9bf; before it, RT7's round 5 passed every design check (30) and ended SIGNOFF FAIL on the record check alone, as `runs/signoff.csv` had no eco row then | M1; E12; RT7 round 5 |
+| Routing | no overflow, no DRC | 0 router violations; sign-off DRC (3 of 3), LVS, antenna and routing pass | before 2f0e9bf, 0 router violations after each round; sign-off DRC, LVS, antenna and routing pass on round 5 | M2 sign-off; RT7 |
+| Power, static IR drop | IR 5% (sign-off), 2.5% per rail (specification) | 81.10 mW; 0.341% (4.09 mV) | before 2f0e9bf, 82.98 mW; 0.406% (4.87 mV) | M2 sign-off; RT7 round 5 (b661a9d configuration) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed, the record written) | not signed off on the RTL of 2f0e9bf; before it, RT7's round 5 passed every design check (30) and ended SIGNOFF FAIL on the record check alone, as `runs/signoff.csv` had no eco row then | M2 sign-off; RT7 round 5 |
 
 ## Status
 
-The present RTL, commit 2f0e9bf, passes sign-off's function checks (lock,
-design, bench 16 of 16, coverage, mutants) and the forced reset split
-simulation (`make split-sim`, 96 of 96 checks), which fails 20 of its 96
-checks on the RTL before the mend. Neither stepping of the present RTL is
-signed off. Run M2, `make signoff` in a clean clone of 2f0e9bf with an
-empty build folder, started at 11:07 on 27 December (`runs/make-m2.rst`).
-Its floorplan follows the synthesized area, so the core is 1.44 um
-narrower than before and the macros lie 0.48 to 0.96 um further west.
-Its placement and route ended further from closure than run R8's (global
-route -1.589 ns against -1.168 ns, ECO data stage -1.354 ns on its
-extraction), with the logarithm lookups of lane 0 as the worst paths. From
-commit 46ed82a the base's last passes buffer the weak stages of those paths
-as the ECO rounds do, and from commit fa3b359 there are three passes. M2's
-final database after them reads -0.111 ns at 8.695 ns on one endpoint
-(`ln_trials[11]` of lane 0 and scale 2), hold +0.052 ns, and -0.473 ns at
-8.333 ns: the base of the present RTL misses 115 MHz by 0.111 ns. Its target
-check, scan and reset gate-level runs and disturbed-count cases pass; its
-sign-off run and ECO rounds had no result when the session stopped them.
+The present RTL, commit 2f0e9bf, passes sign-off's function checks and the
+forced reset split simulation (`make split-sim`, 96 of 96 checks), which
+fails 20 of its 96 checks on the RTL before the mend.
 
-Before the mend the base passed sign-off from a clean checkout. Run M1
-built it with the scripts of commit 691c2d4 and ended `SIGNOFF PASS
-chowan_dnr-base: 30 passed` at 23:43 on 26 December, and its release run
-passed too (`runs/make-m1.rst`). Trial E12, built in steps across commits,
-had passed before (`runs/signoff-e12.rst`). Trial RT7's five ECO rounds on a
-copy of E12's final database reached +0.245 ns at 8.333 ns with 601
-instances disturbed (0.956%), and a full sign-off run on round 5 passed
-every design check and ended SIGNOFF FAIL on the record check alone
-(`runs/rounds-e12.rst`). Run M1's own rounds missed setup on their
-extractions under each of three rule sets (M1c, commit 2400d9d: -0.125,
--0.091 and -0.143 ns in rounds 1 to 3), and its build folder was lost with
-the machine before rounds 4 and 5 ran.
+Its base is signed off at 115 MHz. Run M2 built it with `make` from an
+empty build folder, through the three last passes of commit fa3b359 and
+the closing stages of commits ed111e0 and 62b774a (`runs/make-m2.rst`).
+Sign-off's run on the third pass's database had found setup -0.111 ns on
+one lookup endpoint, shift-mode hold and removal misses at the AHB inputs
+(-0.201 ns at fast), port skew 0.561 ns, clock slew 222.98 ps, two
+capacitance misses and an unlisted crossing to the new `u_ahb.slave_ready`.
+The closing pass (`flow/eco_close.tcl`) repairs far clock sinks again,
+delays the leaves of early port registers, resizes drivers over their
+capacitance limit on the extraction, puts a delay cell at the clock pin of
+a register still short of setup, and sizes and repairs hold; the shift
+stage (`flow/eco_shift.tcl`) repairs hold with the shift constraints
+alone. The crossing is listed. Sign-off's full run on the result, with
+`--record`, ends `SIGNOFF PASS chowan_dnr-base: 29 passed` (18:20 to 18:57
+on 27 December, `runs/signoff-m2.rst`). Its target check, scan and reset
+gate-level runs and views pass or build (`make check-targets`, `make
+gate-sims`, `make views`).
 
-The RTL was frozen at commit aa36270 and changed once since, in 2f0e9bf.
-After the detailed route, the base's ECO runs in four stages, each on the
+The ECO stepping of the present RTL is not built yet. On M2's base at
+8.333 ns the final database reads -0.287 ns with 67 endpoints. Its first
+rounds (commit 9079181) read -0.264 ns after round 1 and -0.835 ns after
+round 2, whose buffering had strung 29 single-fanout rebuffer cells on the
+lookup paths. From commit 580cae8 a round takes such chains out (a probe on
+round 2's database: -0.270 ns before the route). The rounds run again from
+round 1 under that commit.
+
+Before the mend both steppings had been through sign-off: run M1 built the
+base from a clean checkout with the scripts of commit 691c2d4 and ended
+`SIGNOFF PASS chowan_dnr-base: 30 passed` (`runs/make-m1.rst`), and trial
+RT7's five ECO rounds on trial E12's base reached +0.245 ns at 8.333 ns with
+0.956% of the instances disturbed and passed every design check
+(`runs/rounds-e12.rst`).
+
+After the detailed route, the base's ECO runs in stages, each on the
 extraction of the database before it: clock repairs, electrical, setup and
-hold repairs, and three last passes that resize cells for setup and repair
-hold. The ECO stepping is made by five timing ECO rounds at 8.333 ns on the
-base's final database (`make eco-rounds`). Each places a buffer beside the
-weak drivers of long wires on the worst paths, sizes, buffers and splits
-loads, repairs hold, routes its changed nets, and is timed on its
-extraction in both modes. They keep the base's clock tree, pins, outline
-and logic. `doc/closure.rst` gives the closure by class and the ECO
-rounds, and `signoff/pending` lists what sign-off or the project's own
-checks still find open. The rounds' scripts are not tied to one layout, so
-M2 runs them on its own base as they stand; no script or patch that only
-the earlier layout needed remains in the tree.
+hold repairs, three last passes that resize cells for setup, buffer weak
+stages and repair hold, the closing pass and the shift stage. The ECO
+stepping is made by five timing ECO rounds at 8.333 ns on the base's final
+database (`make eco-rounds`). Each places a buffer beside the weak drivers
+of long wires on the worst paths, sizes, buffers and splits loads, takes
+out rebuffer chains, repairs hold, routes its changed nets, and is timed on
+its extraction in both modes. They keep the base's clock tree, pins,
+outline and logic. `doc/closure.rst` gives the closure by class and the
+ECO rounds, and `signoff/pending` lists what sign-off or the project's own
+checks still find open.
 
 CI passed on a clean clone of 125d277 in 8 min 56 s (`bash .ci/run`,
-`ci: 6 passed, 0 failed`, the reset split simulation among them), beside
-run M2's sign-off and ECO rounds; the figures above come from that commit's
-records, and later commits change records only.
+`ci: 6 passed, 0 failed`); the base's figures above come from commit
+62b774a's layout.
 
 ## Layout of the repository
 
@@ -125,7 +126,7 @@ kit in `$PDK_ROOT` with the OpenROAD flow platform files and utilities in
 | `bash .ci/run` | The test command: `make ci` after installing what it needs |
 | `make ci` | Lock, design, bench, coverage and mutants in one sign-off run, scale check, reset split simulation, flow to global placement, target check and early sign-off on it |
 | `make place` | Flow through detailed placement, with timing at 8.695 and 8.333 ns |
-| `make cts`, `groute`, `droute`, `eco`, `final`, `gds` | Flow through each later stage; `eco` is the ECO's clock stage and its data stage, each on the extraction of the route before it, and `final` runs the three last repair passes, each on the extraction of the route before it, before the final database, and reports setup at 8.333 ns |
+| `make cts`, `groute`, `droute`, `eco`, `final`, `gds` | Flow through each later stage; `eco` is the ECO's clock stage and its data stage, each on the extraction of the route before it, and `final` runs the three last repair passes, the closing pass and the shift stage, each on the extraction of the route before it, before the final database, and reports setup at 8.333 ns |
 | `make eco-rounds` | The timing ECO rounds at 8.333 ns on the final database, each timed on its extraction in both modes, with the count of disturbed instances |
 | `make eco-disturbed` | Instances that the ECO rounds added, resized, moved or removed, against the 4% limit |
 | `make eco-disturbed-cases` | The count on two copies of the base: at the limit it must pass, one cell over it must fail |
@@ -146,43 +147,49 @@ script across a hierarchy is needed.
 
 ## Open items
 
-- Layout of the present RTL: run M2 builds both steppings of commit
-  2f0e9bf, their views, target check, gate-level runs, disturbed-instance
-  count and a full sign-off run of each variant, and then `signoff run
-  --release` and release 1.0 follow. Until then neither stepping of the
-  present RTL is signed off, and the layout figures above come from the RTL
-  before 2f0e9bf. M2's base reads -0.111 ns at 8.695 ns after three last
-  passes (-1.354, -0.396, -0.197 and -0.111 ns from the ECO data stage on),
-  one endpoint, `ln_trials[11]` of lane 0 and scale 2 (finding C2). Its worst
-  path has no weak stage left: 2.1 ns of it is the fanout tree of the
-  lookup select and 2.3 ns the adder behind the lookup. Each pass's route
-  took back 0.04 to 0.42 ns of its estimate.
-- ECO rounds: on M1's base, the rounds under the rules of commit 2400d9d
-  (run M1c) read -0.125, -0.091 and -0.143 ns on the extractions of rounds
-  1 to 3, all on the logarithm lookups of lane 0, with 0.786% disturbed.
-  The route took back 0.34 to 0.40 ns of each round's estimate in rounds 2
-  and 3, so five rounds may not close 120 MHz on M2's base either. Earlier
-  rule sets lost up to 1.4 ns at one driver whose buffers the legalizer
-  placed 53 to 60 um away (`runs/make-m1.rst`).
+- ECO stepping of the present RTL: the five rounds on M2's base, its
+  views, gate-level runs, disturbed-instance count and full sign-off run
+  (the eco variant) have not ended; then `make signoff` from a clean
+  checkout, `signoff run --release` on each variant and release 1.0 follow.
+  On M1's base (RTL before 2f0e9bf) the rounds under the rules of commit
+  2400d9d (run M1c) read -0.125, -0.091 and -0.143 ns on the extractions of
+  rounds 1 to 3, all on the logarithm lookups of lane 0; the route took
+  back 0.34 to 0.40 ns of each round's estimate, so five rounds may not
+  close 120 MHz on M2's base either.
+- The base's sign-off PASS comes from a build folder whose stages up to the
+  third last pass were made at commit fa3b359 and then copied into a
+  second clone of 62b774a, which made the closing stages and the final
+  database. The scripts of the earlier stages are the same at both commits,
+  and make in the second clone found their content signatures unchanged
+  and did not run them again. A `make signoff` from one clean checkout of a
+  single commit with an empty build folder has not been run on the present
+  RTL.
 - The disturbed-instance count stays in `signoff/pending` until a
   make-built ECO stepping is counted (RT7: 0.956%).
-- Thin margins: clock slew 145.98 ps against 150 on the signed-off base
-  (M1); shift hold +0.006 ns at fast on E12 and on RT7's round 5 (M1's
-  base: +0.043 ns).
-- Macro clock lead: 14 of E12's 24 SRAM clock pins lie outside the 0.4 to
-  0.6 ns lead that the design review asked for (0.181 to 0.757 ns at slow,
+- Thin margins on M2's base: setup +0.075 ns, hold +0.030 ns at fast in
+  both modes.
+- Macro clock lead: 12 of M2's 24 SRAM clock pins lie outside the 0.4 to
+  0.6 ns lead that the design review asked for (0.422 to 0.859 ns at slow,
   `make clock-report`); sign-off's clock group passes and the SRAM paths
   meet setup and hold, but the lead is not held after the route.
-- Hops between clocks (scan inputs and synchronizer stages) are found by
-  structure and given delay cells; the base's flow does not time the shift
-  mode itself. The rounds report shift-mode hold after each route
-  (`reports/roundN_shift.txt`) but do not repair it; RT7's round 5 leaves
-  +0.006 ns at fast.
+- Shift mode: the base's shift stage repairs hold with the shift
+  constraints, because the test clock tap that the clock stage chose lies
+  1.1 mm from the fabric multiplexer and the fabric registers arrive about
+  0.19 ns after the core mean in shift mode; the tap itself was not moved.
+  The ECO rounds report shift-mode hold after each route
+  (`reports/roundN_shift.txt`) but do not repair it.
+- `repair_design` estimates the nets that it looks at: on a routed
+  database with no slew or capacitance miss it moved the estimate of setup
+  by 0.26 to 0.35 ns (M2's base; round 1 of the rounds of ed111e0). The
+  rounds leave it out where the extraction shows no such miss; the base's
+  last passes still run it.
 - The detailed router writes short non-orthogonal segments to off-grid SRAM
   and block pins and refuses them when it reads them back (DRT-1010), so
   every route on a routed database routes those nets again.
 - One mutant survives: `u_seq.seq_valid` without reset. It cannot be shown at
   the ports, because the clock clears the flop during any core reset of the
   specified minimum length (mutant runs on 303c447 and 2f0e9bf).
-- The RTL comparison leaves 104 of 17,795 compare points (window-test `llr`
-  registers) on 20,000 random cycles rather than a proof (sign-off on R5).
+- The RTL comparison leaves 103 of 17,731 compare points (window-test `llr`
+  registers) on 20,000 random cycles rather than a proof (sign-off on M2's
+  base).
+- Sign-off's DRC on M2's base notes that density was not checked.
