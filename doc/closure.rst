@@ -19,8 +19,8 @@ M2, ``runs/make-m2.rst``). Section 1 gives the base of the present RTL,
 which passes sign-off at 115 MHz (``runs/signoff-m2.rst``). The earlier
 runs in sections 2 and 3 laid out the RTL before 2f0e9bf: on it the base
 passed sign-off from a clean checkout (run M1), and the ECO stepping's
-trial RT7 passed every design check. No ECO stepping of the present RTL has
-been built to its end.
+trial RT7 passed every design check. The ECO stepping of the present RTL
+(section 3, last part) misses 120 MHz by 0.217 ns after five rounds.
 
 1. Base of the present RTL (run M2)
 ===================================
@@ -225,4 +225,39 @@ rounds were started a third time under those rules (M1c): round 1 reads
 the logarithm lookups) on their extractions, with 0.786% of the
 instances disturbed; rounds 4 and 5 had not ended when this note was
 written.
+
+Run M2's rounds on the base of the present RTL
+----------------------------------------------
+
+The rounds ran on M2's signed-off base (-0.287 ns at 8.333 ns, 67
+endpoints) with two changes, both made on what M2 showed. Commit 9079181
+leaves ``repair_design`` out where the extraction has no slew or
+capacitance miss: on the closed base it changed one cell and moved the
+round's timing from -0.284 to -0.634 ns, because the nets that it looked at
+then time on the placement estimate while their routes stay. Commit
+580cae8 takes out the rebuffer chains that a buffering chunk strings and
+ends the buffering there: round 2 of the first start had strung 29
+single-fanout ``buf_1`` cells and read -0.835 ns on its extraction against
+-0.201 ns on its estimate (``runs/make-m2.rst``, section 11).
+
+=============================== =========== =========== =========== =========== =========== ===========
+Figure, slow corner, 8.333 ns   M2 base     Round 1     Round 2     Round 3     Round 4     Round 5
+=============================== =========== =========== =========== =========== =========== ===========
+Setup WNS                       -0.287 ns   -0.264 ns   -0.231 ns   -0.254 ns   -0.216 ns   -0.217 ns
+Setup TNS, endpoints            -5.90, 67   -2.70, 23   -0.67, 7    -0.58, 3    -0.27, 3    -0.36, 3
+Hold WNS, slow / fast           .129/.030   .113/.025   .129/.030   .129/.061   .128/.062   .128/.060
+Shift hold WNS, fast            --          +0.025      +0.030      +0.061      +0.062      +0.060
+Chain cells taken out           --          --          12          18          14          18
+Disturbed, running total        0           300         444         505         528         541
+                                            (0.470%)    (0.695%)    (0.791%)    (0.827%)    (0.847%)
+=============================== =========== =========== =========== =========== =========== ===========
+
+What limited the last round: the worst endpoints are the logarithm lookups
+of lane 0 (finding C2). Sizing had nothing left to give (under 0.01 ns of
+WNS a chunk from round 2 on), each buffering chunk from round 2 on strung
+a chain that was taken out again, and on the worst paths the launch clock
+arrives up to 0.46 ns after the capture clock, which the frozen clock tree
+keeps. The routes took back only 0.02 to 0.05 ns of each estimate. The ECO
+stepping therefore misses 120 MHz by 0.217 ns on three endpoints, with
+0.847% of the base's instances disturbed.
 

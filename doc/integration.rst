@@ -209,26 +209,21 @@ since arcs differ. The functional SDC of the ECO stepping sets
 ``clk_core`` to 8.333 ns; the shift SDC is the same for both.
 
 ================================ ======================== ========================
-Figure                           Base (M2, 8.695 ns)      ECO (RT7 r5, 8.333 ns)
+Figure                           Base (M2, 8.695 ns)      ECO (M2 r5, 8.333 ns)
 ================================ ======================== ========================
-Setup slack, slow                +0.075 ns                +0.245 ns
-Hold slack, func, fast           +0.030 ns                +0.051 ns
-Hold slack, shift, fast          +0.030 ns                +0.006 ns
-Power (sign-off workload)        81.10 mW                 82.98 mW
-Static IR drop (sign-off)        0.341% (4.09 mV)         0.406% (4.87 mV)
-Instances disturbed              --                       601 of 62,854 (0.956%)
+Setup slack, slow                +0.075 ns                -0.217 ns (3 endpoints)
+Hold slack, func, fast           +0.030 ns                +0.060 ns
+Hold slack, shift, fast          +0.030 ns                +0.060 ns
+Power (sign-off workload)        81.10 mW                 84.81 mW
+Static IR drop (sign-off)        0.341% (4.09 mV)         0.355% (4.26 mV)
+Instances disturbed              --                       541 of 63,882 (0.847%)
 ================================ ======================== ========================
 
-The base's figures come from run M2's full sign-off run (``runs/signoff-m2.rst``,
-``SIGNOFF PASS``), on the RTL of commit 2f0e9bf laid out by ``make`` with the
-scripts of commit 62b774a; ``make views`` built its views from that final
-database.
-
-The ECO figures come from trial RT7 (``runs/rounds-e12.rst``), a layout of
-the RTL before commit 2f0e9bf (design review table, row A1): five rounds on
-a copy of trial E12's final database, at commits ecc8cb5 (round 1), 7dcdaea
-(rounds 2 and 3), e3bb6ed (round 4) and 51daa6a (round 5), and sign-off's
-full run on round 5's final database with the power workload at 8.333 ns
-(commit b661a9d's configuration). No ECO stepping of the present RTL has
-been built to its end, so the ECO stepping's views of the present RTL do
-not exist yet.
+Both columns come from run M2's full sign-off runs (``runs/signoff-m2.rst``)
+on the RTL of commit 2f0e9bf: the base laid out by ``make`` with the
+scripts of commit 62b774a (``SIGNOFF PASS``), and the ECO stepping made by
+five rounds of commit 580cae8 on that base (``SIGNOFF OPEN``: setup misses
+120 MHz by 0.217 ns, every other check passes). ``make views`` and ``make
+eco-views`` built both steppings' views from those final databases. The
+ECO stepping's miss lies on register-to-register paths inside the block,
+which its timing models do not carry, so the models alone do not show it.

@@ -110,6 +110,10 @@ M2    ed111e0   final            0.078      0          0.031  --         0     s
 M2    ed111e0   sign-off         0.0775     0          0.0307 --         0     see record    ``make-m2.rst``
 M2    62b774a   final            0.075      0          0.030  --         0     973,104 cells ``make-m2.rst``
 M2    62b774a   sign-off         0.0749     0          0.0298 --         0     973,104 cells ``signoff-m2.rst``
+M2    9079181   ECO round 2      -0.835     -3.433     0.022  --         0     see record    ``make-m2.rst``
+M2    580cae8   ECO round 1      -0.264     -2.704     0.025  --         0     see record    ``make-m2.rst``
+M2    580cae8   ECO round 5      -0.217     -0.359     0.060  --         0     see record    ``make-m2.rst``
+M2    580cae8   ECO sign-off     -0.2173    -0.359     0.0604 --         0     978,649 cells ``signoff-m2.rst``
 ===== ========= ================ ========== ========== ====== ========== ===== ============= ======================
 
 Continuous integration on a clean clone (``bash .ci/run`` with an empty home

@@ -74,6 +74,16 @@ When (December 2026)         What
 27th, 18:18                  final database written (+0.075 ns); the
                              sign-off run that make started was stopped,
                              and a run with ``--record`` started by hand
+27th, 18:57                  that run ends ``SIGNOFF PASS chowan_dnr-base:
+                             29 passed``; the ECO rounds of 9079181 had
+                             started beside it at 18:21
+27th, 18:59                  round 2 reads -0.835 ns (a rebuffer chain);
+                             the rounds were stopped during round 3
+27th, 19:07 to 20:29         the rounds again from round 1 under commit
+                             580cae8 (ECO final database 20:25), then its
+                             views, gate-level runs and disturbed count
+27th, 20:35                  the ECO variant's sign-off run with
+                             ``--record`` started (section 12)
 ============================ ================================================
 
 2. Synthesis and floorplan
@@ -468,3 +478,78 @@ Third pass (fa3b359)            -0.111 ns    shift -0.201 0.561 ns     222.98 ps
 First closing pass (ed111e0)    +0.0775 ns   +0.0307 ns   0.577 ns     130.93 ps
 Second closing pass (62b774a)   +0.0749 ns   +0.0298 ns   0.353 ns     131.09 ps
 =============================== ============ ============ ============ ============
+
+11. ECO rounds on the signed-off base
+=====================================
+
+The five rounds ran in the second clone on its final database at 8.333 ns
+(-0.287 ns, 67 endpoints, on the base's extraction). The first start
+(commit 9079181, which leaves ``repair_design`` out where the extraction
+has no slew or capacitance miss) read -0.264 ns after round 1 and -0.835 ns
+after round 2: round 2's buffering had strung 29 single-fanout rebuffer
+``sg13g2_buf_1`` cells, 23 of them behind the select tree of
+``g_lane[0].u_ttest.e6_length[2]``, while its estimate read -0.201 ns. It
+was stopped in round 3. A probe that took those 29 cells out of round 2's
+database read -0.270 ns on the estimate, and commit 580cae8 makes the
+take-out a step of each buffering chunk, after which the buffering
+sequence ends (``eco/chains.tcl``). The rounds then ran again from round 1
+(``make -j3 -k eco-rounds eco-disturbed-cases eco-views eco-gate-sims``,
+19:07 to 20:29). Each figure is at the slow corner on the round's
+extraction (``reports/roundN_timing.txt``, ``roundN_shift.txt``,
+``roundN_summary.txt``); the counts are running totals:
+
+=============================== ========== ========== ========== ========== ==========
+Figure, 8.333 ns                Round 1    Round 2    Round 3    Round 4    Round 5
+=============================== ========== ========== ========== ========== ==========
+Setup WNS                       -0.264 ns  -0.231 ns  -0.254 ns  -0.216 ns  -0.217 ns
+Setup TNS                       -2.704 ns  -0.666 ns  -0.577 ns  -0.271 ns  -0.359 ns
+Endpoints below 0               23         7          3          3          3
+Estimate before the route       -0.239 ns  -0.210 ns  -0.207 ns  -0.207 ns  -0.212 ns
+Hold WNS, func, slow / fast     .113/.025  .129/.030  .129/.061  .128/.062  .128/.060
+Hold WNS, shift, fast           +0.025 ns  +0.030 ns  +0.061 ns  +0.062 ns  +0.060 ns
+Chain cells taken out           --         12         18         14         18
+Resized                         247        290        317        323        331
+Buffers added                   53         146        177        192        196
+Clones and other cells added    0          8          11         13         14
+Disturbed                       300        444        505        528        541
+                                (0.470%)   (0.695%)   (0.791%)   (0.827%)   (0.847%)
+=============================== ========== ========== ========== ========== ==========
+
+Round 1 sizes and buffers weak stages only and starts from the extraction
+(``repair_design`` left out: no slew or capacitance miss). From round 2 on,
+each round's first buffering chunk strung a new chain, which the round took
+out, so the buffering gained little after round 2; sizing gained under 0.1
+ns of TNS a round from round 3 on. Each route took back 0.02 to 0.05 ns of
+its estimate. The worst paths are the logarithm lookups of lane 0 (finding
+C2). On round 2's worst path (``hits_fraction[3]`` to ``ln_hits[10]`` of
+scale 0) the launch clock arrives at 3.99 ns and the capture clock at 3.53
+ns, 0.46 ns against the path less 0.31 ns of pessimism removed; the clock
+tree is frozen for the clock raise, so the rounds cannot move it.
+
+``make eco-disturbed`` on the ECO final database counts 541 of 63,882
+instances (210 added, 331 resized, 0 moved; 0.847%, PASS against 4%). The
+scan and reset gate-level runs pass on the ECO netlist, and ``make
+eco-views`` built its views. The ECO stepping misses 120 MHz by 0.217 ns
+after the five rounds; the miss stands in ``signoff/pending``
+(``chowan_dnr-eco:slack:setup/func/slow_1p08V_125C``) with its figure, and
+the ``eco_disturbed_percent`` row is gone.
+
+12. The ECO variant's sign-off run
+==================================
+
+``signoff run signoff/chowan_dnr.toml -D flow=build/flow -D eco=build/eco
+-D variant=eco --record -j 6 --out build/signoff-run/eco-rec`` in the
+second clone, with the pending list of this record (20:35 to 21:17):
+``SIGNOFF OPEN chowan_dnr-eco (not signed off): 29 passed; open: slack``.
+
+- slack: setup -0.2173 ns at slow (``e6_length[2]`` to ``ln_trials[11]`` of
+  lane 0, scale 2; 3 of 11,857 endpoints, -0.359 ns in all), under its
+  pending row; hold +0.0604 ns at fast in both modes; the other 41 items
+  pass.
+- frozen 4 of 4: 0 changes of logic, pins, outline and clock tree against
+  the base's final database; equivalence 6 of 6 with the synthesized
+  netlist.
+- clocks 13 of 13 (port skew 0.355 ns at slow, clock slew 127.95 ps),
+  electrical 19 of 19, DRC 3 of 3, LVS 11 of 11, antenna, routing, bench 16
+  of 16, gatesim 24 of 24, power 84.81 mW, IR drop 0.355% (4.26 mV).
+- record: the 18 eco figures written to ``runs/signoff.csv``.

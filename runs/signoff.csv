@@ -17,21 +17,21 @@ chowan_dnr-base,setup_slack_ns,0.074865
 chowan_dnr-base,synth_cells,83718
 chowan_dnr-base,timed_endpoints,24547
 chowan_dnr-base,wire_length_um,6.06608e+06
-chowan_dnr-eco,bench_cycles,20622
+chowan_dnr-eco,bench_cycles,20617
 chowan_dnr-eco,bench_latency_cycles,52
 chowan_dnr-eco,bench_pixels_per_cycle,2
-chowan_dnr-eco,bench_power_end_ns,178499
-chowan_dnr-eco,bench_power_start_ns,36485.1
-chowan_dnr-eco,cell_area_um2,956541
-chowan_dnr-eco,core_area_um2,3.80532e+06
-chowan_dnr-eco,die_area_um2,3.89615e+06
-chowan_dnr-eco,excepted_endpoints,2438
+chowan_dnr-eco,bench_power_end_ns,178517
+chowan_dnr-eco,bench_power_start_ns,36502.5
+chowan_dnr-eco,cell_area_um2,978649
+chowan_dnr-eco,core_area_um2,3.80334e+06
+chowan_dnr-eco,die_area_um2,3.89413e+06
+chowan_dnr-eco,excepted_endpoints,2432
 chowan_dnr-eco,exceptions,12
-chowan_dnr-eco,hold_slack_ns,0.006097
+chowan_dnr-eco,hold_slack_ns,0.060418
 chowan_dnr-eco,max_delays_ns,8.333
 chowan_dnr-eco,period_ns,8.333
-chowan_dnr-eco,power_mw,82.9811
-chowan_dnr-eco,setup_slack_ns,0.24477
-chowan_dnr-eco,synth_cells,83775
-chowan_dnr-eco,timed_endpoints,24535
-chowan_dnr-eco,wire_length_um,5.89201e+06
+chowan_dnr-eco,power_mw,84.8068
+chowan_dnr-eco,setup_slack_ns,-0.217287
+chowan_dnr-eco,synth_cells,83718
+chowan_dnr-eco,timed_endpoints,24547
+chowan_dnr-eco,wire_length_um,6.07934e+06

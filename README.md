@@ -16,29 +16,29 @@ Commit 2f0e9bf mends the AHB slave's handling of the core reset
 (`doc/design_review.rst`, row A1), and run M2 lays both steppings out again
 from it (`runs/make-m2.rst`). The base of the present RTL is signed off at
 115 MHz: sign-off's full run on M2's base ends `SIGNOFF PASS
-chowan_dnr-base: 29 passed` (`runs/signoff-m2.rst`). No ECO stepping of
-the present RTL has been built to its end yet, so the ECO column still
-gives trial RT7, five ECO rounds on trial E12's base, a layout of the RTL
-before 2f0e9bf. Each figure names its run and commit; the runs are listed
-in `runs/index.rst`.
+chowan_dnr-base: 29 passed` (`runs/signoff-m2.rst`). Its ECO stepping,
+five timing ECO rounds on that base, misses 120 MHz by 0.217 ns on three
+endpoints and passes every other check: sign-off ends `SIGNOFF OPEN
+chowan_dnr-eco: 29 passed; open: slack`. Each figure names its run and
+commit; the runs are listed in `runs/index.rst`.
 
 | Target | Required | Base, 115 MHz | ECO, 120 MHz | Run |
 |---|---|---|---|---|
-| Throughput | 2 pixels per cycle | 2.0 (sign-off bench 16 of 16, gatesim 24 of 24 on M2's netlist) | before 2f0e9bf, 2 on RT7's round-5 netlist (sign-off gatesim 24 of 24) | M2 sign-off (62b774a); RT7 round 5 |
-| Latency | 52 cycles | 52 | before 2f0e9bf, 52 on RT7's round-5 netlist | as above |
+| Throughput | 2 pixels per cycle | 2.0 (sign-off bench 16 of 16, gatesim 24 of 24) | 2.0 (bench 16 of 16, gatesim 24 of 24) | M2 sign-off, base (62b774a) and ECO (580cae8) |
+| Latency | 52 cycles | 52 | 52 | as above |
 | Coverage | 90% of lines and branches | 99.34% lines, 98.05% branches | same RTL | M2 sign-off |
 | Mutants | 85% all, 70% control | 100%, 95%; one survivor, listed below | same RTL | M2 sign-off |
 | Size | about 32,000 cells (estimate) | 45,360 logic cells at NSCALES 2, the smallest scale count; the estimate is corrected to about 45,000, not a miss | same netlist | M2 sign-off; S1 |
-| Core clock | 8.695 ns base, 8.333 ns ECO | met: setup +0.0749 ns at slow | before 2f0e9bf met: +0.245 ns at slow on round 5's extraction | M2 sign-off (62b774a); RT7 round 5 (51daa6a) |
-| Hold | 0 ns at every corner | met: +0.0298 ns at fast in func and in shift | before 2f0e9bf met: func +0.051 ns, shift +0.006 ns at fast | M2 sign-off; RT7 round 5 |
-| Instances disturbed | at most 4% of the base's | -- | before 2f0e9bf, 601 of 62,854 (0.956%) after RT7's round 5; on M2's base the count passes at 2,555 and fails at 2,556 (`make eco-disturbed-cases`) | RT7; M2 |
-| Frozen clock tree, pins, outline, logic | kept by the rounds | -- | before 2f0e9bf, sign-off's frozen check (4 of 4) and equivalence (6 of 6) pass on RT7's rounds 2 to 5 | RT7 |
-| Clocks | port skew 0.5 ns, clock slew 150 ps | port skew 0.353 ns at slow, clock slew 131.09 ps at typical | before 2f0e9bf, met | M2 sign-off; RT7 |
+| Core clock | 8.695 ns base, 8.333 ns ECO | met: setup +0.0749 ns at slow | **missed**: setup -0.217 ns at slow, 3 endpoints (listed in `signoff/pending`) | M2 sign-off |
+| Hold | 0 ns at every corner | met: +0.0298 ns at fast in func and in shift | met: +0.0604 ns at fast in func and in shift | M2 sign-off |
+| Instances disturbed | at most 4% of the base's | -- | 541 of 63,882 (0.847%, `make eco-disturbed` PASS); the count passes at 2,555 and fails at 2,556 (`make eco-disturbed-cases`) | M2 (580cae8) |
+| Frozen clock tree, pins, outline, logic | kept by the rounds | -- | kept: sign-off's frozen check 4 of 4 (0 changes), equivalence 6 of 6 | M2 ECO sign-off |
+| Clocks | port skew 0.5 ns, clock slew 150 ps | port skew 0.353 ns at slow, clock slew 131.09 ps at typical | 0.355 ns, 127.95 ps | M2 sign-off |
 | Macro clock lead | 0.4 to 0.6 ns | 0.422 to 0.859 ns at slow, 12 of 24 pins outside | clock tree kept | M2 (`make clock-report`) |
 | Outline | about 2:1, 53% start | 2,756.64 x 1,379.70 um core, 53.00% | kept | M2's floorplan (2f0e9bf) |
-| Routing | no overflow, no DRC | 0 router violations; sign-off DRC (3 of 3), LVS, antenna and routing pass | before 2f0e9bf, 0 router violations after each round; sign-off DRC, LVS, antenna and routing pass on round 5 | M2 sign-off; RT7 |
-| Power, static IR drop | IR 5% (sign-off), 2.5% per rail (specification) | 81.10 mW; 0.341% (4.09 mV) | before 2f0e9bf, 82.98 mW; 0.406% (4.87 mV) | M2 sign-off; RT7 round 5 (b661a9d configuration) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed, the record written) | not signed off on the RTL of 2f0e9bf; before it, RT7's round 5 passed every design check (30) and ended SIGNOFF FAIL on the record check alone, as `runs/signoff.csv` had no eco row then | M2 sign-off; RT7 round 5 |
+| Routing | no overflow, no DRC | 0 router violations; sign-off DRC (3 of 3), LVS, antenna and routing pass | 0 router violations after each round; DRC, LVS, antenna and routing pass | M2 sign-off |
+| Power, static IR drop | IR 5% (sign-off), 2.5% per rail (specification) | 81.10 mW; 0.341% (4.09 mV) | 84.81 mW; 0.355% (4.26 mV) | M2 sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF OPEN (29 passed; slack open) | M2 sign-off |
 
 ## Status
 
@@ -46,9 +46,11 @@ The present RTL, commit 2f0e9bf, passes sign-off's function checks and the
 forced reset split simulation (`make split-sim`, 96 of 96 checks), which
 fails 20 of its 96 checks on the RTL before the mend.
 
-Its base is signed off at 115 MHz. Run M2 built it with `make` from an
-empty build folder, through the three last passes of commit fa3b359 and
-the closing stages of commits ed111e0 and 62b774a (`runs/make-m2.rst`).
+Its base is signed off at 115 MHz. Run M2 built it with `make`, started
+from an empty build folder at commit 2f0e9bf and carried on in that folder
+through the three last passes of commit fa3b359; the closing stages of
+commits ed111e0 and 62b774a ran on a copy of it in a second clone
+(`runs/make-m2.rst`).
 Sign-off's run on the third pass's database had found setup -0.111 ns on
 one lookup endpoint, shift-mode hold and removal misses at the AHB inputs
 (-0.201 ns at fast), port skew 0.561 ns, clock slew 222.98 ps, two
@@ -64,13 +66,17 @@ on 27 December, `runs/signoff-m2.rst`). Its target check, scan and reset
 gate-level runs and views pass or build (`make check-targets`, `make
 gate-sims`, `make views`).
 
-The ECO stepping of the present RTL is not built yet. On M2's base at
-8.333 ns the final database reads -0.287 ns with 67 endpoints. Its first
-rounds (commit 9079181) read -0.264 ns after round 1 and -0.835 ns after
-round 2, whose buffering had strung 29 single-fanout rebuffer cells on the
-lookup paths. From commit 580cae8 a round takes such chains out (a probe on
-round 2's database: -0.270 ns before the route). The rounds run again from
-round 1 under that commit.
+The ECO stepping of the present RTL is built but not signed off. On M2's
+base at 8.333 ns the final database reads -0.287 ns with 67 endpoints. A
+first start of the rounds (commit 9079181) read -0.835 ns after round 2,
+whose buffering had strung 29 single-fanout rebuffer cells on the lookup
+paths; from commit 580cae8 a round takes such chains out. Under it the five
+rounds read -0.264, -0.231, -0.254, -0.216 and -0.217 ns on their
+extractions, with 541 instances disturbed (0.847%), and sign-off's run on
+round 5's stepping ends `SIGNOFF OPEN chowan_dnr-eco: 29 passed; open:
+slack` (setup -0.2173 ns; frozen 4 of 4, equivalence, DRC and LVS pass;
+`runs/make-m2.rst`, sections 11 and 12). Its scan and reset gate-level runs
+pass and its views build.
 
 Before the mend both steppings had been through sign-off: run M1 built the
 base from a clean checkout with the scripts of commit 691c2d4 and ended
@@ -92,9 +98,10 @@ outline and logic. `doc/closure.rst` gives the closure by class and the
 ECO rounds, and `signoff/pending` lists what sign-off or the project's own
 checks still find open.
 
-CI passed on a clean clone of 125d277 in 8 min 56 s (`bash .ci/run`,
-`ci: 6 passed, 0 failed`); the base's figures above come from commit
-62b774a's layout.
+CI passed on a clean clone of 7ddbc37 in 5 min 40 s (`bash .ci/run`,
+`ci: 6 passed, 0 failed`). The base's figures above come from commit
+62b774a's layout and the ECO stepping's from the rounds of commit 580cae8;
+later commits change records and documents only.
 
 ## Layout of the repository
 
@@ -147,15 +154,18 @@ script across a hierarchy is needed.
 
 ## Open items
 
-- ECO stepping of the present RTL: the five rounds on M2's base, its
-  views, gate-level runs, disturbed-instance count and full sign-off run
-  (the eco variant) have not ended; then `make signoff` from a clean
-  checkout, `signoff run --release` on each variant and release 1.0 follow.
-  On M1's base (RTL before 2f0e9bf) the rounds under the rules of commit
-  2400d9d (run M1c) read -0.125, -0.091 and -0.143 ns on the extractions of
-  rounds 1 to 3, all on the logarithm lookups of lane 0; the route took
-  back 0.34 to 0.40 ns of each round's estimate, so five rounds may not
-  close 120 MHz on M2's base either.
+- 120 MHz: the ECO stepping misses setup by 0.217 ns on three logarithm
+  lookup endpoints of lane 0 (finding C2) after five rounds, the first
+  attempt on the present RTL's base (`signoff/pending`,
+  `chowan_dnr-eco:slack:setup/func/slow_1p08V_125C`). Sizing had nothing
+  left to give after round 2, each buffering chunk from round 2 on strung a
+  rebuffer chain that was taken out again, and on the worst paths the
+  launch clock arrives up to 0.46 ns after the capture clock, which the
+  frozen clock tree keeps. On M1's base (RTL before 2f0e9bf) three rule
+  sets of the rounds missed as well (run M1c: -0.125 to -0.143 ns).
+- Not yet run: `make signoff` from one clean checkout of a single commit on
+  the present RTL, `signoff run --release` on each variant, and release
+  1.0.
 - The base's sign-off PASS comes from a build folder whose stages up to the
   third last pass were made at commit fa3b359 and then copied into a
   second clone of 62b774a, which made the closing stages and the final
@@ -164,8 +174,6 @@ script across a hierarchy is needed.
   and did not run them again. A `make signoff` from one clean checkout of a
   single commit with an empty build folder has not been run on the present
   RTL.
-- The disturbed-instance count stays in `signoff/pending` until a
-  make-built ECO stepping is counted (RT7: 0.956%).
 - Thin margins on M2's base: setup +0.075 ns, hold +0.030 ns at fast in
   both modes.
 - Macro clock lead: 12 of M2's 24 SRAM clock pins lie outside the 0.4 to
