@@ -132,5 +132,6 @@ commit ac251c1 beside run M1, and 11 min 16 s on commit 41f7801 and
 9 min 47 s on commit 679112f beside run M1's ECO rounds; each ended
 ``ci: 5 passed, 0 failed``. From commit 4c306e0 CI also runs the reset split
 simulation: 8 min 36 s on 4c306e0 beside run M2's placement and tree,
-6 min 20 s on c2ff35c beside its last passes, and 8 min 56 s on 125d277,
+6 min 20 s on c2ff35c beside its last passes, 8 min 56 s on 125d277,
+5 min 40 s on 7ddbc37 beside M2's ECO rounds, and 6 min 45 s on 401c5b4,
 each ``ci: 6 passed, 0 failed``.

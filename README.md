@@ -98,7 +98,7 @@ outline and logic. `doc/closure.rst` gives the closure by class and the
 ECO rounds, and `signoff/pending` lists what sign-off or the project's own
 checks still find open.
 
-CI passed on a clean clone of 7ddbc37 in 5 min 40 s (`bash .ci/run`,
+CI passed on a clean clone of 401c5b4 in 6 min 45 s (`bash .ci/run`,
 `ci: 6 passed, 0 failed`). The base's figures above come from commit
 62b774a's layout and the ECO stepping's from the rounds of commit 580cae8;
 later commits change records and documents only.
