@@ -328,7 +328,9 @@ $(FLOW)/reports/place.done: $(FLOW)/report.sig
 # Timing ECO rounds
 # ----------------------------------------------------------------------------
 
-# Five rounds take the routed base to 120 MHz. Each reads the database
+# Seven rounds take the routed base to 120 MHz: five of sizing and
+# buffering (eco/round.tcl), then two that move the cells of the worst
+# paths nearer their neighbours on the path (eco/relocate.tcl). Each reads the database
 # before it and that database's extraction; round 1 reads the base's final
 # database as make builds it, and the base is never written. ECO_INPUT_1
 # may name another routed database and its extraction without the suffix
@@ -345,8 +347,15 @@ ECO_INPUT_2   = $(ECO_DIR)/round1
 ECO_INPUT_3   = $(ECO_DIR)/round2
 ECO_INPUT_4   = $(ECO_DIR)/round3
 ECO_INPUT_5   = $(ECO_DIR)/round4
-ECO_ROUNDS   := 1 2 3 4 5
-ECO_LAST     := 5
+ECO_INPUT_6   = $(ECO_DIR)/round5
+ECO_INPUT_7   = $(ECO_DIR)/round6
+ECO_ROUNDS   := 1 2 3 4 5 6 7
+ECO_LAST     := 7
+# The relocation rounds' own script and its sources besides ECO_SOURCES
+ECO_SCRIPT_6 := eco/relocate.tcl
+ECO_SCRIPT_7 := eco/relocate.tcl
+ECO_EXTRA_6  := eco/relocate.tcl eco/place.tcl
+ECO_EXTRA_7  := eco/relocate.tcl eco/place.tcl
 
 .PHONY: eco-rounds
 
@@ -364,16 +373,18 @@ $(ECO_DIR)/round2.sig: $(ECO_DIR)/round1.odb $(ECO_DIR)/round1.spef
 $(ECO_DIR)/round3.sig: $(ECO_DIR)/round2.odb $(ECO_DIR)/round2.spef
 $(ECO_DIR)/round4.sig: $(ECO_DIR)/round3.odb $(ECO_DIR)/round3.spef
 $(ECO_DIR)/round5.sig: $(ECO_DIR)/round4.odb $(ECO_DIR)/round4.spef
+$(ECO_DIR)/round6.sig: $(ECO_DIR)/round5.odb $(ECO_DIR)/round5.spef
+$(ECO_DIR)/round7.sig: $(ECO_DIR)/round6.odb $(ECO_DIR)/round6.spef
 
 $(ECO_DIR)/round%.sig: FORCE | $(ECO_DIR)/logs $(ECO_DIR)/reports
-	$(call signature,$(ECO_INPUT_$*).odb $(ECO_INPUT_$*).spef $(ECO_BASE_DB) $(ECO_SOURCES),$* $(ECO_PERIOD) $(DRT_THREADS))
+	$(call signature,$(ECO_INPUT_$*).odb $(ECO_INPUT_$*).spef $(ECO_BASE_DB) $(ECO_SOURCES) $(ECO_EXTRA_$*),$* $(ECO_PERIOD) $(DRT_THREADS))
 
 # Repairs, route of the changed nets, then antenna rounds and fill in a
 # session of their own; the router threads are the detailed route's, as in
 # the base's ECO stage.
 $(ECO_DIR)/round%.odb: $(ECO_DIR)/round%.sig
 	$(ECO_ENV) THREADS=$(DRT_THREADS) ECO_ROUND=$* ECO_INPUT=$(ECO_INPUT_$*).odb ECO_SPEF=$(ECO_INPUT_$*).spef \
-	  ECO_OUTPUT=$(ECO_DIR)/round$*_routed.odb $(OPENROAD) eco/round.tcl > $(ECO_DIR)/logs/round$*.log 2>&1
+	  ECO_OUTPUT=$(ECO_DIR)/round$*_routed.odb $(OPENROAD) $(or $(ECO_SCRIPT_$*),eco/round.tcl) > $(ECO_DIR)/logs/round$*.log 2>&1
 	$(ECO_ENV) THREADS=$(DRT_THREADS) FINISH_INPUT=$(ECO_DIR)/round$*_routed.odb FINISH_OUTPUT=$@ \
 	  $(OPENROAD) flow/eco_finish.tcl > $(ECO_DIR)/logs/round$*_finish.log 2>&1
 
