@@ -20,7 +20,8 @@ which passes sign-off at 115 MHz (``runs/signoff-m2.rst``). The earlier
 runs in sections 2 and 3 laid out the RTL before 2f0e9bf: on it the base
 passed sign-off from a clean checkout (run M1), and the ECO stepping's
 trial RT7 passed every design check. The ECO stepping of the present RTL
-(section 3, last part) misses 120 MHz by 0.217 ns after five rounds.
+(section 3, last part) passes sign-off at 120 MHz after five sizing rounds
+and two relocation rounds.
 
 1. Base of the present RTL (run M2)
 ===================================
@@ -252,12 +253,42 @@ Disturbed, running total        0           300         444         505         
                                             (0.470%)    (0.695%)    (0.791%)    (0.827%)    (0.847%)
 =============================== =========== =========== =========== =========== =========== ===========
 
-What limited the last round: the worst endpoints are the logarithm lookups
-of lane 0 (finding C2). Sizing had nothing left to give (under 0.01 ns of
-WNS a chunk from round 2 on), each buffering chunk from round 2 on strung
-a chain that was taken out again, and on the worst paths the launch clock
-arrives up to 0.46 ns after the capture clock, which the frozen clock tree
-keeps. The routes took back only 0.02 to 0.05 ns of each estimate. The ECO
-stepping therefore misses 120 MHz by 0.217 ns on three endpoints, with
-0.847% of the base's instances disturbed.
+After round 5 the worst endpoints were the logarithm lookups of lane 0
+(finding C2), at -0.217 ns on three endpoints. Sizing had nothing left to
+give (under 0.01 ns of WNS a chunk from round 2 on), each buffering chunk
+from round 2 on strung a chain that was taken out again, and on the worst
+paths the launch clock arrives up to 0.46 ns after the capture clock, which
+the frozen clock tree keeps. The routes took back only 0.02 to 0.05 ns of
+each estimate.
+
+Round 5's worst path ran about 6.2 mm through cells whose registers lie
+within 2.7 mm of one another, because two of its stages sat beside loads
+that rebuffers had since taken off the path. Rounds 6 and 7 (commit
+3cd0a10, ``eco/relocate.tcl``) therefore move cells instead of resizing
+them. Each moves cells of the worst paths to free sites nearer their
+neighbours on the path, keeping a move only where the endpoint gains by
+0.01 ns plus 0.15 ns for each mm of wire that the move adds, and then
+buffers weak stages, sizes and repairs hold as the sizing rounds do. The
+wire penalty comes from a first round 6 without it, which read +0.125 ns
+on its estimate and -0.291 ns on its extraction, since a move of 0.006 ns
+had left a buffer on a 1.5 mm net that the extraction put at 0.41 pF
+against 0.31 pF on the estimate.
+
+=============================== =========== =========== ===========
+Figure, slow corner, 8.333 ns   Round 5     Round 6     Round 7
+=============================== =========== =========== ===========
+Cells moved in the round        --          26          19
+Setup WNS                       -0.217 ns   -0.071 ns   +0.012 ns
+Setup TNS, endpoints            -0.36, 3    -0.07, 1    0, 0
+Hold WNS slow / fast            .128/.060   .098/.060   .131/.061
+Shift hold WNS, fast            +0.060      +0.060      +0.061
+Disturbed, running total        541         581         620
+                                (0.847%)    (0.909%)    (0.971%)
+=============================== =========== =========== ===========
+
+Round 7's stepping passes sign-off at 8.333 ns with setup +0.0124 ns and
+hold +0.0605 ns, 0.971% of the base's instances disturbed, and
+the frozen logic, pins, outline and clock tree unchanged
+(``runs/signoff-m2.rst``). The margin is thin: the lookups of lane 0 still
+hold the worst paths.
 

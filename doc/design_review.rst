@@ -165,6 +165,10 @@ C2    Serious   The logarithm lookups (a 64:1 multiplexer of 10 bits for     Ope
                                                                                                                                           met by the two last passes without an RTL
                                                                                                                                           change; E12's full run: SIGNOFF PASS
                                                                                                                                           (runs/signoff-e12.rst)
+                                                                                                                                          M2 at 8.333 ns: -0.217 ns after five
+                                                                                                                                          sizing rounds; relocation rounds 6 and 7
+                                                                                                                                          (3cd0a10): sign-off setup +0.0124 ns,
+                                                                                                                                          SIGNOFF PASS (runs/signoff-m2.rst)
 C3    Serious   No timing repair reached the routed database: the ECO        The ECO stage routes its changed nets with Metal5 open over  Trial E3 on R5's route: 6,185 nets routed again,
                 stage's route of the changed nets stalled on guides across   the banks, reads the scaled extraction, and joins the chain  29,152 to 0 violations in six passes (E2
                 the macros (trial E2)                                        to the final stage                                           stalled at 360); trial E4 on R7's first route:

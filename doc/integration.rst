@@ -201,29 +201,27 @@ at 8.333 ns. It keeps the base's outline, pins, supply straps and clock
 tree, and its logic is proven equal to the frozen netlist by sign-off's
 equivalence check; sign-off's frozen check holds the logic, pins, outline
 and clock tree against the base's final database. The rounds resize cells,
-add buffers, split loads and add hold delay cells on data paths, and route
-the changed nets; they may change at most 4% of the base's instances. The
-chip therefore uses the same LEF footprint and pin positions for both, but
-the timing models, SPEF, netlist and GDS of the stepping that it builds,
-since arcs differ. The functional SDC of the ECO stepping sets
+add buffers, split loads, move data-path cells to free sites and add hold
+delay cells on data paths, and route the changed nets; they may change at
+most 4% of the base's instances. The chip therefore uses the same LEF
+footprint and pin positions for both, but the timing models, SPEF, netlist
+and GDS of the stepping that it builds, since arcs differ. The functional SDC of the ECO stepping sets
 ``clk_core`` to 8.333 ns; the shift SDC is the same for both.
 
 ================================ ======================== ========================
-Figure                           Base (M2, 8.695 ns)      ECO (M2 r5, 8.333 ns)
+Figure                           Base (M2, 8.695 ns)      ECO (M2 r7, 8.333 ns)
 ================================ ======================== ========================
-Setup slack, slow                +0.075 ns                -0.217 ns (3 endpoints)
-Hold slack, func, fast           +0.030 ns                +0.060 ns
-Hold slack, shift, fast          +0.030 ns                +0.060 ns
+Setup slack, slow                +0.075 ns                +0.012 ns
+Hold slack, func, fast           +0.030 ns                +0.061 ns
+Hold slack, shift, fast          +0.030 ns                +0.061 ns
 Power (sign-off workload)        81.10 mW                 84.81 mW
 Static IR drop (sign-off)        0.341% (4.09 mV)         0.355% (4.26 mV)
-Instances disturbed              --                       541 of 63,882 (0.847%)
+Instances disturbed              --                       620 of 63,882 (0.971%)
 ================================ ======================== ========================
 
 Both columns come from run M2's full sign-off runs (``runs/signoff-m2.rst``)
 on the RTL of commit 2f0e9bf: the base laid out by ``make`` with the
-scripts of commit 62b774a (``SIGNOFF PASS``), and the ECO stepping made by
-five rounds of commit 580cae8 on that base (``SIGNOFF OPEN``: setup misses
-120 MHz by 0.217 ns, every other check passes). ``make views`` and ``make
-eco-views`` built both steppings' views from those final databases. The
-ECO stepping's miss lies on register-to-register paths inside the block,
-which its timing models do not carry, so the models alone do not show it.
+scripts of commit 62b774a, and the ECO stepping made by five sizing rounds
+of commit 580cae8 and two relocation rounds of commit 3cd0a10 on that base.
+Both end ``SIGNOFF PASS``. ``make views`` and ``make eco-views`` built both
+steppings' views from those final databases.

@@ -114,6 +114,9 @@ M2    9079181   ECO round 2      -0.835     -3.433     0.022  --         0     s
 M2    580cae8   ECO round 1      -0.264     -2.704     0.025  --         0     see record    ``make-m2.rst``
 M2    580cae8   ECO round 5      -0.217     -0.359     0.060  --         0     see record    ``make-m2.rst``
 M2    580cae8   ECO sign-off     -0.2173    -0.359     0.0604 --         0     978,649 cells ``signoff-m2.rst``
+M2    3cd0a10   ECO round 6      -0.071     -0.071     0.060  --         0     see record    ``make-m2.rst``
+M2    3cd0a10   ECO round 7      0.012      0          0.061  --         0     see record    ``make-m2.rst``
+M2    3cd0a10   ECO sign-off     0.0124     0          0.0605 --         0     978,911 cells ``signoff-m2.rst``
 ===== ========= ================ ========== ========== ====== ========== ===== ============= ======================
 
 Continuous integration on a clean clone (``bash .ci/run`` with an empty home

@@ -84,6 +84,15 @@ When (December 2026)         What
                              views, gate-level runs and disturbed count
 27th, 20:35                  the ECO variant's sign-off run with
                              ``--record`` started (section 12)
+27th, 22:46                  clone ``rel3`` with a copy of the second
+                             clone's build folder; ``make eco-rounds`` with
+                             a first relocation round 6 (22:57 to 23:14,
+                             section 13)
+27th, 23:27 to 28th, 00:20   rounds 6 and 7 of commit 3cd0a10, final
+                             database 00:14, round reports, disturbed count,
+                             then the ECO gate-level runs and views
+28th, 00:16 to 00:58         the ECO variant's second sign-off run with
+                             ``--record`` (section 14)
 ============================ ================================================
 
 2. Synthesis and floorplan
@@ -553,3 +562,88 @@ second clone, with the pending list of this record (20:35 to 21:17):
   electrical 19 of 19, DRC 3 of 3, LVS 11 of 11, antenna, routing, bench 16
   of 16, gatesim 24 of 24, power 84.81 mW, IR drop 0.355% (4.26 mV).
 - record: the 18 eco figures written to ``runs/signoff.csv``.
+
+13. Relocation rounds 6 and 7
+=============================
+
+Round 5's worst path (``e6_length[2]`` to ``ln_trials[11]`` of lane 0,
+scale 2, -0.217 ns) was read cell by cell on its database (probe
+``geo.tcl``). It crossed the core six times between x = 338 and x = 1,725
+um, about 6.2 mm of wire, where its launch register, the lookup's select
+stages and its capture register lie within 2.7 mm of one another. Two
+stages sat beside loads that rebuffers had since taken off the path: the
+``inv_16`` ``_148808_`` at x = 663 um between stages at x = 1,700 and
+1,725 um, and the ``nor4_2`` ``_149635_`` at x = 901 um between stages at
+x = 1,438 and 1,419 um. Sizing and buffering leave cells where they are,
+which is why the sizing rounds stalled.
+
+Commit 3cd0a10 adds rounds 6 and 7 (``eco/relocate.tcl`` with
+``eco/place.tcl``). A relocation round moves cells of the worst path to
+each endpoint below the 0.25 ns margin to the free site nearest one of four
+places between the cell's neighbours on the path, keeps a move only where
+the endpoint gains on the estimate of the moved cell's nets and nothing
+else loses, reads the extraction again after each pass, and then runs the
+weak-stage buffers, sizing and hold repair of the sizing rounds. Rounds 1
+to 5 keep their sources, so make did not run them again. The rounds ran in
+a third clone (``rel3``) holding a copy of the second clone's build folder.
+
+Four probes on round 5's database came first. Moves judged on unlegal
+places read +0.098 ns and lost it to the legalizer (-0.028 ns, cells up to
+54 um from their places), and a legalization after each move gave most
+moves back, so the step keeps its own map of free sites and judges each
+candidate on the site itself. The first round 6 (no wire penalty, 22:57 to
+23:14) read +0.125 ns on its estimate and -0.291 ns on its extraction: a
+move that gained 0.006 ns had left ``wire12319`` driving a 1.5 mm net,
+extracted at 0.41 pF against 0.31 pF on the estimate, with 0.89 ns of wire
+delay after it. From then on a move must gain 0.01 ns plus 0.15 ns for each
+mm of wire that it adds to the cell's nets, and rounds 6 and 7 ran again
+(``make eco-rounds``, 23:27 to 00:20):
+
+=============================== ============ ============ ============ ============
+Figure, slow corner, 8.333 ns   Round 5      Round 6,     Round 6      Round 7
+                                             no penalty
+=============================== ============ ============ ============ ============
+Cells moved in the round        --           37           26           19
+Estimate before the route       -0.212 ns    +0.125 ns    -0.052 ns    +0.099 ns
+Setup WNS, extraction           -0.217 ns    -0.291 ns    -0.071 ns    +0.012 ns
+Setup TNS, endpoints            -0.359, 3    -0.591, 3    -0.071, 1    0, 0
+Hold WNS, func, slow / fast     .128/.060    .098/.061    .098/.060    .131/.061
+Hold WNS, shift, fast           +0.060 ns    +0.061 ns    +0.060 ns    +0.061 ns
+Router violations               0            0            0            0
+Disturbed, running total        541          596          581          620
+                                (0.847%)     (0.933%)     (0.909%)     (0.971%)
+=============================== ============ ============ ============ ============
+
+Round 6's moves took most of the detour out of the lookup paths, and its
+route took back 0.019 ns of the estimate. Round 7 started from round 6's
+worst path, where an ``a21oi_1`` (``_149273_``) drove 0.08 pF with a slew of
+0.99 ns. Its moves, two weak-stage buffers and sizing read +0.099 ns on the
+estimate and +0.012 ns on the extraction, 0 of 11,857 endpoints below 0.
+The final stage on round 7 reads setup +0.012 ns and hold +0.061 ns.
+
+``make eco-disturbed`` counts 620 of 63,882 instances (215 added, 361
+resized, 44 moved; 0.971%, PASS against 4%). ``make eco-gate-sims`` passes
+the scan and reset gate-level runs on the ECO netlist, and ``make
+eco-views`` built its views.
+
+14. The ECO variant's second sign-off run
+=========================================
+
+``signoff run signoff/chowan_dnr.toml -D flow=build/flow -D eco=build/eco
+-D variant=eco --record -j 6 --out build/signoff-run/eco-rec2`` in the
+third clone on round 7's stepping, with an empty pending list (00:16 to
+00:58): ``SIGNOFF PASS chowan_dnr-eco: 30 passed; not applicable: rebuilt,
+levels, faults, record``.
+
+- slack: setup +0.0124 ns at slow (``e6_length[1]`` to ``ln_trials[11]`` of
+  lane 0, scale 2); hold +0.0605 ns at fast in both modes.
+- frozen 4 of 4: logic, pins, outline and clock tree unchanged against the
+  base's final database; equivalence 6 of 6 with the synthesized netlist.
+- clocks 13 of 13 (port skew 0.355 ns at slow in func, clock slew 127.64
+  ps), electrical 19 of 19, DRC 3 of 3, LVS 11 of 11, antenna, routing,
+  bench 16 of 16, gatesim 24 of 24, power 84.81 mW, IR drop 0.355% (4.26
+  mV).
+- record: the 18 eco figures written to ``runs/signoff.csv``.
+
+Nothing in this run was skipped beyond the groups that do not apply; DRC
+notes again that density was not checked.

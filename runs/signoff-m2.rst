@@ -62,29 +62,37 @@ skew in shift mode reads 0.919 ns at slow against that mode's 1.2 ns.
 The ECO stepping
 ================
 
-The ECO stepping is five timing ECO rounds at 8.333 ns on that base's final
-database (the rounds' scripts of commit 580cae8, ``runs/make-m2.rst``,
-section 11), its final stage, GDS and views. ``signoff run
-signoff/chowan_dnr.toml -D flow=build/flow -D eco=build/eco -D variant=eco
---record -j 6 --out build/signoff-run/eco-rec`` in the same clone at commit
-580cae8, with the pending list as landed with this record (20:35 to 21:17
-on 27 December), ends ``SIGNOFF OPEN chowan_dnr-eco (not signed off): 29
-passed; open: slack``; the record check wrote its 18 figures to
-``runs/signoff.csv``.
+The ECO stepping is seven timing ECO rounds at 8.333 ns on that base's
+final database: five sizing and buffering rounds of commit 580cae8 and two
+relocation rounds of commit 3cd0a10 (``runs/make-m2.rst``, sections 11 and
+13), its final stage, GDS and views. ``signoff run signoff/chowan_dnr.toml
+-D flow=build/flow -D eco=build/eco -D variant=eco --record -j 6 --out
+build/signoff-run/eco-rec2`` in the third clone at commit d6d1097 with the
+rounds' scripts of 3cd0a10 and an empty pending list (00:16 to 00:58 on 28
+December, beside the rounds' last reports and CI) ends ``SIGNOFF PASS
+chowan_dnr-eco: 30 passed; not applicable: rebuilt, levels, faults,
+record``; the record check wrote its 18 figures to ``runs/signoff.csv``.
 
 ============ ========================================================================
 Group        Result on the ECO stepping
 ============ ========================================================================
 frozen       pass, 4 of 4: 0 changes of logic, pins, outline and clock tree against the base
 equiv        pass, 6 of 6, against the synthesized netlist
-slack        open, 41 of 42: setup -0.2173 ns at slow, 3 of 11,857 endpoints (``e6_length[2]`` to ``ln_trials[11]``, lane 0, scale 2), under the pending row ``chowan_dnr-eco:slack:setup/func/slow_1p08V_125C``; hold +0.0604 ns at fast in both modes
-clocks       pass, 13 of 13: port skew 0.355 ns at slow, clock slew 127.95 ps at typical
+slack        pass, 42 of 42: setup +0.0124 ns at slow (``e6_length[1]`` to ``ln_trials[11]``, lane 0, scale 2); hold +0.0605 ns at fast in both modes
+clocks       pass, 13 of 13: port skew 0.355 ns at slow in func, clock slew 127.64 ps at typical
 electrical   pass, 19 of 19
-size         pass (978,649 um2 of placed cells, 64,082 placed cells)
-routing      pass (6.079 m of wire)
+size         pass (978,911 um2 of placed cells, 64,087 placed cells)
+routing      pass (6.078 m of wire)
 drc, lvs     pass, 3 of 3 and 11 of 11
 bench        pass, 16 of 16 (2 pixels per cycle, 52 cycles)
 gatesim      pass, 24 of 24
 power, ir    pass: 84.81 mW; 0.355% (4.26 mV)
 other        lock, design, structure, crossings, placement, antenna, grid, parasitics, corners, macros, coverage, constrained, exceptions, sdc, rtl, mutants and goals pass
 ============ ========================================================================
+
+The first ECO stepping, the five sizing rounds alone, had ended ``SIGNOFF
+OPEN chowan_dnr-eco (not signed off): 29 passed; open: slack`` (``--out
+build/signoff-run/eco-rec`` in the second clone at commit 580cae8, 20:35 to
+21:17 on 27 December): setup -0.2173 ns at slow on 3 of 11,857 endpoints
+(``e6_length[2]`` to ``ln_trials[11]``), under a pending row; hold +0.0604
+ns; every other group passed, with 84.81 mW and 0.355% of IR drop.

@@ -14,31 +14,30 @@ banks and two 256x32 line buffers.
 
 Commit 2f0e9bf mends the AHB slave's handling of the core reset
 (`doc/design_review.rst`, row A1), and run M2 lays both steppings out again
-from it (`runs/make-m2.rst`). The base of the present RTL is signed off at
-115 MHz: sign-off's full run on M2's base ends `SIGNOFF PASS
-chowan_dnr-base: 29 passed` (`runs/signoff-m2.rst`). Its ECO stepping,
-five timing ECO rounds on that base, misses 120 MHz by 0.217 ns on three
-endpoints and passes every other check: sign-off ends `SIGNOFF OPEN
-chowan_dnr-eco: 29 passed; open: slack`. Each figure names its run and
+from it (`runs/make-m2.rst`). Both steppings of the present RTL are signed
+off. Sign-off's full run on M2's base ends `SIGNOFF PASS chowan_dnr-base:
+29 passed` at 115 MHz, and its run on the ECO stepping, five sizing rounds
+and two relocation rounds on that base, ends `SIGNOFF PASS chowan_dnr-eco:
+30 passed` at 120 MHz (`runs/signoff-m2.rst`). Each figure names its run and
 commit; the runs are listed in `runs/index.rst`.
 
 | Target | Required | Base, 115 MHz | ECO, 120 MHz | Run |
 |---|---|---|---|---|
-| Throughput | 2 pixels per cycle | 2.0 (sign-off bench 16 of 16, gatesim 24 of 24) | 2.0 (bench 16 of 16, gatesim 24 of 24) | M2 sign-off, base (62b774a) and ECO (580cae8) |
+| Throughput | 2 pixels per cycle | 2.0 (sign-off bench 16 of 16, gatesim 24 of 24) | 2.0 (bench 16 of 16, gatesim 24 of 24) | M2 sign-off, base (62b774a) and ECO (3cd0a10) |
 | Latency | 52 cycles | 52 | 52 | as above |
 | Coverage | 90% of lines and branches | 99.34% lines, 98.05% branches | same RTL | M2 sign-off |
 | Mutants | 85% all, 70% control | 100%, 95%; one survivor, listed below | same RTL | M2 sign-off |
 | Size | about 32,000 cells (estimate) | 45,360 logic cells at NSCALES 2, the smallest scale count; the estimate is corrected to about 45,000, not a miss | same netlist | M2 sign-off; S1 |
-| Core clock | 8.695 ns base, 8.333 ns ECO | met: setup +0.0749 ns at slow | **missed**: setup -0.217 ns at slow, 3 endpoints (listed in `signoff/pending`) | M2 sign-off |
-| Hold | 0 ns at every corner | met: +0.0298 ns at fast in func and in shift | met: +0.0604 ns at fast in func and in shift | M2 sign-off |
-| Instances disturbed | at most 4% of the base's | -- | 541 of 63,882 (0.847%, `make eco-disturbed` PASS); the count passes at 2,555 and fails at 2,556 (`make eco-disturbed-cases`) | M2 (580cae8) |
-| Frozen clock tree, pins, outline, logic | kept by the rounds | -- | kept: sign-off's frozen check 4 of 4 (0 changes), equivalence 6 of 6 | M2 ECO sign-off |
-| Clocks | port skew 0.5 ns, clock slew 150 ps | port skew 0.353 ns at slow, clock slew 131.09 ps at typical | 0.355 ns, 127.95 ps | M2 sign-off |
+| Core clock | 8.695 ns base, 8.333 ns ECO | met: setup +0.0749 ns at slow | met: setup +0.0124 ns at slow | M2 sign-off |
+| Hold | 0 ns at every corner | met: +0.0298 ns at fast in func and in shift | met: +0.0605 ns at fast in func and in shift | M2 sign-off |
+| Instances disturbed | at most 4% of the base's | -- | 620 of 63,882 (0.971%, `make eco-disturbed` PASS); the count passes at 2,555 and fails at 2,556 (`make eco-disturbed-cases`) | M2 (3cd0a10) |
+| Frozen clock tree, pins, outline, logic | kept by the rounds | -- | kept: sign-off's frozen check 4 of 4, equivalence 6 of 6 | M2 ECO sign-off |
+| Clocks | port skew 0.5 ns, clock slew 150 ps | port skew 0.353 ns at slow, clock slew 131.09 ps at typical | 0.355 ns, 127.64 ps | M2 sign-off |
 | Macro clock lead | 0.4 to 0.6 ns | 0.422 to 0.859 ns at slow, 12 of 24 pins outside | clock tree kept | M2 (`make clock-report`) |
 | Outline | about 2:1, 53% start | 2,756.64 x 1,379.70 um core, 53.00% | kept | M2's floorplan (2f0e9bf) |
-| Routing | no overflow, no DRC | 0 router violations; sign-off DRC (3 of 3), LVS, antenna and routing pass | 0 router violations after each round; DRC, LVS, antenna and routing pass | M2 sign-off |
+| Routing | no overflow, no DRC | 0 router violations; sign-off DRC (3 of 3), LVS, antenna and routing pass | 0 router violations after each round; DRC (3 of 3), LVS, antenna and routing pass | M2 sign-off |
 | Power, static IR drop | IR 5% (sign-off), 2.5% per rail (specification) | 81.10 mW; 0.341% (4.09 mV) | 84.81 mW; 0.355% (4.26 mV) | M2 sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF OPEN (29 passed; slack open) | M2 sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed) | M2 sign-off |
 
 ## Status
 
@@ -66,17 +65,21 @@ on 27 December, `runs/signoff-m2.rst`). Its target check, scan and reset
 gate-level runs and views pass or build (`make check-targets`, `make
 gate-sims`, `make views`).
 
-The ECO stepping of the present RTL is built but not signed off. On M2's
-base at 8.333 ns the final database reads -0.287 ns with 67 endpoints. A
-first start of the rounds (commit 9079181) read -0.835 ns after round 2,
-whose buffering had strung 29 single-fanout rebuffer cells on the lookup
-paths; from commit 580cae8 a round takes such chains out. Under it the five
-rounds read -0.264, -0.231, -0.254, -0.216 and -0.217 ns on their
-extractions, with 541 instances disturbed (0.847%), and sign-off's run on
-round 5's stepping ends `SIGNOFF OPEN chowan_dnr-eco: 29 passed; open:
-slack` (setup -0.2173 ns; frozen 4 of 4, equivalence, DRC and LVS pass;
-`runs/make-m2.rst`, sections 11 and 12). Its scan and reset gate-level runs
-pass and its views build.
+The ECO stepping of the present RTL is signed off at 120 MHz. On M2's base
+at 8.333 ns the final database reads -0.287 ns with 67 endpoints. The five
+sizing and buffering rounds of commit 580cae8 read -0.264, -0.231, -0.254,
+-0.216 and -0.217 ns on their extractions; sizing had nothing left to give,
+and the worst path (a logarithm lookup of lane 0) ran about 6.2 mm through
+cells whose registers lie within 2.7 mm of one another. Commit 3cd0a10 adds
+two relocation rounds, which move cells of the worst paths to free sites
+nearer their neighbours on the path and then buffer, size and repair hold.
+They read -0.071 and +0.012 ns on their extractions, with 620 instances
+disturbed (0.971%). Sign-off's run on round 7's stepping, with `--record`,
+ends `SIGNOFF PASS chowan_dnr-eco: 30 passed` (setup +0.0124 ns, hold
++0.0605 ns; frozen 4 of 4, equivalence, DRC and LVS pass; 00:16 to 00:58
+on 28 December, `runs/make-m2.rst`, sections 13 and 14). Its scan and reset
+gate-level runs pass and its views build (`make eco-gate-sims`, `make
+eco-views`).
 
 Before the mend both steppings had been through sign-off: run M1 built the
 base from a clean checkout with the scripts of commit 691c2d4 and ended
@@ -89,18 +92,20 @@ After the detailed route, the base's ECO runs in stages, each on the
 extraction of the database before it: clock repairs, electrical, setup and
 hold repairs, three last passes that resize cells for setup, buffer weak
 stages and repair hold, the closing pass and the shift stage. The ECO
-stepping is made by five timing ECO rounds at 8.333 ns on the base's final
-database (`make eco-rounds`). Each places a buffer beside the weak drivers
-of long wires on the worst paths, sizes, buffers and splits loads, takes
-out rebuffer chains, repairs hold, routes its changed nets, and is timed on
-its extraction in both modes. They keep the base's clock tree, pins,
-outline and logic. `doc/closure.rst` gives the closure by class and the
-ECO rounds, and `signoff/pending` lists what sign-off or the project's own
-checks still find open.
+stepping is made by seven timing ECO rounds at 8.333 ns on the base's final
+database (`make eco-rounds`). Rounds 1 to 5 place a buffer beside the weak
+drivers of long wires on the worst paths, size, buffer and split loads,
+take out rebuffer chains and repair hold; rounds 6 and 7 move cells of the
+worst paths nearer their neighbours on the path before they buffer, size
+and repair hold. Each routes its changed nets and is timed on its
+extraction in both modes. They keep the base's clock tree, pins, outline
+and logic. `doc/closure.rst` gives the closure by class and the
+ECO rounds. `signoff/pending` is empty, since neither stepping has an open
+sign-off item.
 
-CI passed on a clean clone of 401c5b4 in 6 min 45 s (`bash .ci/run`,
+CI passed on a clean clone of 3cd0a10 in 6 min 51 s (`bash .ci/run`,
 `ci: 6 passed, 0 failed`). The base's figures above come from commit
-62b774a's layout and the ECO stepping's from the rounds of commit 580cae8;
+62b774a's layout and the ECO stepping's from the rounds of commit 3cd0a10;
 later commits change records and documents only.
 
 ## Layout of the repository
@@ -154,26 +159,22 @@ script across a hierarchy is needed.
 
 ## Open items
 
-- 120 MHz: the ECO stepping misses setup by 0.217 ns on three logarithm
-  lookup endpoints of lane 0 (finding C2) after five rounds, the first
-  attempt on the present RTL's base (`signoff/pending`,
-  `chowan_dnr-eco:slack:setup/func/slow_1p08V_125C`). Sizing had nothing
-  left to give after round 2, each buffering chunk from round 2 on strung a
-  rebuffer chain that was taken out again, and on the worst paths the
-  launch clock arrives up to 0.46 ns after the capture clock, which the
-  frozen clock tree keeps. On M1's base (RTL before 2f0e9bf) three rule
-  sets of the rounds missed as well (run M1c: -0.125 to -0.143 ns).
+- Thin margin at 120 MHz: the ECO stepping meets setup by +0.0124 ns; its
+  worst paths are still the logarithm lookups of lane 0 (finding C2).
 - Not yet run: `make signoff` from one clean checkout of a single commit on
   the present RTL, `signoff run --release` on each variant, and release
   1.0.
 - The base's sign-off PASS comes from a build folder whose stages up to the
   third last pass were made at commit fa3b359 and then copied into a
   second clone of 62b774a, which made the closing stages and the final
-  database. The scripts of the earlier stages are the same at both commits,
-  and make in the second clone found their content signatures unchanged
-  and did not run them again. A `make signoff` from one clean checkout of a
-  single commit with an empty build folder has not been run on the present
-  RTL.
+  database. The scripts of the earlier stages are the same at both
+  commits, and make in the second clone found their content signatures
+  unchanged and did not run them again. The ECO stepping's rounds 6 and 7
+  ran in a third clone, at d6d1097 with the scripts of 3cd0a10 in its
+  working tree, on a copy of the second clone's build folder, where make
+  found the base and rounds 1 to 5 unchanged. A `make signoff` from one
+  clean checkout of a single commit with an empty build folder has not been
+  run on the present RTL.
 - Thin margins on M2's base: setup +0.075 ns, hold +0.030 ns at fast in
   both modes.
 - Macro clock lead: 12 of M2's 24 SRAM clock pins lie outside the 0.4 to
@@ -191,6 +192,13 @@ script across a hierarchy is needed.
   by 0.26 to 0.35 ns (M2's base; round 1 of the rounds of ed111e0). The
   rounds leave it out where the extraction shows no such miss; the base's
   last passes still run it.
+- The relocation rounds judge each move on the placement estimate of the
+  moved cell's nets, which read long nets up to a quarter below their
+  extraction; the wire penalty of 0.15 ns a mm was set from one net of the
+  first round 6. `eco/relocate.tcl` repeats the reading, summary, hold and
+  route steps of `eco/round.tcl` (`duplicates` lists the pair); sharing
+  them would change the sources of rounds 1 to 5, which make would then
+  run again.
 - The detailed router writes short non-orthogonal segments to off-grid SRAM
   and block pins and refuses them when it reads them back (DRT-1010), so
   every route on a routed database routes those nets again.
