@@ -117,6 +117,8 @@ M2    580cae8   ECO sign-off     -0.2173    -0.359     0.0604 --         0     9
 M2    3cd0a10   ECO round 6      -0.071     -0.071     0.060  --         0     see record    ``make-m2.rst``
 M2    3cd0a10   ECO round 7      0.012      0          0.061  --         0     see record    ``make-m2.rst``
 M2    3cd0a10   ECO sign-off     0.0124     0          0.0605 --         0     978,911 cells ``signoff-m2.rst``
+M2    79c7f20   release, base    0.0749     0          0.0298 --         0     973,104 cells ``signoff-m2.rst``
+M2    79c7f20   release, ECO     0.0124     0          0.0605 --         0     978,911 cells ``signoff-m2.rst``
 ===== ========= ================ ========== ========== ====== ========== ===== ============= ======================
 
 Continuous integration on a clean clone (``bash .ci/run`` with an empty home

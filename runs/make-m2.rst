@@ -93,6 +93,8 @@ When (December 2026)         What
                              then the ECO gate-level runs and views
 28th, 00:16 to 00:58         the ECO variant's second sign-off run with
                              ``--record`` (section 14)
+28th, 01:02 to 01:27         ``signoff run --release`` on each variant
+                             (section 15)
 ============================ ================================================
 
 2. Synthesis and floorplan
@@ -647,3 +649,24 @@ levels, faults, record``.
 
 Nothing in this run was skipped beyond the groups that do not apply; DRC
 notes again that density was not checked.
+
+15. Release runs
+================
+
+``signoff run signoff/chowan_dnr.toml --release`` ran on each variant in the
+third clone at commit 79c7f20, whose scripts are those that built both
+steppings, side by side from 01:02 (base ``-j 4``, ``--out
+build/signoff-run/base-release``; ECO ``-j 6``, ``--out
+build/signoff-run/eco-release``):
+
+======== ================ ========================================================
+Variant  Ended            Result
+======== ================ ========================================================
+base     01:27            ``SIGNOFF PASS chowan_dnr-base: 30 passed; not applicable: frozen, rebuilt, levels, faults``
+eco      01:19            ``SIGNOFF PASS chowan_dnr-eco: 31 passed; not applicable: rebuilt, levels, faults``
+======== ================ ========================================================
+
+In both, the record check compared 20 of 20 figures with
+``runs/signoff.csv`` and passed. DRC notes that the kit's extra rules were
+not run, since the block has over 10,000 cells, and that density was not
+checked.

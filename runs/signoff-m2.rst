@@ -96,3 +96,12 @@ build/signoff-run/eco-rec`` in the second clone at commit 580cae8, 20:35 to
 21:17 on 27 December): setup -0.2173 ns at slow on 3 of 11,857 endpoints
 (``e6_length[2]`` to ``ln_trials[11]``), under a pending row; hold +0.0604
 ns; every other group passed, with 84.81 mW and 0.355% of IR drop.
+
+Release runs
+============
+
+``signoff run --release`` on both variants in the third clone at commit
+79c7f20 (28 December, 01:02 to 01:27) ends ``SIGNOFF PASS chowan_dnr-base:
+30 passed`` and ``SIGNOFF PASS chowan_dnr-eco: 31 passed``, each with the
+record check's 20 figures within their bounds (``runs/make-m2.rst``, section
+15).

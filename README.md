@@ -161,9 +161,13 @@ script across a hierarchy is needed.
 
 - Thin margin at 120 MHz: the ECO stepping meets setup by +0.0124 ns; its
   worst paths are still the logarithm lookups of lane 0 (finding C2).
-- Not yet run: `make signoff` from one clean checkout of a single commit on
-  the present RTL, `signoff run --release` on each variant, and release
-  1.0.
+- Release 1.0 is not marked, because `make signoff` from one clean checkout
+  of a single commit has not been run on the present RTL (next item).
+  `signoff run --release` passes on both variants on the layouts described
+  here (`SIGNOFF PASS chowan_dnr-base: 30 passed`, `SIGNOFF PASS
+  chowan_dnr-eco: 31 passed`, 28 December, `runs/make-m2.rst`, section 15);
+  DRC ran without the kit's extra rules, as sign-off does for a release of
+  over 10,000 cells, and without density.
 - The base's sign-off PASS comes from a build folder whose stages up to the
   third last pass were made at commit fa3b359 and then copied into a
   second clone of 62b774a, which made the closing stages and the final
