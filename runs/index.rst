@@ -138,5 +138,7 @@ commit ac251c1 beside run M1, and 11 min 16 s on commit 41f7801 and
 ``ci: 5 passed, 0 failed``. From commit 4c306e0 CI also runs the reset split
 simulation: 8 min 36 s on 4c306e0 beside run M2's placement and tree,
 6 min 20 s on c2ff35c beside its last passes, 8 min 56 s on 125d277,
-5 min 40 s on 7ddbc37 beside M2's ECO rounds, and 6 min 45 s on 401c5b4,
-each ``ci: 6 passed, 0 failed``.
+5 min 40 s on 7ddbc37 beside M2's ECO rounds, 6 min 45 s on 401c5b4,
+6 min 51 s on 3cd0a10 beside the ECO variant's second sign-off run, and
+6 min 22 s on 79c7f20 beside the release runs, each ``ci: 6 passed, 0
+failed``.

@@ -624,7 +624,8 @@ estimate and +0.012 ns on the extraction, 0 of 11,857 endpoints below 0.
 The final stage on round 7 reads setup +0.012 ns and hold +0.061 ns.
 
 ``make eco-disturbed`` counts 620 of 63,882 instances (215 added, 361
-resized, 44 moved; 0.971%, PASS against 4%). ``make eco-gate-sims`` passes
+resized, 44 moved; 0.971%, PASS against 4%). The final stage's picture of
+the routed ECO stepping is ``runs/final-eco-m2.png``. ``make eco-gate-sims`` passes
 the scan and reset gate-level runs on the ECO netlist, and ``make
 eco-views`` built its views.
 

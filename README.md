@@ -103,7 +103,7 @@ and logic. `doc/closure.rst` gives the closure by class and the
 ECO rounds. `signoff/pending` is empty, since neither stepping has an open
 sign-off item.
 
-CI passed on a clean clone of 3cd0a10 in 6 min 51 s (`bash .ci/run`,
+CI passed on a clean clone of 79c7f20 in 6 min 22 s (`bash .ci/run`,
 `ci: 6 passed, 0 failed`). The base's figures above come from commit
 62b774a's layout and the ECO stepping's from the rounds of commit 3cd0a10;
 later commits change records and documents only.
