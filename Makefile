@@ -33,7 +33,7 @@ SETTINGS     := flow/config.tcl flow/load.tcl constraints/chowan_dnr.sdc
 LATE_SETTINGS := $(SETTINGS) flow/config_route.tcl flow/repair.tcl
 REPORT_PERIODS := 8.695 8.333
 
-.PHONY: synth floorplan pins scan pdn global-place place place-ci cts groute droute final gds views \
+.PHONY: synth floorplan pins scan pdn global-place place place-ci cts diodes groute droute final gds views \
         check-floorplan check-targets path-report eco-disturbed eco-disturbed-cases gate-sims split-sim congestion model-check signoff ci clean FORCE
 
 synth:          $(FLOW)/synth.v
@@ -45,6 +45,7 @@ global-place:   $(FLOW)/global_place.odb
 place-ci:       $(FLOW)/global_place.odb
 place:          $(FLOW)/place.odb $(FLOW)/reports/place.done
 cts:            $(FLOW)/cts.odb
+diodes:         $(FLOW)/diodes.odb
 groute:         $(FLOW)/groute.odb
 droute:         $(FLOW)/droute.odb
 eco:            $(FLOW)/eco.odb
@@ -89,8 +90,11 @@ $(FLOW)/place.sig: $(FLOW)/global_place.odb FORCE
 $(FLOW)/cts.sig: $(FLOW)/place.odb FORCE
 	$(call signature,$(FLOW)/place.odb flow/cts.tcl flow/macro_clock.tcl flow/wire_rc.tcl flow/parasitics.tcl $(LATE_SETTINGS),$(CORE_PERIOD) $(THREADS))
 
-$(FLOW)/abstracts.sig: $(FLOW)/cts.odb FORCE
-	$(call signature,$(FLOW)/cts.odb flow/abstracts.tcl flow/macro_abstract.tcl $(SETTINGS),$(THREADS))
+$(FLOW)/diodes.sig: $(FLOW)/cts.odb FORCE
+	$(call signature,$(FLOW)/cts.odb flow/diodes.tcl flow/wire_rc.tcl flow/parasitics.tcl $(LATE_SETTINGS),$(THREADS))
+
+$(FLOW)/abstracts.sig: $(FLOW)/diodes.odb FORCE
+	$(call signature,$(FLOW)/diodes.odb flow/abstracts.tcl flow/macro_abstract.tcl $(SETTINGS),$(THREADS))
 
 $(FLOW)/groute.sig: $(FLOW)/abstracts.odb FORCE
 	$(call signature,$(FLOW)/abstracts.odb flow/groute.tcl flow/macro_clock.tcl flow/clock_repair.tcl flow/macro_abstract.tcl flow/wire_rc.tcl flow/parasitics.tcl $(LATE_SETTINGS),$(CORE_PERIOD) $(THREADS))
@@ -200,6 +204,10 @@ $(FLOW)/place.odb: $(FLOW)/place.sig
 
 $(FLOW)/cts.odb: $(FLOW)/cts.sig
 	$(STAGE_ENV) $(OPENROAD) flow/cts.tcl > $(FLOW)/logs/cts.log 2>&1
+
+# A diode beside each SRAM input and each cell input that an SRAM drives
+$(FLOW)/diodes.odb: $(FLOW)/diodes.sig
+	$(STAGE_ENV) $(OPENROAD) flow/diodes.tcl > $(FLOW)/logs/diodes.log 2>&1
 
 $(FLOW)/abstracts.odb: $(FLOW)/abstracts.sig
 	$(STAGE_ENV) $(OPENROAD) flow/abstracts.tcl > $(FLOW)/logs/abstracts.log 2>&1
@@ -616,6 +624,7 @@ ci:
 	step function signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW) --only $(CI_FUNCTION) --out $(CI_DIR)/function; \
 	step model $(MAKE) model-check; \
 	step split $(MAKE) split-sim; \
+	step antenna $(MAKE) antenna-cases; \
 	if step flow $(MAKE) $(FLOW)/global_place.odb; then \
 	  step targets env CHECK_GLOBAL_PLACEMENT=1 $(MAKE) check-floorplan CHECK_STAGE=global_place; \
 	  step early signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW) -j $(THREADS) --early $(FLOW)/global_place.odb --out $(CI_DIR)/early; \
@@ -638,8 +647,8 @@ ci:
 # runs with -n too, so it prints the plan of every goal and starts neither a
 # stage nor the sign-off command.
 SIGNOFF_DIR   := build/signoff-run
-SIGNOFF_GOALS := final views check-targets gate-sims signoff-base \
-                 eco-rounds eco-disturbed-cases eco-views eco-gate-sims signoff-eco
+SIGNOFF_GOALS := final views check-targets gate-sims antenna-gds signoff-base \
+                 eco-rounds eco-disturbed-cases eco-views eco-gate-sims eco-antenna-gds signoff-eco
 
 .PHONY: signoff-base signoff-eco eco-gate-sims
 
@@ -651,6 +660,20 @@ signoff-base: $(FLOW)/synth.v $(FLOW)/final.odb $(FLOW)/final.gds
 
 signoff-eco: $(FLOW)/synth.v $(FLOW)/final.odb $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW) -D eco=$(ECO_DIR) -D variant=eco --out $(SIGNOFF_DIR)/eco
+
+# The antenna rules on each stepping's GDS, with a diode counted only from
+# the metal that joins it and the metal inside the SRAMs counted
+# (scripts/antenna_gds.py); about half an hour each. antenna-cases runs the
+# same check on four small layouts whose verdicts are known.
+.PHONY: antenna-gds eco-antenna-gds antenna-cases
+antenna-gds: $(FLOW)/final.gds
+	$(PYTHON_EXE) scripts/antenna_gds.py --gds $(FLOW)/final.gds --top $(TOP) --out $(FLOW)/antenna --threads $(THREADS)
+
+eco-antenna-gds: $(ECO_DIR)/final.gds
+	$(PYTHON_EXE) scripts/antenna_gds.py --gds $(ECO_DIR)/final.gds --top $(TOP) --out $(ECO_DIR)/antenna --threads $(THREADS)
+
+antenna-cases:
+	$(PYTHON_EXE) tests/antenna_cases.py --out build/antenna-cases
 
 # Scan shift and reset simulations of the ECO stepping's netlist
 eco-gate-sims: $(ECO_DIR)/final.v

@@ -5,7 +5,7 @@
 source flow/load.tcl
 source flow/macro_abstract.tcl
 
-read_db $out_dir/cts.odb
+read_db $out_dir/diodes.odb
 
 set made 0
 foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
