@@ -17,9 +17,13 @@ does not.
     antenna_gds.py --gds G --top T --out DIR [--threads N]
 
 Writes DIR/strict.drc, DIR/antenna.lyrdb, DIR/klayout.log and
-DIR/antenna.txt (one line for each marker and a summary). Exit 0 when the
-deck ran and marked nothing, 1 when it marked anything, 2 when it could not
-run or its report could not be read.
+DIR/antenna.txt (one line for each marker, with its cumulative ratio, and
+a summary). The deck marks each gate whose cumulative ratio reaches the
+technology's limit of 200. A marker up to a ratio of 220 may stand, as the
+customer allows for a ratio measured on the GDS; it is listed. Exit 0 when
+the deck ran and no marker is over 220, 1 when one is, or when a marker
+has no ratio that the script can read, 2 when the deck could not run or
+its report could not be read.
 """
 
 import argparse
@@ -41,6 +45,33 @@ EDITS = [
     # a layer's metal counts only on a net that no diode joins by that layer
     (re.escape("area(#{var})"), lambda m: "area(d) > 0.16 ? 0 : " + m.group(0)),
 ]
+
+
+LIMIT = 200.0
+STANDING = 220.0
+
+# The cumulative ratio that each of the deck's metal and via categories
+# judges, by the names of the deck's properties.
+RATIO_OF = {
+    "Metal1": "m1_ratio", "Metal2": "sum_m1_m2", "Metal3": "sum_m1_m3",
+    "Metal4": "sum_m1_m4", "Metal5": "sum_m1_m5", "TopMetal1": "sum_m1_tm1",
+    "TopMetal2": "sum_m1_tm2", "Via1": "sum_v1", "Via2": "sum_v1_v2",
+    "Via3": "sum_v1_v3", "Via4": "sum_v1_v4", "TopVia1": "sum_v1_tv1",
+    "TopVia2": "sum_v1_tv2",
+}
+
+
+def ratio_of(category, values):
+    """The cumulative ratio that a marker's category judges, or None."""
+    match = re.match(r"Ant\.[bd]_(\w+)$", category)
+    if not match or match.group(1) not in RATIO_OF:
+        return None
+    name = RATIO_OF[match.group(1)]
+    for value in values:
+        found = re.match(r"\[#(\w+)\] float: (\S+)$", value.strip())
+        if found and found.group(1) == name:
+            return float(found.group(2))
+    return None
 
 
 def fail(message, code=2):
@@ -142,18 +173,34 @@ def main():
     categories, markers = read_markers(lyrdb)
     if not any(c.startswith("Ant.b_") for c in categories):
         fail(f"{lyrdb}: no Ant.b categories; the deck did not run its rules")
-    lines = [f"{category:16s} {where(values)}" for category, values in markers]
+    lines = []
     counts = {}
-    for category, _ in markers:
+    over = 0
+    standing = 0
+    unread = 0
+    for category, values in markers:
+        ratio = ratio_of(category, values)
+        if ratio is None:
+            unread += 1
+            note = "no ratio read"
+        elif ratio > STANDING:
+            over += 1
+            note = f"ratio {ratio:.2f}, over {STANDING:.0f}"
+        else:
+            standing += 1
+            note = f"ratio {ratio:.2f}, over {LIMIT:.0f}, within the {STANDING:.0f} that may stand"
+        lines.append(f"{category:16s} {where(values):22s} {note}")
         counts[category] = counts.get(category, 0) + 1
     lines.append(f"gds {args.gds}, top {args.top}: {len(markers)} markers"
                  + "".join(f", {n} {c}" for c, n in sorted(counts.items())))
-    verdict = "PASS" if not markers else "FAIL"
+    lines.append(f"markers over {STANDING:.0f}: {over}; from {LIMIT:.0f} to {STANDING:.0f}: "
+                 f"{standing}; without a ratio: {unread}")
+    verdict = "PASS" if over == 0 and unread == 0 else "FAIL"
     lines.append(f"antenna_gds: {verdict}")
     with open(summary, "w") as stream:
         stream.write("\n".join(lines) + "\n")
     print("\n".join(lines[-40:]))
-    sys.exit(0 if not markers else 1)
+    sys.exit(0 if verdict == "PASS" else 1)
 
 
 if __name__ == "__main__":
