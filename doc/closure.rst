@@ -23,6 +23,16 @@ trial RT7 passed every design check. The ECO stepping of the present RTL
 (section 3, last part) passes sign-off at 120 MHz after five sizing rounds
 and two relocation rounds.
 
+Run M2's layouts break the antenna rule in their GDS at SRAM inputs
+(``runs/make-m5.rst``), so commit 1cb4363 adds a diode stage before global
+routing, and run M5 laid the base out again with it. M5's base does not
+close: the shift stage's hold repair put a 0.73 ns delay cell on a
+register output that launches functional paths, and the final database
+reads -0.379 ns at 8.695 ns, with one net over the slew limit and the
+shift-mode port skew 6.5 ps over its bound (sign-off's run on M5's base,
+``runs/make-m5.rst``, section 6). The sections below describe run M2's
+closure, whose stages M5 repeats.
+
 1. Base of the present RTL (run M2)
 ===================================
 

@@ -219,9 +219,34 @@ Static IR drop (sign-off)        0.341% (4.09 mV)         0.355% (4.26 mV)
 Instances disturbed              --                       620 of 63,882 (0.971%)
 ================================ ======================== ========================
 
-Both columns come from run M2's full sign-off runs (``runs/signoff-m2.rst``)
+Both columns come from run M2's layouts, made before the diode stage
+(section 7), whose GDS breaks the antenna rule at SRAM inputs; the present
+flow's base (run M5) misses setup, so no stepping of the present flow is
+ready for hand-off. The figures are those of run M2's full sign-off runs
+(``runs/signoff-m2.rst``)
 on the RTL of commit 2f0e9bf: the base laid out by ``make`` with the
 scripts of commit 62b774a, and the ECO stepping made by five sizing rounds
 of commit 580cae8 and two relocation rounds of commit 3cd0a10 on that base.
 Both end ``SIGNOFF PASS``. ``make views`` and ``make eco-views`` built both
 steppings' views from those final databases.
+
+7. Antenna protection at the SRAM pins
+======================================
+
+The router's antenna check reads the SRAMs' LEF, which gives each pin's
+own metal as one figure and leaves out the metal and gates inside the
+macro that the layout's antenna rules count; an SRAM input's own wire takes
+up to 41% of the limit. The flow therefore puts an ``sg13g2_antennanp``
+beside each of the ten SRAMs' signal inputs (2,888) and beside each cell
+input that an SRAM output drives (640) before global routing
+(``flow/diodes.tcl``), and repairs the rest with the router's own antenna
+rounds. ``make antenna-gds`` and ``make eco-antenna-gds`` check each
+stepping's GDS with the kit's antenna deck changed so that a diode counts
+only from the metal that joins it, with the SRAMs' layouts in place; the
+kit's deck as it stands counts a diode that only a higher metal joins.
+
+The diodes lie outside the macros' 20 um halo; on run M5, 3,151 of the
+3,528 lay within 50 um of the nearest other pin of their net and the
+farthest 96 um from it (``runs/make-m5.rst``), and the final GDS check
+marked no gate at an SRAM. A chip that routes its own nets to the block's ports
+sees no SRAM pin, since the SRAMs lie inside the block and reach no port.

@@ -119,6 +119,14 @@ M2    3cd0a10   ECO round 7      0.012      0          0.061  --         0     s
 M2    3cd0a10   ECO sign-off     0.0124     0          0.0605 --         0     978,911 cells ``signoff-m2.rst``
 M2    79c7f20   release, base    0.0749     0          0.0298 --         0     973,104 cells ``signoff-m2.rst``
 M2    79c7f20   release, ECO     0.0124     0          0.0605 --         0     978,911 cells ``signoff-m2.rst``
+M5    1cb4363   clock tree       -0.820     -39.9      0.049  --         --    see record    ``make-m5.rst``
+M5    1cb4363   diode stage      -0.820     --         --     --         --    3,528 diodes  ``make-m5.rst``
+M5    1cb4363   global route     -1.499     -150.3     -0.217 0          --    see record    ``make-m5.rst``
+M5    1cb4363   detailed route   -1.646     -101.1     --     0          0     see record    ``make-m5.rst``
+M5    1cb4363   ECO data stage   -0.636     -14.8      0.080  --         0     see record    ``make-m5.rst``
+M5    1cb4363   final            -0.379     -1.814     0.036  --         0     see record    ``make-m5.rst``
+M5    a824b08   GDS antenna      --         --         --     --         --    8 markers     ``make-m5.rst``
+M5    a824b08   sign-off         -0.3791    -1.814     0.0357 --         0     1,003,560 um2 ``make-m5.rst``
 ===== ========= ================ ========== ========== ====== ========== ===== ============= ======================
 
 Continuous integration on a clean clone (``bash .ci/run`` with an empty home

@@ -5,14 +5,14 @@
 # ----------------------------------------------------------------------------
 """Run the kit's KLayout antenna deck on a GDS in a stricter form.
 
-The kit's deck marks a gate as protected when any diode lies on its net,
-however high the metal that joins them, and so passes a gate whose lower
-metal is long while a diode joins it only on a higher layer. The stricter
-form made here from the kit's deck, at run time and in the output folder,
-counts a layer's metal as unprotected on a net that no diode joins by that
-layer, and judges every gate against the limit without a diode. It sees the
-metal and gates inside the SRAM layouts, which the router's check_antennas
-does not.
+The kit's deck counts as protection any diffusion on a gate's net, an
+antenna diode or a driver's source and drain, however high the metal that
+joins them, and so passes a gate whose lower metal is long while the
+diffusion joins it only on a higher layer. The stricter form made here from
+the kit's deck, at run time and in the output folder, counts a layer's metal
+as unprotected on a net that no diffusion joins by that layer, and judges
+every gate against the limit without a diode. It sees the metal and gates
+inside the SRAM layouts, which the router's check_antennas does not.
 
     antenna_gds.py --gds G --top T --out DIR [--threads N]
 
@@ -40,9 +40,9 @@ DECK_DIR = "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks"
 EDITS = [
     # no diode flag: every gate is judged against the limit without a diode
     (re.escape("area(d) > 0.16 ? 1 : 0"), "0"),
-    # the diode layer joins each layer's connectivity step
+    # the diffusion (the deck's diode layer) joins each layer's connectivity step
     (re.escape("{ var =>"), '{ "d" => diode, var =>'),
-    # a layer's metal counts only on a net that no diode joins by that layer
+    # a layer's metal counts only on a net that no diffusion joins by that layer
     (re.escape("area(#{var})"), lambda m: "area(d) > 0.16 ? 0 : " + m.group(0)),
 ]
 

@@ -8,36 +8,47 @@ weighted by window length, and presents the Anscombe-transformed pair exactly
 52 cycles later. The block is one flat level with eight 512x64 window-state
 banks and two 256x32 line buffers.
 
-![Routed layout of run M2's base, the RTL of commit 2f0e9bf](runs/final-m2.png)
+![Routed layout of run M5's base (diode stage), the RTL of commit 2f0e9bf](runs/final-m5.png)
 
 ## Targets and results
 
-Commit 2f0e9bf mends the AHB slave's handling of the core reset
-(`doc/design_review.rst`, row A1), and run M2 lays both steppings out again
-from it (`runs/make-m2.rst`). Both steppings of the present RTL are signed
-off. Sign-off's full run on M2's base ends `SIGNOFF PASS chowan_dnr-base:
-29 passed` at 115 MHz, and its run on the ECO stepping, five sizing rounds
-and two relocation rounds on that base, ends `SIGNOFF PASS chowan_dnr-eco:
-30 passed` at 120 MHz (`runs/signoff-m2.rst`). Each figure names its run and
-commit; the runs are listed in `runs/index.rst`.
+No stepping of the present flow is signed off. Run M2's layouts of both
+steppings passed sign-off (`SIGNOFF PASS chowan_dnr-base: 29 passed` at
+115 MHz and `SIGNOFF PASS chowan_dnr-eco: 30 passed` at 120 MHz,
+`runs/signoff-m2.rst`), but their GDS breaks the antenna rule at SRAM inputs
+once the metal inside the SRAMs is counted and a diode or driver counts only
+from the metal that joins it: a measurement of M2's GDS with the stricter
+deck, not repeated here since M2's build folder is gone, found ratios of
+226 to 239 against the technology LEF's 200 on two nets of the ECO stepping
+and three of the base, all into the banks' BIST address inputs. Sign-off's antenna check and DRC do not see
+these (section Open items). Commit 1cb4363 adds a diode stage before global
+routing (`flow/diodes.tcl`) and a check of the GDS (`make antenna-gds`).
+Run M5 laid the base out again with it from an empty build folder
+(`runs/make-m5.rst`): its GDS passes that check, with no marker at an SRAM,
+but the base misses setup by 0.379 ns, slew on one net and the shift-mode
+port skew by 6.5 ps, so sign-off fails it. The ECO stepping has not been
+made on M5's base. Each figure names its run and commit; the runs are listed
+in `runs/index.rst`.
 
-| Target | Required | Base, 115 MHz | ECO, 120 MHz | Run |
+| Target | Required | Base, 115 MHz, run M5 (present flow) | ECO, 120 MHz, run M2 (flow before the diodes) | Run |
 |---|---|---|---|---|
-| Throughput | 2 pixels per cycle | 2.0 (sign-off bench 16 of 16, gatesim 24 of 24) | 2.0 (bench 16 of 16, gatesim 24 of 24) | M2 sign-off, base (62b774a) and ECO (3cd0a10) |
+| Throughput | 2 pixels per cycle | 2.0 (sign-off bench 16 of 16, gatesim 24 of 24) | 2.0 (bench 16 of 16, gatesim 24 of 24) | M5 sign-off (a824b08); M2 ECO sign-off (3cd0a10) |
 | Latency | 52 cycles | 52 | 52 | as above |
-| Coverage | 90% of lines and branches | 99.34% lines, 98.05% branches | same RTL | M2 sign-off |
-| Mutants | 85% all, 70% control | 100%, 95%; one survivor, listed below | same RTL | M2 sign-off |
-| Size | about 32,000 cells (estimate) | 45,360 logic cells at NSCALES 2, the smallest scale count; the estimate is corrected to about 45,000, not a miss | same netlist | M2 sign-off; S1 |
-| Core clock | 8.695 ns base, 8.333 ns ECO | met: setup +0.0749 ns at slow | met: setup +0.0124 ns at slow | M2 sign-off |
-| Hold | 0 ns at every corner | met: +0.0298 ns at fast in func and in shift | met: +0.0605 ns at fast in func and in shift | M2 sign-off |
-| Instances disturbed | at most 4% of the base's | -- | 620 of 63,882 (0.971%, `make eco-disturbed` PASS); the count passes at 2,555 and fails at 2,556 (`make eco-disturbed-cases`) | M2 (3cd0a10) |
-| Frozen clock tree, pins, outline, logic | kept by the rounds | -- | kept: sign-off's frozen check 4 of 4, equivalence 6 of 6 | M2 ECO sign-off |
-| Clocks | port skew 0.5 ns, clock slew 150 ps | port skew 0.353 ns at slow, clock slew 131.09 ps at typical | 0.355 ns, 127.64 ps | M2 sign-off |
-| Macro clock lead | 0.4 to 0.6 ns | 0.422 to 0.859 ns at slow, 12 of 24 pins outside | clock tree kept | M2 (`make clock-report`) |
-| Outline | about 2:1, 53% start | 2,756.64 x 1,379.70 um core, 53.00% | kept | M2's floorplan (2f0e9bf) |
-| Routing | no overflow, no DRC | 0 router violations; sign-off DRC (3 of 3), LVS, antenna and routing pass | 0 router violations after each round; DRC (3 of 3), LVS, antenna and routing pass | M2 sign-off |
-| Power, static IR drop | IR 5% (sign-off), 2.5% per rail (specification) | 81.10 mW; 0.341% (4.09 mV) | 84.81 mW; 0.355% (4.26 mV) | M2 sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed) | M2 sign-off |
+| Coverage | 90% of lines and branches | 99.34% lines, 98.05% branches | same RTL | M5 sign-off |
+| Mutants | 85% all, 70% control | 100%, 95%; one survivor, listed below | same RTL | M5 sign-off |
+| Size | about 32,000 cells (estimate) | 45,365 logic cells at NSCALES 2, the smallest scale count; the estimate is corrected to about 45,000, not a miss | same netlist | M5 synthesis; S1 |
+| Core clock | 8.695 ns base, 8.333 ns ECO | **missed**: setup -0.379 ns at slow, 15 of 11,857 endpoints, TNS -1.814 ns | met on M2: +0.0124 ns | M5 sign-off; M2 ECO sign-off |
+| Hold | 0 ns at every corner | met: +0.0357 ns at fast | met on M2: +0.0605 ns | as above |
+| Instances disturbed | at most 4% of the base's | -- | 620 of 63,882 (0.971%) on M2's base | M2 (3cd0a10) |
+| Frozen clock tree, pins, outline, logic | kept by the rounds | -- | kept on M2: frozen 4 of 4, equivalence 6 of 6 | M2 ECO sign-off |
+| Clocks | port skew 0.5 ns (func), clock slew 150 ps | **shift-mode port skew 1.2065 ns against 1.2** (bank 4's `ren` register); functional port skew 0.394 ns at slow, clock slew 141.1 ps at typical | 0.355 ns, 127.64 ps on M2 | M5 sign-off; M2 ECO sign-off |
+| Electrical | Liberty's slew limit | **10 pins over at slow**, all on one net (`net3816`, a `buf_8` driving 1.6 mm), worst 4.96 ns against 2.507 | met on M2 | M5 sign-off |
+| Antenna, router | check_antennas clean | 0 nets after the last antenna round; sign-off's antenna check passes | clean on M2 | M5 |
+| Antenna, GDS | ratio at most 200 (220 may stand) | 0 over 220; one o21ai_1 input at 200.33; none at an SRAM (`make antenna-gds`) | **226 to 239 at two SRAM inputs** (a measurement of M2's GDS, not repeated here) | M5 (a824b08) |
+| Outline | about 2:1, 53% start | 2,756.64 x 1,379.70 um core, 53.00% | kept | M5's floorplan |
+| Routing | no overflow, no DRC | 0 router violations; sign-off DRC 3 of 3, LVS 11 of 11, routing 6 of 6 | 0 router violations; DRC 3 of 3 on M2 | M5 sign-off |
+| Power, static IR drop | IR 5% (sign-off), 2.5% per rail (specification) | 81.64 mW; 0.311% (3.73 mV) | 84.81 mW; 0.355% (4.26 mV) on M2 | M5 sign-off |
+| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (26 passed; failed: slack, clocks, electrical) | PASS on M2's layout, which breaks the GDS antenna rule | M5 sign-off; M2 |
 
 ## Status
 
@@ -45,68 +56,56 @@ The present RTL, commit 2f0e9bf, passes sign-off's function checks and the
 forced reset split simulation (`make split-sim`, 96 of 96 checks), which
 fails 20 of its 96 checks on the RTL before the mend.
 
-Its base is signed off at 115 MHz. Run M2 built it with `make`, started
-from an empty build folder at commit 2f0e9bf and carried on in that folder
-through the three last passes of commit fa3b359; the closing stages of
-commits ed111e0 and 62b774a ran on a copy of it in a second clone
-(`runs/make-m2.rst`).
-Sign-off's run on the third pass's database had found setup -0.111 ns on
-one lookup endpoint, shift-mode hold and removal misses at the AHB inputs
-(-0.201 ns at fast), port skew 0.561 ns, clock slew 222.98 ps, two
-capacitance misses and an unlisted crossing to the new `u_ahb.slave_ready`.
-The closing pass (`flow/eco_close.tcl`) repairs far clock sinks again,
-delays the leaves of early port registers, resizes drivers over their
-capacitance limit on the extraction, puts a delay cell at the clock pin of
-a register still short of setup, and sizes and repairs hold; the shift
-stage (`flow/eco_shift.tcl`) repairs hold with the shift constraints
-alone. The crossing is listed. Sign-off's full run on the result, with
-`--record`, ends `SIGNOFF PASS chowan_dnr-base: 29 passed` (18:20 to 18:57
-on 27 December, `runs/signoff-m2.rst`). Its target check, scan and reset
-gate-level runs and views pass or build (`make check-targets`, `make
-gate-sims`, `make views`).
+Antenna protection. The flow puts an `sg13g2_antennanp` beside each of the
+ten SRAMs' 2,888 signal inputs and beside each of the 640 cell inputs that
+an SRAM output drives, after the clock tree and before global routing, and
+legalizes them (`flow/diodes.tcl`). On run M5 the diodes left setup at the
+tree unchanged (-0.820 ns); 377 of the 3,528 landed more than 50 um from the
+nearest other pin of their net, the farthest 96 um, where the rows below
+the banks were full. The GDS check (`scripts/antenna_gds.py`) runs the kit's
+KLayout antenna deck, made stricter at run time so that a diode or a
+driver counts only from the metal that joins it; it reads each marker's
+cumulative ratio, fails on one over 220 and lists those from 200 to 220.
+It fails on two of four small layouts and passes the other two (`make
+antenna-cases`, in CI); the kit's deck as it stands passes the layout whose
+diode joins only on Metal3. On M5's detailed route it marked two gates, a
+`buf_8` input at 254.68, which `check_antennas` also reported and the ECO
+stages' antenna rounds repaired, and an `o21ai_1` input at 200.33; on M5's
+final GDS it marks only the `o21ai_1` input at 200.33 (`make antenna-gds`,
+PASS, 18:24 to 18:48 on 28 December).
 
-The ECO stepping of the present RTL is signed off at 120 MHz. On M2's base
-at 8.333 ns the final database reads -0.287 ns with 67 endpoints. The five
-sizing and buffering rounds of commit 580cae8 read -0.264, -0.231, -0.254,
--0.216 and -0.217 ns on their extractions; sizing had nothing left to give,
-and the worst path (a logarithm lookup of lane 0) ran about 6.2 mm through
-cells whose registers lie within 2.7 mm of one another. Commit 3cd0a10 adds
-two relocation rounds, which move cells of the worst paths to free sites
-nearer their neighbours on the path and then buffer, size and repair hold.
-They read -0.071 and +0.012 ns on their extractions, with 620 instances
-disturbed (0.971%). Sign-off's run on round 7's stepping, with `--record`,
-ends `SIGNOFF PASS chowan_dnr-eco: 30 passed` (setup +0.0124 ns, hold
-+0.0605 ns; frozen 4 of 4, equivalence, DRC and LVS pass; 00:16 to 00:58
-on 28 December, `runs/make-m2.rst`, sections 13 and 14). Its scan and reset
-gate-level runs pass and its views build (`make eco-gate-sims`, `make
-eco-views`).
+Run M5's base. Synthesis, floorplan, placement and clock tree repeat run
+M2's figures. After the diode stage the global route read -1.499 ns (M2:
+-1.589 ns) and the detailed route's extraction -1.646 ns (M2: -1.418 ns).
+The last passes reached -0.058 ns and the closing pass +0.068 ns on its
+estimate. The shift stage, which repairs hold with the shift constraints
+alone, then put 100 delay cells on 93 shift-mode hold endpoints; one of
+them, `hold18240` (`sg13g2_dlygate4sd3_1`, 0.73 ns), lies on the output of
+`u_nbr.n0[11]`, which also launches functional paths, and the final
+database reads -0.379 ns on `u_nbr.late_products[14]` through it. That
+stage's session cannot see the functional mode's setup. A probe of the
+repair with the shift constraints at the functional period found test-mode
+paths 8.4 ns short, so that the repair left the hold misses in place; the
+stage needs another guard (Open items).
 
-Before the mend both steppings had been through sign-off: run M1 built the
-base from a clean checkout with the scripts of commit 691c2d4 and ended
-`SIGNOFF PASS chowan_dnr-base: 30 passed` (`runs/make-m1.rst`), and trial
-RT7's five ECO rounds on trial E12's base reached +0.245 ns at 8.333 ns with
-0.956% of the instances disturbed and passed every design check
-(`runs/rounds-e12.rst`).
+The ECO stepping is made by seven timing ECO rounds at 8.333 ns on the
+base's final database (`make eco-rounds`). Rounds 1 to 5 place a buffer
+beside the weak drivers of long wires on the worst paths, size, buffer and
+split loads, take out rebuffer chains and repair hold; rounds 6 and 7 move
+cells of the worst paths nearer their neighbours on the path before they
+buffer, size and repair hold. Each routes its changed nets and is timed on
+its extraction in both modes. They keep the base's clock tree, pins,
+outline and logic. On M2's base they reached +0.012 ns with 620 instances
+disturbed (0.971%), and sign-off passed that stepping; they were started on
+M5's base and stopped in round 1, since the base misses its own clock.
+`doc/closure.rst` gives the closure by class and the ECO rounds.
+`signoff/pending` lists run M5's three sign-off failures; the sign-off run
+itself ran with the list empty and ended SIGNOFF FAIL.
 
-After the detailed route, the base's ECO runs in stages, each on the
-extraction of the database before it: clock repairs, electrical, setup and
-hold repairs, three last passes that resize cells for setup, buffer weak
-stages and repair hold, the closing pass and the shift stage. The ECO
-stepping is made by seven timing ECO rounds at 8.333 ns on the base's final
-database (`make eco-rounds`). Rounds 1 to 5 place a buffer beside the weak
-drivers of long wires on the worst paths, size, buffer and split loads,
-take out rebuffer chains and repair hold; rounds 6 and 7 move cells of the
-worst paths nearer their neighbours on the path before they buffer, size
-and repair hold. Each routes its changed nets and is timed on its
-extraction in both modes. They keep the base's clock tree, pins, outline
-and logic. `doc/closure.rst` gives the closure by class and the
-ECO rounds. `signoff/pending` is empty, since neither stepping has an open
-sign-off item.
-
-CI passed on a clean clone of 79c7f20 in 6 min 22 s (`bash .ci/run`,
-`ci: 6 passed, 0 failed`). The base's figures above come from commit
-62b774a's layout and the ECO stepping's from the rounds of commit 3cd0a10;
-later commits change records and documents only.
+CI passed on a clean clone of CI_COMMIT (`bash .ci/run`, `ci: 7 passed, 0
+failed`). The base's figures above come from run M5 at commit a824b08 (flow
+scripts of 1cb4363) and the ECO stepping's from run M2's rounds of commit
+3cd0a10; later commits change records and documents only.
 
 ## Layout of the repository
 
@@ -136,17 +135,19 @@ kit in `$PDK_ROOT` with the OpenROAD flow platform files and utilities in
 | Command | Effect |
 |---|---|
 | `bash .ci/run` | The test command: `make ci` after installing what it needs |
-| `make ci` | Lock, design, bench, coverage and mutants in one sign-off run, scale check, reset split simulation, flow to global placement, target check and early sign-off on it |
+| `make ci` | Lock, design, bench, coverage and mutants in one sign-off run, scale check, reset split simulation, the GDS antenna check on four small layouts, flow to global placement, target check and early sign-off on it |
 | `make place` | Flow through detailed placement, with timing at 8.695 and 8.333 ns |
-| `make cts`, `groute`, `droute`, `eco`, `final`, `gds` | Flow through each later stage; `eco` is the ECO's clock stage and its data stage, each on the extraction of the route before it, and `final` runs the three last repair passes, the closing pass and the shift stage, each on the extraction of the route before it, before the final database, and reports setup at 8.333 ns |
+| `make cts`, `diodes`, `groute`, `droute`, `eco`, `final`, `gds` | Flow through each later stage; `diodes` puts an antenna diode beside each SRAM input and each cell input that an SRAM drives; `eco` is the ECO's clock stage and its data stage, each on the extraction of the route before it, and `final` runs the three last repair passes, the closing pass and the shift stage, each on the extraction of the route before it, before the final database, and reports setup at 8.333 ns |
 | `make eco-rounds` | The timing ECO rounds at 8.333 ns on the final database, each timed on its extraction in both modes, with the count of disturbed instances |
+| `make antenna-gds`, `make eco-antenna-gds` | The antenna rules on each stepping's GDS with the SRAMs' layouts, the kit's deck changed so that a diode or driver counts only from the metal that joins it (`scripts/antenna_gds.py`, about 25 minutes); fails on a ratio over 220 and lists those from 200 to 220 |
+| `make antenna-cases` | That check on four small layouts: two must fail, two must pass |
 | `make eco-disturbed` | Instances that the ECO rounds added, resized, moved or removed, against the 4% limit |
 | `make eco-disturbed-cases` | The count on two copies of the base: at the limit it must pass, one cell over it must fail |
 | `make clock-report` | Insertion delay and skew within each clock at slow and fast, trunk registers and the SRAM clock lead |
 | `make path-report` | The worst ten setup paths of the extracted route beside the same endpoints after the tree and after global routing |
 | `make wire-rc` | Wire RC fitted to the routed design's own extraction (`flow/wire_rc.tcl`, generated) |
 | `make views`, `make eco-views` | Hand-off views of each stepping: GDS, LEF, timing models and SPEF at slow and fast, netlist, SDC of each mode |
-| `make signoff` | Both steppings to GDS with their views, the target check, the gate-level simulations, the disturbed-instance count and a full sign-off run of each variant |
+| `make signoff` | Both steppings to GDS with their views, the target check, the gate-level simulations, the GDS antenna check, the disturbed-instance count and a full sign-off run of each variant |
 | `make check-floorplan` | Floorplan and scan target check on the placed database |
 | `make power-sources` | Rewrite the supply feed points from the power grid |
 | `make split-sim` | The RTL with the core-reset flag and the fabric reset forced to resolve apart at an `hclk` edge |
@@ -159,38 +160,50 @@ script across a hierarchy is needed.
 
 ## Open items
 
-- Thin margin at 120 MHz: the ECO stepping meets setup by +0.0124 ns; its
-  worst paths are still the logarithm lookups of lane 0 (finding C2).
-- Release 1.0 is not marked, because `make signoff` from one clean checkout
-  of a single commit has not been run on the present RTL (next item).
-  `signoff run --release` passes on both variants on the layouts described
-  here (`SIGNOFF PASS chowan_dnr-base: 30 passed`, `SIGNOFF PASS
-  chowan_dnr-eco: 31 passed`, 28 December, `runs/make-m2.rst`, section 15);
-  DRC ran without the kit's extra rules, as sign-off does for a release of
-  over 10,000 cells, and without density.
-- The base's sign-off PASS comes from a build folder whose stages up to the
-  third last pass were made at commit fa3b359 and then copied into a
-  second clone of 62b774a, which made the closing stages and the final
-  database. The scripts of the earlier stages are the same at both
-  commits, and make in the second clone found their content signatures
-  unchanged and did not run them again. The ECO stepping's rounds 6 and 7
-  ran in a third clone, at d6d1097 with the scripts of 3cd0a10 in its
-  working tree, on a copy of the second clone's build folder, where make
-  found the base and rounds 1 to 5 unchanged. A `make signoff` from one
-  clean checkout of a single commit with an empty build folder has not been
-  run on the present RTL.
-- Thin margins on M2's base: setup +0.075 ns, hold +0.030 ns at fast in
-  both modes.
+- No stepping of the present flow is signed off. Run M5's base (diode stage,
+  commit a824b08) ends SIGNOFF FAIL on three items, each also in
+  `signoff/pending`:
+  - setup at slow in functional mode, -0.379 ns on 15 of 11,857 endpoints.
+    The shift stage (`flow/eco_shift.tcl`) repairs hold in a session that
+    reads the shift constraints alone, and one of its delay cells sits on
+    the output of `u_nbr.n0[11]`, which launches functional paths. Timing
+    that repair at the functional period does not serve (test-mode paths
+    then read -8.36 ns and block it); it needs the functional setup slack
+    from a session of its own, or delay cells placed at the shift-mode
+    endpoints alone.
+  - slew on `net3816`, a `sg13g2_buf_8` driving 1.6 mm to two `nand2_1`
+    inputs and a router diode: 4.96 ns at slow against 2.507.
+  - shift-mode port skew of `clk_core` at slow: 1.2065 ns against 1.2, at
+    bank 4's `ren` register.
+- The ECO stepping has not been made on the present flow's base. Its last
+  layout, run M2's (rounds of 3cd0a10), passed sign-off but breaks the
+  antenna rule in its GDS at two SRAM inputs (239 and 236 against 200).
+- Antennas on the GDS are not judged by sign-off. Its antenna check runs
+  `check_antennas`, which sees of an SRAM only what its LEF states, and its
+  DRC runs the kit's antenna deck, which counts any diffusion on a net
+  however high the metal that joins it. `make antenna-gds` and `make
+  eco-antenna-gds` stand in, as part of `make signoff`; they are not in CI
+  (about 25 minutes each), which runs the same script on four small
+  layouts. The row cannot stand in `signoff/pending`, which takes only
+  sign-off's own checks, and a row under a check that passes must be
+  removed. On M5's final GDS one gate stands from 200 to 220:
+  `_104844_/A1` (`sg13g2_o21ai_1`) at 200.33, with no diode on its net and
+  its driver joined only above Metal4.
+- Diode placement: 377 of the 3,528 diodes of M5's diode stage lie more
+  than 50 um from the nearest other pin of their net (farthest 96 um),
+  where the rows below the banks were full; the GDS check passes them, but
+  a later route could join one only above the pin's layer.
+- Release 1.0 is not marked: no stepping of the present flow passes
+  sign-off.
+- Thin margins on M2's layouts: the ECO stepping met setup by +0.0124 ns on
+  the logarithm lookups of lane 0 (finding C2), and the base by +0.075 ns
+  with hold +0.030 ns.
 - Macro clock lead: 12 of M2's 24 SRAM clock pins lie outside the 0.4 to
   0.6 ns lead that the design review asked for (0.422 to 0.859 ns at slow,
-  `make clock-report`); sign-off's clock group passes and the SRAM paths
-  meet setup and hold, but the lead is not held after the route.
-- Shift mode: the base's shift stage repairs hold with the shift
-  constraints, because the test clock tap that the clock stage chose lies
-  1.1 mm from the fabric multiplexer and the fabric registers arrive about
-  0.19 ns after the core mean in shift mode; the tap itself was not moved.
-  The ECO rounds report shift-mode hold after each route
-  (`reports/roundN_shift.txt`) but do not repair it.
+  `make clock-report`); not measured on M5.
+- Shift mode: the test clock tap that the clock stage chose lies about
+  1.1 mm from the fabric multiplexer (run M2), and the shift stage repairs
+  hold rather than moving it.
 - `repair_design` estimates the nets that it looks at: on a routed
   database with no slew or capacitance miss it moved the estimate of setup
   by 0.26 to 0.35 ns (M2's base; round 1 of the rounds of ed111e0). The
@@ -198,11 +211,9 @@ script across a hierarchy is needed.
   last passes still run it.
 - The relocation rounds judge each move on the placement estimate of the
   moved cell's nets, which read long nets up to a quarter below their
-  extraction; the wire penalty of 0.15 ns a mm was set from one net of the
+  extraction; the wire penalty of 0.15 ns a mm was set from one net of M2's
   first round 6. `eco/relocate.tcl` repeats the reading, summary, hold and
-  route steps of `eco/round.tcl` (`duplicates` lists the pair); sharing
-  them would change the sources of rounds 1 to 5, which make would then
-  run again.
+  route steps of `eco/round.tcl` (`duplicates` lists the pair).
 - The detailed router writes short non-orthogonal segments to off-grid SRAM
   and block pins and refuses them when it reads them back (DRT-1010), so
   every route on a routed database routes those nets again.
@@ -212,4 +223,4 @@ script across a hierarchy is needed.
 - The RTL comparison leaves 103 of 17,731 compare points (window-test `llr`
   registers) on 20,000 random cycles rather than a proof (sign-off on M2's
   base).
-- Sign-off's DRC on M2's base notes that density was not checked.
+- Sign-off's DRC notes that density was not checked.
