@@ -149,4 +149,6 @@ simulation: 8 min 36 s on 4c306e0 beside run M2's placement and tree,
 5 min 40 s on 7ddbc37 beside M2's ECO rounds, 6 min 45 s on 401c5b4,
 6 min 51 s on 3cd0a10 beside the ECO variant's second sign-off run, and
 6 min 22 s on 79c7f20 beside the release runs, each ``ci: 6 passed, 0
-failed``.
+failed``. From commit 1cb4363 CI also runs the GDS antenna check on four
+small layouts: about 6 minutes on 1cb4363 beside run M5's clock tree
+stage, and 5 min 45 s on 3753366, each ``ci: 7 passed, 0 failed``.

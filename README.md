@@ -102,7 +102,7 @@ M5's base and stopped in round 1, since the base misses its own clock.
 `signoff/pending` lists run M5's three sign-off failures; the sign-off run
 itself ran with the list empty and ended SIGNOFF FAIL.
 
-CI passed on a clean clone of CI_COMMIT (`bash .ci/run`, `ci: 7 passed, 0
+CI passed on a clean clone of 3753366 in 5 min 45 s (`bash .ci/run`, `ci: 7 passed, 0
 failed`). The base's figures above come from run M5 at commit a824b08 (flow
 scripts of 1cb4363) and the ECO stepping's from run M2's rounds of commit
 3cd0a10; later commits change records and documents only.
