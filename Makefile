@@ -159,8 +159,11 @@ $(FLOW)/eco_close_finish.sig: $(FLOW)/eco_close_routed.odb FORCE
 $(FLOW)/extract_close.sig: $(FLOW)/eco_close.odb FORCE
 	$(call signature,$(FLOW)/eco_close.odb flow/extract.tcl flow/names.tcl $(SETTINGS),$(THREADS))
 
-$(FLOW)/eco_shift.sig: $(FLOW)/eco_close.odb $(FLOW)/eco_close.spef FORCE
-	$(call signature,$(FLOW)/eco_close.odb $(FLOW)/eco_close.spef flow/eco_shift.tcl constraints/chowan_dnr_shift.sdc $(ECO_SCRIPTS) $(LATE_SETTINGS),$(DRT_THREADS))
+$(FLOW)/shift_guard.sig: $(FLOW)/eco_close.odb $(FLOW)/eco_close.spef FORCE
+	$(call signature,$(FLOW)/eco_close.odb $(FLOW)/eco_close.spef flow/shift_guard.tcl flow/shift_repairs.tcl $(ECO_SCRIPTS) $(LATE_SETTINGS),$(THREADS))
+
+$(FLOW)/eco_shift.sig: $(FLOW)/eco_close.odb $(FLOW)/eco_close.spef $(FLOW)/shift_guard.tcl FORCE
+	$(call signature,$(FLOW)/eco_close.odb $(FLOW)/eco_close.spef $(FLOW)/shift_guard.tcl flow/eco_shift.tcl flow/shift_repairs.tcl constraints/chowan_dnr_shift.sdc $(ECO_SCRIPTS) $(LATE_SETTINGS),$(DRT_THREADS))
 
 $(FLOW)/eco_shift_finish.sig: $(FLOW)/eco_shift_routed.odb FORCE
 	$(call signature,$(FLOW)/eco_shift_routed.odb flow/eco_finish.tcl flow/eco_route.tcl flow/config_eco.tcl $(LATE_SETTINGS),$(DRT_THREADS))
@@ -279,8 +282,9 @@ $(FLOW)/eco_last3.odb: $(FLOW)/eco_last3_finish.sig
 # The closing pass on the third pass's route and extraction: far clock
 # sinks, early port leaves, capacitance on routed nets, a delay cell at the
 # clock pin of a register still short of setup, then sizing, hold and SRAM
-# inputs (flow/eco_close.tcl); then shift mode's hold in a session of its
-# own (flow/eco_shift.tcl).
+# inputs (flow/eco_close.tcl); then the functional mode's bounds for the
+# shift stage (flow/shift_guard.tcl, no edits), and shift mode's port leaves,
+# slew and hold in a session of its own (flow/eco_shift.tcl).
 $(FLOW)/eco_last3.spef: $(FLOW)/extract_last3.sig
 	$(STAGE_ENV) EXTRACT_NAME=eco_last3 $(OPENROAD) flow/extract.tcl > $(FLOW)/logs/extract_last3.log 2>&1
 
@@ -293,6 +297,9 @@ $(FLOW)/eco_close.odb: $(FLOW)/eco_close_finish.sig
 
 $(FLOW)/eco_close.spef: $(FLOW)/extract_close.sig
 	$(STAGE_ENV) EXTRACT_NAME=eco_close $(OPENROAD) flow/extract.tcl > $(FLOW)/logs/extract_close.log 2>&1
+
+$(FLOW)/shift_guard.tcl: $(FLOW)/shift_guard.sig
+	$(STAGE_ENV) $(OPENROAD) flow/shift_guard.tcl > $(FLOW)/logs/shift_guard.log 2>&1
 
 $(FLOW)/eco_shift_routed.odb: $(FLOW)/eco_shift.sig
 	$(STAGE_ENV) THREADS=$(DRT_THREADS) $(OPENROAD) flow/eco_shift.tcl > $(FLOW)/logs/eco_shift.log 2>&1

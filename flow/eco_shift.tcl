@@ -3,25 +3,26 @@
 # ----------------------------------------------------------------------------
 
 # Reads eco_close.odb and its extraction, with the shift mode's constraints
-# alone, repairs hold, buffers SRAM inputs that a new delay cell drives,
-# routes the changed nets and writes eco_shift_routed.odb for the antenna
-# rounds (flow/eco_finish.tcl). A session reads one mode: OpenSTA cannot
-# replace an input delay that has a reference pin, so the shift constraints
-# do not load over the functional ones.
+# alone, and the functional bounds that the guard stage wrote from the same
+# database (flow/shift_guard.tcl). It moves the leaves that the guard
+# planned for shift mode's port skew, repeats the nets over the slew limit
+# on the extraction, mends hold with a delay cell ahead of each endpoint pin
+# that misses it, within the pin's functional setup slack, buffers SRAM
+# inputs that a new delay cell drives, routes the changed nets and writes
+# eco_shift_routed.odb for the antenna rounds (flow/eco_finish.tcl). A
+# session reads one mode: OpenSTA cannot replace an input delay that has a
+# reference pin, so the shift constraints do not load over the functional
+# ones. The repairs are in flow/shift_repairs.tcl.
 #
 # In shift mode the fabric registers are clocked from the core tree through
-# the fabric clock multiplexer's test input. On run M2 the test clock tap
-# that the clock stage chose lies about 1.1 mm from the multiplexer, and
-# the fabric registers arrived 0.18 ns after the core mean at the slow
-# corner (the last passes' note), where the clock stage had expected them
-# 0.02 ns before it. Sign-off's shift mode then missed hold from the AHB
-# inputs to the write and address holding registers by up to 0.201 ns and
-# removal from hresetn by up to 0.180 ns at the fast corner, against input
-# delays of 0 at the core mean. A probe of this repair on run M2's final
-# database (no route) inserted 41 hold buffers and read +0.052 ns of hold
-# at both corners, removal included.
+# the fabric clock multiplexer's test input, and test_mode bypasses the
+# reset synchronizers. On run M5's closing pass this mode missed hold on 93
+# endpoints, by up to 0.212 ns at the fast corner: the AHB inputs into the
+# write and address holding registers, removal from the resets, and a few
+# scan hops.
 
 source flow/eco_setup.tcl
+source flow/shift_repairs.tcl
 
 set input  eco_close
 set output eco_shift
@@ -34,9 +35,21 @@ summary before
 tee -file $report_dir/${output}_before.txt -quiet {report_checks -corner slow -path_delay min -group_path_count 5 -fields {slew cap fanout}}
 tee -file $report_dir/${output}_before.txt -quiet -append {report_checks -corner fast -path_delay min -group_path_count 5 -fields {slew cap fanout}}
 
+# The guard stage's bounds: shift_guard_setup and shift_guard_leaves
+set guard_file $out_dir/shift_guard.tcl
+if {![file exists $guard_file]} {
+  fail "no functional bounds from the guard stage: $guard_file"
+}
+source $guard_file
+note guard "functional bounds read from $guard_file: [expr {[llength $shift_guard_setup] / 2}] endpoint pins, [llength $shift_guard_leaves] leaf moves"
+
 set before [cell_snapshot $block]
 global_route -start_incremental -allow_congestion -congestion_iterations $eco_congestion_iterations
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_max_buffer_pct
+apply_shift_port_leaves $block $shift_guard_leaves ${output}_port_branch
+summary leaves
+repeat_slow_nets $block ${output}_repeat
+summary slew
+mend_shift_hold $block $shift_guard_setup $eco_hold_margin ${output}_hold
 summary hold
 buffer_slow_macro_inputs $block $before ${output}_macro_input
 summary macro
