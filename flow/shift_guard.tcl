@@ -15,6 +15,8 @@
 # - shift_guard_leaves: the leaves to move to an earlier tap, with the tap,
 #   so that the registers that shift mode times from a port arrive within
 #   sign-off's port skew bound of the core mean (flow/shift_repairs.tcl).
+# - shift_guard_sinks: registers with a slow clock edge that may take a
+#   buffer beside them.
 # On run M5 the shift stage's hold repair (repair_timing -hold) put a
 # 0.73 ns delay cell on the output of u_nbr.n0[11], which also launches
 # functional paths, and the final database missed setup by 0.379 ns; and
@@ -57,6 +59,13 @@ note guard [format "endpoint pins below %.2f ns of functional setup slack: %d" $
 puts $guard "set shift_guard_leaves \{"
 foreach move [plan_shift_port_leaves $block] {
   puts $guard "  \{$move\}"
+}
+puts $guard "\}"
+
+# Registers with a slow clock edge
+puts $guard "set shift_guard_sinks \{"
+foreach name [plan_clock_sinks $block] {
+  puts $guard "  \{$name\}"
 }
 puts $guard "\}"
 close $guard

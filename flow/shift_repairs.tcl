@@ -273,6 +273,119 @@ proc apply_shift_port_leaves {block moves prefix} {
 }
 
 # ----------------------------------------------------------------------------
+# Registers with a slow clock edge
+# ----------------------------------------------------------------------------
+
+# The far-sink repair (flow/clock_repair.tcl) buffers registers beyond its
+# reach of their clock driver. A register within that reach can still see a
+# slow edge where the net also runs to far buffers: on run M6's closing pass
+# trials_log[398] of lane 0, 121 um from the g_log[30] gate's buffer, read
+# 0.195 ns at the slow corner, and after the shift stage's route sign-off
+# read 160.69 ps at typical against 150. A register whose clock slew at the
+# slow corner exceeds shift_sink_slew gets a buffer beside it, which delays
+# its clock by up to shift_sink_delay; the guard plans it only where the
+# functional setup slack out of the register and the hold slack into it
+# (scan inputs aside, which the shift stage mends) leave that delay with
+# shift_port_setup_margin and shift_port_hold_margin.
+set shift_sink_slew   0.17
+set shift_sink_delay  0.15
+set shift_sink_buffer sg13g2_buf_8
+
+# Functional mode: the registers to buffer, by name.
+proc plan_clock_sinks {block} {
+  global shift_sink_slew shift_sink_delay shift_port_setup_margin shift_port_hold_margin shift_guard_scan_pins
+  set planned {}
+  set slow 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![[$inst getMaster] isSequential]
+          || [[$iterm getMTerm] getName] ne $useful_skew::clock_pin} {
+        continue
+      }
+      set pin [sta::find_pin "[$inst getName]/$useful_skew::clock_pin"]
+      if {$pin eq "NULL" || $pin eq ""} {
+        continue
+      }
+      set vertex [lindex [$pin vertices] 0]
+      set slew [sta::time_sta_ui [expr {max([$vertex slew rise max], [$vertex slew fall max])}]]
+      if {$slew <= $shift_sink_slew} {
+        continue
+      }
+      incr slow
+      set s_out ""
+      set h_in ""
+      foreach other [$inst getITerms] {
+        set mterm [$other getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND} || [$mterm getName] eq $useful_skew::clock_pin} {
+          continue
+        }
+        set name "[$inst getName]/[$mterm getName]"
+        if {[$other isOutputSignal]} {
+          set value [useful_skew::slack $name max]
+          if {$value ne "" && ($s_out eq "" || $value < $s_out)} {
+            set s_out $value
+          }
+        } elseif {[$other isInputSignal] && [$mterm getName] ni $shift_guard_scan_pins} {
+          set value [useful_skew::slack $name min]
+          if {$value ne "" && ($h_in eq "" || $value < $h_in)} {
+            set h_in $value
+          }
+        }
+      }
+      set text [format "%s: clock slew %.3f ns at slow on %s, setup out %s, hold in %s" \
+        [$inst getName] $slew [$net getName] [slack_text $s_out] [slack_text $h_in]]
+      if {($s_out ne "" && $s_out - $shift_sink_delay < $shift_port_setup_margin)
+          || ($h_in ne "" && $h_in - $shift_sink_delay < $shift_port_hold_margin)} {
+        note sinks "$text: left"
+        continue
+      }
+      note sinks "$text: buffered"
+      lappend planned [$inst getName]
+    }
+  }
+  note sinks [format "registers over %.2f ns of clock slew at slow: %d, to buffer %d" $shift_sink_slew $slow [llength $planned]]
+  return $planned
+}
+
+# Shift mode: a buffer beside each planned register, made on the database
+# as the far-sink repair makes its own. Returns the number made.
+proc apply_clock_sinks {block registers prefix} {
+  global shift_sink_buffer dbu
+  set master [[ord::get_db] findMaster $shift_sink_buffer]
+  set made 0
+  foreach name $registers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      fail "shift guard names a register that the database lacks: $name"
+    }
+    set clock [$inst findITerm $useful_skew::clock_pin]
+    set net [$clock getNet]
+    set buffer [odb::dbInst_create $block $master ${prefix}_$made]
+    set branch [odb::dbNet_create $block ${prefix}_net_$made]
+    if {$buffer eq "NULL" || $branch eq "NULL"} {
+      fail "${prefix}_$made exists already"
+    }
+    $branch setSigType CLOCK
+    [$buffer findITerm X] connect $branch
+    $clock disconnect
+    $clock connect $branch
+    [$buffer findITerm A] connect $net
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x [expr {$y + 5 * $dbu}]
+    $buffer setPlacementStatus PLACED
+    note sinks "$name: buffer ${prefix}_$made on [$net getName]"
+    incr made
+  }
+  global_connect
+  note sinks "register clock buffers made: $made"
+  return $made
+}
+
+# ----------------------------------------------------------------------------
 # Nets over the slew limit on the extraction
 # ----------------------------------------------------------------------------
 
@@ -451,4 +564,63 @@ proc mend_shift_hold {block guard margin prefix} {
   }
   note hold "delay cells at endpoints: $inserted; hold wns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"
   return $inserted
+}
+
+# ----------------------------------------------------------------------------
+# SRAM inputs on nets that gained a load
+# ----------------------------------------------------------------------------
+
+# A delay cell ahead of a scan input can land far from the register where
+# the rows beside a bank are full, and the register's net then runs to it
+# as well as to the SRAM pin. On run M6 the cell ahead of bank 4's
+# addr[0] scan input landed 75 um from the ren register, whose sg13g2_sdfrbpq_1
+# output also drives the bank's A_REN, and sign-off read 0.984 ns of slew
+# there at the slow corner against the SRAM's 0.595. Each SRAM input whose
+# net has a load that is not in the cell snapshot before gets a buffer
+# beside the pin (macro_input_buffer, flow/eco_repairs.tcl), which leaves
+# the SRAM pin on a short net of its own, unless the pin's functional setup
+# slack (the guard stage's list) is below shift_macro_setup_room. Returns
+# the number buffered.
+set shift_macro_setup_room 0.30
+
+proc buffer_macro_inputs_on_new_loads {block before guard prefix} {
+  global macro_input_buffer dbu shift_macro_setup_room
+  set buffered 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"
+          || [[$iterm getNet] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set new_load ""
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isInputSignal] && ![dict exists $before [[$other getInst] getName]]
+            && ![[[$other getInst] getMaster] isBlock]} {
+          set new_load [[$other getInst] getName]
+        }
+      }
+      if {$new_load eq ""} {
+        continue
+      }
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set full [get_full_name [sta::find_pin $name]]
+      if {[dict exists $guard $full] && [dict get $guard $full] < $shift_macro_setup_room} {
+        note macro [format "%s: its net gained %s, functional setup slack %.3f ns, left" \
+          $name $new_load [dict get $guard $full]]
+        continue
+      }
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {[$box yMin] / double($dbu) - 4.0}]
+      insert_buffer -buffer_cell $macro_input_buffer -load_pins [list $name] -location [list $x $y] \
+        -buffer_name ${prefix}_$buffered -net_name ${prefix}_net_$buffered
+      note macro "$name: its net gained $new_load, buffered"
+      incr buffered
+    }
+  }
+  note macro "SRAM inputs on nets that gained a load buffered: $buffered"
+  return $buffered
 }
