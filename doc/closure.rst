@@ -25,13 +25,22 @@ and two relocation rounds.
 
 Run M2's layouts break the antenna rule in their GDS at SRAM inputs
 (``runs/make-m5.rst``), so commit 1cb4363 adds a diode stage before global
-routing, and run M5 laid the base out again with it. M5's base does not
-close: the shift stage's hold repair put a 0.73 ns delay cell on a
-register output that launches functional paths, and the final database
-reads -0.379 ns at 8.695 ns, with one net over the slew limit and the
-shift-mode port skew 6.5 ps over its bound (sign-off's run on M5's base,
-``runs/make-m5.rst``, section 6). The sections below describe run M2's
-closure, whose stages M5 repeats.
+routing, and run M5 laid the base out again with it. M5's base did not
+close: the shift stage's hold repair (repair_timing -hold, in a session
+with the shift constraints alone) put a 0.73 ns delay cell on a register
+output that launches functional paths, and the final database read
+-0.379 ns at 8.695 ns, with three nets over the slew limit and the
+shift-mode port skew 6.5 ps over its bound. Run M6 (``runs/make-m6.rst``)
+made the last stages again on M5's closing pass with a guard stage
+(``flow/shift_guard.tcl``), which reads the functional mode and writes its
+bounds, and a shift stage (``flow/eco_shift.tcl``, ``flow/shift_repairs.tcl``)
+that repairs within them: a hold delay cell goes ahead of each endpoint pin
+that misses hold in shift mode, within that pin's functional setup slack;
+nets over the slew limit on the extraction get repeaters; bank 4's ``men``
+and ``ren`` move to an earlier tap; SRAM inputs whose net gained a load and
+registers with a slow clock edge get a buffer. M6's final database reads
+setup +0.093 ns and hold +0.042 ns. The sections below describe run M2's
+closure, whose earlier stages M5 and M6 repeat.
 
 1. Base of the present RTL (run M2)
 ===================================

@@ -209,26 +209,26 @@ and GDS of the stepping that it builds, since arcs differ. The functional SDC of
 ``clk_core`` to 8.333 ns; the shift SDC is the same for both.
 
 ================================ ======================== ========================
-Figure                           Base (M2, 8.695 ns)      ECO (M2 r7, 8.333 ns)
+Figure                           Base (M6, 8.695 ns)      ECO (M2 r7, 8.333 ns)
 ================================ ======================== ========================
-Setup slack, slow                +0.075 ns                +0.012 ns
-Hold slack, func, fast           +0.030 ns                +0.061 ns
-Hold slack, shift, fast          +0.030 ns                +0.061 ns
-Power (sign-off workload)        81.10 mW                 84.81 mW
-Static IR drop (sign-off)        0.341% (4.09 mV)         0.355% (4.26 mV)
+Setup slack, slow                +0.0928 ns               +0.012 ns
+Hold slack, func, fast           +0.0419 ns               +0.061 ns
+Hold slack, shift, fast          +0.0635 ns               +0.061 ns
+Power (sign-off workload)        81.68 mW                 84.81 mW
+Static IR drop (sign-off)        0.311% (3.73 mV)         0.355% (4.26 mV)
 Instances disturbed              --                       620 of 63,882 (0.971%)
 ================================ ======================== ========================
 
-Both columns come from run M2's layouts, made before the diode stage
-(section 7), whose GDS breaks the antenna rule at SRAM inputs; the present
-flow's base (run M5) misses setup, so no stepping of the present flow is
-ready for hand-off. The figures are those of run M2's full sign-off runs
-(``runs/signoff-m2.rst``)
-on the RTL of commit 2f0e9bf: the base laid out by ``make`` with the
-scripts of commit 62b774a, and the ECO stepping made by five sizing rounds
-of commit 580cae8 and two relocation rounds of commit 3cd0a10 on that base.
-Both end ``SIGNOFF PASS``. ``make views`` and ``make eco-views`` built both
-steppings' views from those final databases.
+The base column comes from run M6's full sign-off run
+(``runs/make-m6.rst``), which ends ``SIGNOFF PASS``: the RTL of commit
+2f0e9bf laid out with the diode stage (section 7) and the flow of commit
+e7cf05d; its GDS passes the stricter antenna check. The ECO column comes
+from run M2's full sign-off run (``runs/signoff-m2.rst``), on the same RTL:
+five sizing rounds of commit 580cae8 and two relocation rounds of commit
+3cd0a10 on M2's base, made before the diode stage, whose GDS breaks the
+antenna rule at two SRAM inputs. The ECO stepping of the present flow is
+not made yet, so only the base is ready for hand-off. ``make views`` builds
+the base's views from M6's final database.
 
 7. Antenna protection at the SRAM pins
 ======================================
@@ -247,6 +247,6 @@ kit's deck as it stands counts a diode that only a higher metal joins.
 
 The diodes lie outside the macros' 20 um halo; on run M5, 3,151 of the
 3,528 lay within 50 um of the nearest other pin of their net and the
-farthest 96 um from it (``runs/make-m5.rst``), and the final GDS check
-marked no gate at an SRAM. A chip that routes its own nets to the block's ports
+farthest 96 um from it (``runs/make-m5.rst``), and the final GDS check of
+M5 and of M6 (``runs/make-m6.rst``) marked no gate at an SRAM. A chip that routes its own nets to the block's ports
 sees no SRAM pin, since the SRAMs lie inside the block and reach no port.

@@ -127,6 +127,10 @@ M5    1cb4363   ECO data stage   -0.636     -14.8      0.080  --         0     s
 M5    1cb4363   final            -0.379     -1.814     0.036  --         0     see record    ``make-m5.rst``
 M5    a824b08   GDS antenna      --         --         --     --         --    8 markers     ``make-m5.rst``
 M5    a824b08   sign-off         -0.3791    -1.814     0.0357 --         0     1,003,560 um2 ``make-m5.rst``
+M6a   901ba4f   final            0.053      0          0.034  --         0     see record    ``make-m6.rst``
+M6    e7cf05d   final            0.093      0          0.042  --         0     see record    ``make-m6.rst``
+M6    e7cf05d   GDS antenna      --         --         --     --         --    8 markers     ``make-m6.rst``
+M6    e7cf05d   sign-off         0.0928     0          0.0419 --         0     1,004,630 um2 ``make-m6.rst``
 ===== ========= ================ ========== ========== ====== ========== ===== ============= ======================
 
 Continuous integration on a clean clone (``bash .ci/run`` with an empty home

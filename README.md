@@ -8,47 +8,40 @@ weighted by window length, and presents the Anscombe-transformed pair exactly
 52 cycles later. The block is one flat level with eight 512x64 window-state
 banks and two 256x32 line buffers.
 
-![Routed layout of run M5's base (diode stage), the RTL of commit 2f0e9bf](runs/final-m5.png)
+![Routed layout of run M6's base (diode stage and the guarded shift stage), the RTL of commit 2f0e9bf](runs/final-m6.png)
 
 ## Targets and results
 
-No stepping of the present flow is signed off. Run M2's layouts of both
-steppings passed sign-off (`SIGNOFF PASS chowan_dnr-base: 29 passed` at
-115 MHz and `SIGNOFF PASS chowan_dnr-eco: 30 passed` at 120 MHz,
-`runs/signoff-m2.rst`), but their GDS breaks the antenna rule at SRAM inputs
-once the metal inside the SRAMs is counted and a diode or driver counts only
-from the metal that joins it: a measurement of M2's GDS with the stricter
-deck, not repeated here since M2's build folder is gone, found ratios of
-226 to 239 against the technology LEF's 200 on two nets of the ECO stepping
-and three of the base, all into the banks' BIST address inputs. Sign-off's antenna check and DRC do not see
-these (section Open items). Commit 1cb4363 adds a diode stage before global
-routing (`flow/diodes.tcl`) and a check of the GDS (`make antenna-gds`).
-Run M5 laid the base out again with it from an empty build folder
-(`runs/make-m5.rst`): its GDS passes that check, with no marker at an SRAM,
-but the base misses setup by 0.379 ns, slew on one net and the shift-mode
-port skew by 6.5 ps, so sign-off fails it. The ECO stepping has not been
-made on M5's base. Each figure names its run and commit; the runs are listed
-in `runs/index.rst`.
+The base of the present flow passes sign-off at 115 MHz: run M6
+(`runs/make-m6.rst`) ends `SIGNOFF PASS chowan_dnr-base: 29 passed`, and
+its GDS passes the stricter antenna check (`make antenna-gds`), with no
+marker at an SRAM. The ECO stepping at 120 MHz of the present flow is not
+made yet (section Open items); the last ECO stepping that passed sign-off,
+run M2's, was laid out before the diode stage, and its GDS breaks the
+antenna rule at two SRAM inputs (239 and 236 against 200, a measurement of
+M2's GDS with the stricter deck, not repeated here since M2's build folder
+is gone). Each figure names its run and commit; the runs are listed in
+`runs/index.rst`.
 
-| Target | Required | Base, 115 MHz, run M5 (present flow) | ECO, 120 MHz, run M2 (flow before the diodes) | Run |
+| Target | Required | Base, 115 MHz, run M6 (present flow) | ECO, 120 MHz, run M2 (flow before the diodes) | Run |
 |---|---|---|---|---|
-| Throughput | 2 pixels per cycle | 2.0 (sign-off bench 16 of 16, gatesim 24 of 24) | 2.0 (bench 16 of 16, gatesim 24 of 24) | M5 sign-off (a824b08); M2 ECO sign-off (3cd0a10) |
+| Throughput | 2 pixels per cycle | 2.0 (sign-off bench 16 of 16, gatesim 24 of 24) | 2.0 (bench 16 of 16, gatesim 24 of 24) | M6 sign-off (e7cf05d); M2 ECO sign-off (3cd0a10) |
 | Latency | 52 cycles | 52 | 52 | as above |
-| Coverage | 90% of lines and branches | 99.34% lines, 98.05% branches | same RTL | M5 sign-off |
-| Mutants | 85% all, 70% control | 100%, 95%; one survivor, listed below | same RTL | M5 sign-off |
-| Size | about 32,000 cells (estimate) | 45,365 logic cells at NSCALES 2, the smallest scale count; the estimate is corrected to about 45,000, not a miss | same netlist | M5 synthesis; S1 |
-| Core clock | 8.695 ns base, 8.333 ns ECO | **missed**: setup -0.379 ns at slow, 15 of 11,857 endpoints, TNS -1.814 ns | met on M2: +0.0124 ns | M5 sign-off; M2 ECO sign-off |
-| Hold | 0 ns at every corner | met: +0.0357 ns at fast | met on M2: +0.0605 ns | as above |
+| Coverage | 90% of lines and branches | 99.34% lines, 98.05% branches | same RTL | M6 sign-off |
+| Mutants | 85% all, 70% control | 100%, 95%; one survivor, listed below | same RTL | M6 sign-off |
+| Size | about 32,000 cells (estimate) | 45,365 logic cells at NSCALES 2, the smallest scale count; the estimate is corrected to about 45,000, not a miss | same netlist | M5 synthesis, which M6 keeps; S1 |
+| Core clock | 8.695 ns base, 8.333 ns ECO | met: +0.0928 ns at slow | met on M2: +0.0124 ns | M6 sign-off; M2 ECO sign-off |
+| Hold | 0 ns at every corner | met: +0.0419 ns at fast (shift mode +0.0635 ns) | met on M2: +0.0605 ns | as above |
 | Instances disturbed | at most 4% of the base's | -- | 620 of 63,882 (0.971%) on M2's base | M2 (3cd0a10) |
 | Frozen clock tree, pins, outline, logic | kept by the rounds | -- | kept on M2: frozen 4 of 4, equivalence 6 of 6 | M2 ECO sign-off |
-| Clocks | port skew 0.5 ns (func), clock slew 150 ps | **shift-mode port skew 1.2065 ns against 1.2** (bank 4's `ren` register); functional port skew 0.394 ns at slow, clock slew 141.1 ps at typical | 0.355 ns, 127.64 ps on M2 | M5 sign-off; M2 ECO sign-off |
-| Electrical | Liberty's slew limit | **10 pins over at slow**, all on one net (`net3816`, a `buf_8` driving 1.6 mm), worst 4.96 ns against 2.507 | met on M2 | M5 sign-off |
-| Antenna, router | check_antennas clean | 0 nets after the last antenna round; sign-off's antenna check passes | clean on M2 | M5 |
-| Antenna, GDS | ratio at most 200 (220 may stand) | 0 over 220; one o21ai_1 input at 200.33; none at an SRAM (`make antenna-gds`) | **226 to 239 at two SRAM inputs** (a measurement of M2's GDS, not repeated here) | M5 (a824b08) |
-| Outline | about 2:1, 53% start | 2,756.64 x 1,379.70 um core, 53.00% | kept | M5's floorplan |
-| Routing | no overflow, no DRC | 0 router violations; sign-off DRC 3 of 3, LVS 11 of 11, routing 6 of 6 | 0 router violations; DRC 3 of 3 on M2 | M5 sign-off |
-| Power, static IR drop | IR 5% (sign-off), 2.5% per rail (specification) | 81.64 mW; 0.311% (3.73 mV) | 84.81 mW; 0.355% (4.26 mV) on M2 | M5 sign-off |
-| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (26 passed; failed: slack, clocks, electrical) | PASS on M2's layout, which breaks the GDS antenna rule | M5 sign-off; M2 |
+| Clocks | port skew 0.5 ns (func), 1.2 ns (shift), clock slew 150 ps | port skew 0.410 ns (func) and 1.036 ns (shift) at slow, clock slew 117.53 ps at typical | 0.355 ns, 127.64 ps on M2 | M6 sign-off; M2 ECO sign-off |
+| Electrical | Liberty's limits | met: worst slew 2.344 ns against 2.507, capacitance 294.2 fF against 300 | met on M2 | M6 sign-off |
+| Antenna, router | check_antennas clean | 0 nets; sign-off's antenna check passes | clean on M2 | M6 sign-off |
+| Antenna, GDS | ratio at most 200 (220 may stand) | 0 over 220; one o21ai_1 input at 200.33; none at an SRAM (`make antenna-gds`) | **226 to 239 at two SRAM inputs** (a measurement of M2's GDS, not repeated here) | M6 (e7cf05d) |
+| Outline | about 2:1, 53% start | 2,756.64 x 1,379.70 um core, 53.00% | kept | M5's floorplan, which M6 keeps |
+| Routing | no overflow, no DRC | 0 router violations; sign-off DRC 3 of 3, LVS 11 of 11, routing 6 of 6 | 0 router violations; DRC 3 of 3 on M2 | M6 sign-off |
+| Power, static IR drop | IR 5% (sign-off), 2.5% per rail (specification) | 81.68 mW; 0.311% (3.73 mV) | 84.81 mW; 0.355% (4.26 mV) on M2 | M6 sign-off |
+| Sign-off | SIGNOFF PASS | **PASS** (29 passed) | PASS on M2's layout, which breaks the GDS antenna rule | M6 sign-off; M2 |
 
 ## Status
 
@@ -68,25 +61,30 @@ driver counts only from the metal that joins it; it reads each marker's
 cumulative ratio, fails on one over 220 and lists those from 200 to 220.
 It fails on two of four small layouts and passes the other two (`make
 antenna-cases`, in CI); the kit's deck as it stands passes the layout whose
-diode joins only on Metal3. On M5's detailed route it marked two gates, a
-`buf_8` input at 254.68, which `check_antennas` also reported and the ECO
-stages' antenna rounds repaired, and an `o21ai_1` input at 200.33; on M5's
-final GDS it marks only the `o21ai_1` input at 200.33 (`make antenna-gds`,
-PASS, 18:24 to 18:48 on 28 December).
+diode joins only on Metal3. On M6's final GDS it marks only one gate, the
+`o21ai_1` input `_104844_/A1` at 200.33, as on M5 (PASS, 21:34 to 21:58 on
+28 December).
 
-Run M5's base. Synthesis, floorplan, placement and clock tree repeat run
-M2's figures. After the diode stage the global route read -1.499 ns (M2:
--1.589 ns) and the detailed route's extraction -1.646 ns (M2: -1.418 ns).
-The last passes reached -0.058 ns and the closing pass +0.068 ns on its
-estimate. The shift stage, which repairs hold with the shift constraints
-alone, then put 100 delay cells on 93 shift-mode hold endpoints; one of
-them, `hold18240` (`sg13g2_dlygate4sd3_1`, 0.73 ns), lies on the output of
-`u_nbr.n0[11]`, which also launches functional paths, and the final
-database reads -0.379 ns on `u_nbr.late_products[14]` through it. That
-stage's session cannot see the functional mode's setup. A probe of the
-repair with the shift constraints at the functional period found test-mode
-paths 8.4 ns short, so that the repair left the hold misses in place; the
-stage needs another guard (Open items).
+The base (runs M5 and M6). Run M5 laid the base out from an empty build
+folder with the diode stage (`runs/make-m5.rst`); its last passes reached
+-0.058 ns and its closing pass +0.068 ns on its estimate, but its shift
+stage's hold repair, in a session with the shift constraints alone, put a
+0.73 ns delay cell on a register output that launches functional paths,
+and M5's final database read -0.379 ns. Run M6 made the last stages again
+on M5's closing pass. A guard stage (`flow/shift_guard.tcl`) reads that
+database in the functional mode, changes nothing, and writes the
+functional setup slack of each endpoint pin below 1.5 ns, the clock moves
+for the shift-mode port skew and the registers whose slow clock edge may
+take a buffer, each within functional setup and hold bounds. The shift
+stage (`flow/eco_shift.tcl`, `flow/shift_repairs.tcl`) then times the
+shift mode and repairs within them: a delay cell ahead of each endpoint
+pin that misses hold (138 cells), repeaters on the three nets over the
+slew limit on the extraction, bank 4's `men` and `ren` registers on a
+branch of their own on an earlier tap, a buffer beside eight registers
+with a slow clock edge, and a buffer at three SRAM inputs whose net gained
+a load. M6's final database reads +0.093 ns and sign-off passes it
+(+0.0928 ns). Two trials on the way failed sign-off's slew at an SRAM input
+(M6a) and its clock slew (M6a, M6b) and led to the last two repairs.
 
 The ECO stepping is made by seven timing ECO rounds at 8.333 ns on the
 base's final database (`make eco-rounds`). Rounds 1 to 5 place a buffer
@@ -96,16 +94,16 @@ cells of the worst paths nearer their neighbours on the path before they
 buffer, size and repair hold. Each routes its changed nets and is timed on
 its extraction in both modes. They keep the base's clock tree, pins,
 outline and logic. On M2's base they reached +0.012 ns with 620 instances
-disturbed (0.971%), and sign-off passed that stepping; they were started on
-M5's base and stopped in round 1, since the base misses its own clock.
-`doc/closure.rst` gives the closure by class and the ECO rounds.
-`signoff/pending` lists run M5's three sign-off failures; the sign-off run
-itself ran with the list empty and ended SIGNOFF FAIL.
+disturbed (0.971%), and sign-off passed that stepping. On M6's base they
+were started at 21:34 on 28 December and had not ended when these figures
+were written. `doc/closure.rst` gives the closure by class and the ECO
+rounds. `signoff/pending` is empty.
 
-CI passed on a clean clone of 3753366 in 5 min 45 s (`bash .ci/run`, `ci: 7 passed, 0
-failed`). The base's figures above come from run M5 at commit a824b08 (flow
-scripts of 1cb4363) and the ECO stepping's from run M2's rounds of commit
-3cd0a10; later commits change records and documents only.
+The base's figures above come from run M6, made with the flow of commit
+e7cf05d (`make FLOW=build/flow6 final gds` on a copy of M5's build folder),
+and the ECO stepping's from run M2's rounds of commit 3cd0a10. CI passed on
+a clean clone of 3753366 in 5 min 45 s (`bash .ci/run`, `ci: 7 passed, 0
+failed`).
 
 ## Layout of the repository
 
@@ -137,7 +135,7 @@ kit in `$PDK_ROOT` with the OpenROAD flow platform files and utilities in
 | `bash .ci/run` | The test command: `make ci` after installing what it needs |
 | `make ci` | Lock, design, bench, coverage and mutants in one sign-off run, scale check, reset split simulation, the GDS antenna check on four small layouts, flow to global placement, target check and early sign-off on it |
 | `make place` | Flow through detailed placement, with timing at 8.695 and 8.333 ns |
-| `make cts`, `diodes`, `groute`, `droute`, `eco`, `final`, `gds` | Flow through each later stage; `diodes` puts an antenna diode beside each SRAM input and each cell input that an SRAM drives; `eco` is the ECO's clock stage and its data stage, each on the extraction of the route before it, and `final` runs the three last repair passes, the closing pass and the shift stage, each on the extraction of the route before it, before the final database, and reports setup at 8.333 ns |
+| `make cts`, `diodes`, `groute`, `droute`, `eco`, `final`, `gds` | Flow through each later stage; `diodes` puts an antenna diode beside each SRAM input and each cell input that an SRAM drives; `eco` is the ECO's clock stage and its data stage, each on the extraction of the route before it, and `final` runs the three last repair passes, the closing pass, the guard stage (functional bounds, no edits) and the shift stage, each on the extraction of the route before it, before the final database, and reports setup at 8.333 ns |
 | `make eco-rounds` | The timing ECO rounds at 8.333 ns on the final database, each timed on its extraction in both modes, with the count of disturbed instances |
 | `make antenna-gds`, `make eco-antenna-gds` | The antenna rules on each stepping's GDS with the SRAMs' layouts, the kit's deck changed so that a diode or driver counts only from the metal that joins it (`scripts/antenna_gds.py`, about 25 minutes); fails on a ratio over 220 and lists those from 200 to 220 |
 | `make antenna-cases` | That check on four small layouts: two must fail, two must pass |
@@ -160,23 +158,9 @@ script across a hierarchy is needed.
 
 ## Open items
 
-- No stepping of the present flow is signed off. Run M5's base (diode stage,
-  commit a824b08) ends SIGNOFF FAIL on three items, each also in
-  `signoff/pending`:
-  - setup at slow in functional mode, -0.379 ns on 15 of 11,857 endpoints.
-    The shift stage (`flow/eco_shift.tcl`) repairs hold in a session that
-    reads the shift constraints alone, and one of its delay cells sits on
-    the output of `u_nbr.n0[11]`, which launches functional paths. Timing
-    that repair at the functional period does not serve (test-mode paths
-    then read -8.36 ns and block it); it needs the functional setup slack
-    from a session of its own, or delay cells placed at the shift-mode
-    endpoints alone.
-  - slew on `net3816`, a `sg13g2_buf_8` driving 1.6 mm to two `nand2_1`
-    inputs and a router diode: 4.96 ns at slow against 2.507.
-  - shift-mode port skew of `clk_core` at slow: 1.2065 ns against 1.2, at
-    bank 4's `ren` register.
-- The ECO stepping has not been made on the present flow's base. Its last
-  layout, run M2's (rounds of 3cd0a10), passed sign-off but breaks the
+- The ECO stepping of the present flow is not signed off: the ECO rounds on
+  run M6's base had not ended when these figures were written. Its last
+  layout that passed sign-off, run M2's (rounds of 3cd0a10), breaks the
   antenna rule in its GDS at two SRAM inputs (239 and 236 against 200).
 - Antennas on the GDS are not judged by sign-off. Its antenna check runs
   `check_antennas`, which sees of an SRAM only what its LEF states, and its
@@ -186,24 +170,32 @@ script across a hierarchy is needed.
   (about 25 minutes each), which runs the same script on four small
   layouts. The row cannot stand in `signoff/pending`, which takes only
   sign-off's own checks, and a row under a check that passes must be
-  removed. On M5's final GDS one gate stands from 200 to 220:
+  removed. On M6's final GDS one gate stands from 200 to 220:
   `_104844_/A1` (`sg13g2_o21ai_1`) at 200.33, with no diode on its net and
   its driver joined only above Metal4.
+- Thin margins on M6's base: setup +0.0928 ns, hold +0.0419 ns at fast,
+  data slew 2.344 ns against 2.507 and capacitance 294.2 fF against 300 at
+  slow.
+- The shift stage's moves rest on the guard stage's reading of the closing
+  pass, not on a functional timing after the shift stage's own route: the
+  final database and sign-off time both modes after it (M6: both pass).
+- The clock moves of the ECO stage and the closing pass (`retap_late_port_leaves`,
+  `flow/eco_repairs.tcl`) take an ungated tap without checking whether the
+  leaf sits behind a clock gate, as the guard stage now does; sign-off's
+  equivalence check, which proves each register's clock against the
+  netlist (4,842 of 4,842 on M6), would show a leaf moved past its gate.
 - Diode placement: 377 of the 3,528 diodes of M5's diode stage lie more
   than 50 um from the nearest other pin of their net (farthest 96 um),
   where the rows below the banks were full; the GDS check passes them, but
   a later route could join one only above the pin's layer.
-- Release 1.0 is not marked: no stepping of the present flow passes
-  sign-off.
-- Thin margins on M2's layouts: the ECO stepping met setup by +0.0124 ns on
-  the logarithm lookups of lane 0 (finding C2), and the base by +0.075 ns
-  with hold +0.030 ns.
 - Macro clock lead: 12 of M2's 24 SRAM clock pins lie outside the 0.4 to
   0.6 ns lead that the design review asked for (0.422 to 0.859 ns at slow,
-  `make clock-report`); not measured on M5.
+  `make clock-report`); not measured on M5 or M6.
+- Release 1.0 is not marked: the ECO stepping of the present flow is not
+  signed off.
 - Shift mode: the test clock tap that the clock stage chose lies about
-  1.1 mm from the fabric multiplexer (run M2), and the shift stage repairs
-  hold rather than moving it.
+  1.1 mm from the fabric multiplexer (run M2), and the shift stage mends
+  hold at the endpoints rather than moving it.
 - `repair_design` estimates the nets that it looks at: on a routed
   database with no slew or capacitance miss it moved the estimate of setup
   by 0.26 to 0.35 ns (M2's base; round 1 of the rounds of ed111e0). The
