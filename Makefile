@@ -356,6 +356,7 @@ ECO_DIR      ?= build/eco
 ECO_PERIOD   := 8.333
 ECO_ENV       = $(STAGE_ENV) OUT_DIR=$(ECO_DIR) CORE_PERIOD=$(ECO_PERIOD) ECO_BASE_DB=$(ECO_BASE_DB)
 ECO_SOURCES  := eco/round.tcl eco/config.tcl eco/budget.tcl eco/wire.tcl eco/chains.tcl flow/useful_skew.tcl flow/eco_repairs.tcl flow/config_eco.tcl flow/eco_route.tcl flow/eco_finish.tcl \
+                flow/sram_diodes.tcl \
                 flow/macro_abstract.tcl flow/names.tcl flow/parasitics.tcl flow/wire_rc.tcl $(LATE_SETTINGS)
 ECO_INPUT_1  ?= $(FLOW)/final
 ECO_INPUT_2   = $(ECO_DIR)/round1
@@ -377,6 +378,7 @@ ECO_EXTRA_7  := eco/relocate.tcl eco/place.tcl
 eco-rounds: $(ECO_DIR)/final.odb $(ECO_DIR)/final.v $(ECO_DIR)/final.def $(ECO_DIR)/final.gds \
             $(foreach round,$(ECO_ROUNDS),$(ECO_DIR)/reports/round$(round)_timing.txt $(ECO_DIR)/reports/round$(round)_shift.txt)
 	$(MAKE) eco-disturbed ECO_DB=$(ECO_DIR)/final.odb
+	$(MAKE) eco-diode-check
 
 # Each folder is a target of its own: an existing logs folder left the
 # reports folder missing, and the round stopped at its first report.
@@ -530,6 +532,46 @@ eco-disturbed-cases: $(ECO_BASE_DB)
 	@sed -n '/^base instances/,/^result/p' $(DISTURBED_CASES)/at_limit.txt $(DISTURBED_CASES)/over_limit.txt
 	@echo "eco-disturbed-cases: PASS at the limit, FAIL one cell over it"
 
+# The antenna diode on each net into an SRAM input and into a cell input
+# that an SRAM output drives (scripts/diode_check.tcl), on each stepping's
+# final database; fails on a net without one. Neither database is rebuilt
+# here. diode-check-cases takes the diodes off one SRAM input's net in a
+# copy of DIODE_CASE_DB: the check must pass the database and fail the copy.
+DIODE_CASE_DB  ?= $(ECO_DIR)/final.odb
+DIODE_CASES    := $(ECO_DIR)/diode_cases
+
+.PHONY: diode-check eco-diode-check diode-check-cases
+
+diode-check:
+	DIODE_DB=$(FLOW)/final.odb DIODE_REPORT=$(FLOW)/reports/diode_check.txt \
+	  $(OPENROAD) scripts/diode_check.tcl > $(FLOW)/logs/diode_check.log 2>&1 \
+	  || { cat $(FLOW)/reports/diode_check.txt; exit 1; }
+	cat $(FLOW)/reports/diode_check.txt
+
+eco-diode-check:
+	@mkdir -p $(ECO_DIR)/logs
+	DIODE_DB=$(ECO_DIR)/final.odb DIODE_REPORT=$(ECO_DIR)/reports/diode_check.txt \
+	  $(OPENROAD) scripts/diode_check.tcl > $(ECO_DIR)/logs/diode_check.log 2>&1 \
+	  || { cat $(ECO_DIR)/reports/diode_check.txt; exit 1; }
+	cat $(ECO_DIR)/reports/diode_check.txt
+
+diode-check-cases:
+	@mkdir -p $(DIODE_CASES)
+	DIODE_DB=$(DIODE_CASE_DB) DIODE_REPORT=$(DIODE_CASES)/as_built.txt \
+	  $(OPENROAD) scripts/diode_check.tcl > $(DIODE_CASES)/as_built.log 2>&1 \
+	  || { echo "diode-check-cases: the check failed $(DIODE_CASE_DB)"; exit 1; }
+	CASE_DB=$(DIODE_CASE_DB) CASE_DIR=$(DIODE_CASES) $(OPENROAD) tests/diode_check_cases.tcl \
+	  > $(DIODE_CASES)/cases.log 2>&1 || { tail -5 $(DIODE_CASES)/cases.log; exit 1; }
+	if DIODE_DB=$(DIODE_CASES)/no_diode.odb DIODE_REPORT=$(DIODE_CASES)/no_diode.txt \
+	  $(OPENROAD) scripts/diode_check.tcl > $(DIODE_CASES)/no_diode.log 2>&1; then \
+	  echo "diode-check-cases: the check passed a net without its diode"; exit 1; fi
+	grep -q "^result  *FAIL$$" $(DIODE_CASES)/no_diode.txt \
+	  && NET="$$(cat $(DIODE_CASES)/no_diode.net)" awk '$$(NF-1) == "net" && $$NF == ENVIRON["NET"] {found = 1} END {exit !found}' \
+	    $(DIODE_CASES)/no_diode.txt \
+	  || { echo "diode-check-cases: no FAIL naming the net without its diode"; exit 1; }
+	@grep "^result\|^pins on nets without" $(DIODE_CASES)/as_built.txt $(DIODE_CASES)/no_diode.txt
+	@echo "diode-check-cases: PASS on $(DIODE_CASE_DB), FAIL on the copy without one net's diode"
+
 # The worst ten setup paths of the extracted detailed route, before the ECO
 # stage's repairs, read again after the tree and after the global route, side
 # by side. The extraction is read as scaled for the slow corner by the ECO
@@ -655,7 +697,7 @@ ci:
 # stage nor the sign-off command.
 SIGNOFF_DIR   := build/signoff-run
 SIGNOFF_GOALS := final views check-targets gate-sims antenna-gds signoff-base \
-                 eco-rounds eco-disturbed-cases eco-views eco-gate-sims eco-antenna-gds signoff-eco
+                 eco-rounds eco-disturbed-cases diode-check-cases eco-views eco-gate-sims eco-antenna-gds signoff-eco
 
 .PHONY: signoff-base signoff-eco eco-gate-sims
 

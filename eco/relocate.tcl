@@ -23,6 +23,7 @@ source eco/chains.tcl
 source flow/eco_repairs.tcl
 source eco/wire.tcl
 source eco/place.tcl
+source flow/sram_diodes.tcl
 
 foreach variable {ECO_ROUND ECO_INPUT ECO_SPEF ECO_OUTPUT ECO_BASE_DB CORE_PERIOD} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
@@ -181,6 +182,9 @@ if {$hold_room > 0} {
 summary hold
 buffer_slow_macro_inputs $block $before round${round}_macro_input $eco_macro_input_slew
 summary macro
+# The nets that the repairs put ahead of SRAM pins get their antenna
+# diodes (flow/sram_diodes.tcl)
+note diodes "antenna diodes added to nets at SRAMs after the repairs: [mend_sram_diodes $block round${round}_diode]"
 
 check_no_register_added $registers
 check_budget [disturbed_now $block $base] $round_cap "repairs"
@@ -193,6 +197,8 @@ check_budget [disturbed_now $block $base] $round_cap "repairs"
 # and the resized ones, with every other cell locked (eco_route.tcl).
 place_changed_cells $block $before
 take_out_moved_buffers $block eco_round${round}_wire $wire_max_move
+note diodes "antenna diodes added after the placement: [mend_sram_diodes_placed $block $before round${round}_diode_late]"
+check_sram_diodes $block
 summary placed
 set changes [compare_snapshots $base [placement_snapshot $block]]
 set added   [added_by_function $block [dict get $changes added]]
@@ -227,4 +233,5 @@ if {$markers > 0} {
   write_checkpoint [file rootname $output]_failed.odb
   fail "detailed route left $markers violations, see $report_dir/round${round}_drc.rpt"
 }
+check_sram_diodes $block
 write_checkpoint $output

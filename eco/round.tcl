@@ -15,6 +15,7 @@ source flow/useful_skew.tcl
 source eco/chains.tcl
 source flow/eco_repairs.tcl
 source eco/wire.tcl
+source flow/sram_diodes.tcl
 
 foreach variable {ECO_ROUND ECO_INPUT ECO_SPEF ECO_OUTPUT ECO_BASE_DB CORE_PERIOD} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
@@ -90,6 +91,11 @@ foreach {layer adjustment} $eco_layer_adjustment {
 puts "nets and instances renamed: [clean_escaped_names $block]"
 open_macro_metal5 $block
 remove_fillers
+# A net at an SRAM that reaches the round without its antenna diode (a cell
+# that an earlier stage put ahead of an SRAM pin) gets one now, legalized
+# with every other cell locked, so that the round's budget counts it before
+# the moves (flow/sram_diodes.tcl).
+set diodes_in [mend_sram_diodes_placed $block [cell_snapshot $block] round${round}_diode_in]
 read_corner_spef $spef $out_dir/round${round}_input
 # The port budgets (at_mean_arrival) are read again over these parasitics:
 # read before them, the reference register comes from a timing without
@@ -344,6 +350,9 @@ summary hold
 # base's ECO stage.
 buffer_slow_macro_inputs $block $before round${round}_macro_input $eco_macro_input_slew
 summary macro
+# The nets that the repairs put ahead of SRAM pins get their diodes
+set diodes_new [mend_sram_diodes $block round${round}_diode]
+note diodes "antenna diodes added to nets at SRAMs: $diodes_in before the moves, $diodes_new after the repairs"
 
 check_no_register_added $registers
 check_budget [disturbed_now $block $base] $round_cap "repairs"
@@ -357,6 +366,8 @@ report_moves $block $before $wire_max_move
 if {[lsearch [dict get $eco_round_moves $round] wire] >= 0} {
   take_out_moved_buffers $block eco_round${round}_wire $wire_max_move
 }
+note diodes "antenna diodes added after the placement: [mend_sram_diodes_placed $block $before round${round}_diode_late]"
+check_sram_diodes $block
 summary placed
 report_counts placed
 check_budget [disturbed_now $block $base] $round_cap "placement"
@@ -390,4 +401,5 @@ if {$markers > 0} {
   write_checkpoint [file rootname $output]_failed.odb
   fail "detailed route left $markers violations, see $report_dir/round${round}_drc.rpt"
 }
+check_sram_diodes $block
 write_checkpoint $output
