@@ -178,7 +178,11 @@ pass; its full run has not been made.
 The rounds (``eco/round.tcl``, ``make eco-rounds``) read the routed base and
 its extraction at 8.333 ns, spend a share of the 4% budget each (1.5%, then
 1.5%, then 0.5%, 0.25% and 0.25%), route their changed nets, and are
-extracted and timed in both modes in sessions of their own. Each round runs,
+extracted and timed in both modes in sessions of their own. A net into an
+SRAM input, or from an SRAM output into a cell input, that reaches a round
+without its antenna diode gets one before the moves (``flow/sram_diodes.tcl``);
+those diodes are owed by the base, so they raise the budget of that round
+and of each later one by their number, up to the 4% itself. Each round runs,
 in order, ``repair_design`` (ECO margins, no ``buf_1``), a buffer beside
 each weak driver of a long wire on the paths below the margin
 (``eco/wire.tcl``), sizing (every round), buffering and load splitting

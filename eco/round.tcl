@@ -96,6 +96,22 @@ remove_fillers
 # with every other cell locked, so that the round's budget counts it before
 # the moves (flow/sram_diodes.tcl).
 set diodes_in [mend_sram_diodes_placed $block [cell_snapshot $block] round${round}_diode_in]
+# Those diodes are owed by the base, not spent on timing: the caps rise by
+# every such diode that this round and the rounds before it added, and the
+# round's cap stays within the limit itself.
+set owed 0
+foreach inst [$block getInsts] {
+  if {[string match {round*_diode_in_*} [$inst getName]]} {
+    incr owed
+  }
+}
+set raise [expr {min($owed, int($eco_limit_percent * $base_count / 100.0) - $round_cap)}]
+if {$raise > 0} {
+  set round_cap [expr {$round_cap + $raise}]
+  set hold_cap  [expr {$hold_cap + $raise}]
+  set setup_cap [expr {$setup_cap + $raise}]
+}
+puts "round $round: $owed diodes owed by the base, budget $round_cap, setup moves up to $setup_cap, hold up to $hold_cap"
 read_corner_spef $spef $out_dir/round${round}_input
 # The port budgets (at_mean_arrival) are read again over these parasitics:
 # read before them, the reference register comes from a timing without
@@ -203,6 +219,7 @@ proc report_counts {label} {
 }
 
 set registers [register_names]
+note diodes "antenna diodes owed by the base: $owed, added to the round's budget up to the limit"
 summary before
 tee -file $report_dir/round${round}_before.txt -quiet {report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap fanout}}
 tee -file $report_dir/round${round}_before.txt -quiet -append {report_checks -corner fast -path_delay min -group_path_count 3 -fields {slew cap fanout}}
