@@ -19,9 +19,9 @@ M2, ``runs/make-m2.rst``). Section 1 gives the base of the present RTL,
 which passes sign-off at 115 MHz (``runs/signoff-m2.rst``). The earlier
 runs in sections 2 and 3 laid out the RTL before 2f0e9bf: on it the base
 passed sign-off from a clean checkout (run M1), and the ECO stepping's
-trial RT7 passed every design check. The ECO stepping of the present RTL
-(section 3, last part) passes sign-off at 120 MHz after five sizing rounds
-and two relocation rounds.
+trial RT7 passed every design check. Run M2's ECO stepping of the present
+RTL (section 3) passed sign-off at 120 MHz after five sizing rounds and
+two relocation rounds.
 
 Run M2's layouts break the antenna rule in their GDS at SRAM inputs
 (``runs/make-m5.rst``), so commit 1cb4363 adds a diode stage before global
@@ -39,8 +39,11 @@ that misses hold in shift mode, within that pin's functional setup slack;
 nets over the slew limit on the extraction get repeaters; bank 4's ``men``
 and ``ren`` move to an earlier tap; SRAM inputs whose net gained a load and
 registers with a slow clock edge get a buffer. M6's final database reads
-setup +0.093 ns and hold +0.042 ns. The sections below describe run M2's
-closure, whose earlier stages M5 and M6 repeat.
+setup +0.093 ns and hold +0.042 ns, and run M7 laid the same base out
+again from an empty build folder with the same figures. The ECO rounds on
+M7's base (section 3, last part) had reached +0.004 ns after round 4 of
+7 and had not finished when this note was written. The sections below describe run M2's closure, whose earlier
+stages M5 to M7 repeat.
 
 1. Base of the present RTL (run M2)
 ===================================
@@ -314,4 +317,35 @@ hold +0.0605 ns, 0.971% of the base's instances disturbed, and
 the frozen logic, pins, outline and clock tree unchanged
 (``runs/signoff-m2.rst``). The margin is thin: the lookups of lane 0 still
 hold the worst paths.
+
+Run M7's rounds on the base with the SRAM diodes
+------------------------------------------------
+
+Run M7 laid M6's base out again from an empty build folder (the same
+figures, sign-off included) and ran the rounds of commit be7381e on it
+(``runs/make-m7.rst``). Its final database has 480 nets at SRAMs without a
+diode, where the base's last passes put a buffer ahead of the pin, and
+round 1 added those 480 diodes before its moves, with its budget raised by
+their number:
+
+=============================== =========== =========== =========== =========== ===========
+Figure, slow corner, 8.333 ns   M7 base     Round 1     Round 2     Round 3     Round 4
+=============================== =========== =========== =========== =========== ===========
+Setup WNS                       -0.269 ns   -0.285 ns   -0.428 ns   -0.065 ns   +0.004 ns
+Setup TNS, endpoints            -6.94       -3.75, 27   -1.35, 9    -0.09, 2    0, 0
+Estimate before the route       --          -0.269 ns   +0.109 ns   +0.158 ns   +0.147 ns
+Hold WNS, slow / fast           .077/.042   .058/.035   .085/.045   .083/.044   .081/.044
+Shift hold WNS, fast            --          +0.080      +0.080      +0.070      +0.080
+Disturbed, running total        0           687         862         970         1,008
+                                            (1.007%)    (1.263%)    (1.422%)    (1.477%)
+=============================== =========== =========== =========== =========== ===========
+
+Round 1 left the base's worst path, from ``line_dout_b[1]`` (an
+``sdfrbpq_2`` driving 0.44 pF), where it was; round 2's buffering took it
+off, and its route took back 0.537 ns of the estimate on a logarithm
+lookup of lane 1, where an ``sg13g2_nand3_1`` drives 0.08 pF; round 3's
+weak-stage buffers and sizing brought the extraction to -0.065 ns, and
+round 4 to +0.004 ns with no endpoint below 0. Rounds 5 to 7, the final
+database and the ECO variant's sign-off were not run when this note was
+written.
 

@@ -222,13 +222,16 @@ Instances disturbed              --                       620 of 63,882 (0.971%)
 The base column comes from run M6's full sign-off run
 (``runs/make-m6.rst``), which ends ``SIGNOFF PASS``: the RTL of commit
 2f0e9bf laid out with the diode stage (section 7) and the flow of commit
-e7cf05d; its GDS passes the stricter antenna check. The ECO column comes
+e7cf05d; its GDS passes the stricter antenna check. Run M7 laid the same
+base out again from an empty build folder, and its sign-off run gave the
+same figures (``runs/make-m7.rst``). The ECO column comes
 from run M2's full sign-off run (``runs/signoff-m2.rst``), on the same RTL:
 five sizing rounds of commit 580cae8 and two relocation rounds of commit
 3cd0a10 on M2's base, made before the diode stage, whose GDS breaks the
 antenna rule at two SRAM inputs. The ECO stepping of the present flow is
-not made yet, so only the base is ready for hand-off. ``make views`` builds
-the base's views from M6's final database.
+not finished (its rounds on M7's base had reached round 4 of 7), so only
+the base is ready for hand-off. ``make views`` builds the base's views
+from the base's final database.
 
 7. Antenna protection at the SRAM pins
 ======================================
@@ -248,5 +251,12 @@ kit's deck as it stands counts a diode that only a higher metal joins.
 The diodes lie outside the macros' 20 um halo; on run M5, 3,151 of the
 3,528 lay within 50 um of the nearest other pin of their net and the
 farthest 96 um from it (``runs/make-m5.rst``), and the final GDS check of
-M5 and of M6 (``runs/make-m6.rst``) marked no gate at an SRAM. A chip that routes its own nets to the block's ports
+M5 and of M6 (``runs/make-m6.rst``) marked no gate at an SRAM. The base's
+last passes put a buffer ahead of some SRAM pins, which leaves the pin on
+a net without a diode: 480 such nets (691 pins) on run M7's final
+database (``make diode-check``). The ECO rounds put the diode on each net
+at an SRAM that reaches them without one and on each such net that their
+repairs make, and stop on a net still without one
+(``flow/sram_diodes.tcl``); ``make eco-diode-check`` judges the ECO
+stepping's final database. A chip that routes its own nets to the block's ports
 sees no SRAM pin, since the SRAMs lie inside the block and reach no port.

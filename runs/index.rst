@@ -131,6 +131,9 @@ M6a   901ba4f   final            0.053      0          0.034  --         0     s
 M6    e7cf05d   final            0.093      0          0.042  --         0     see record    ``make-m6.rst``
 M6    e7cf05d   GDS antenna      --         --         --     --         --    8 markers     ``make-m6.rst``
 M6    e7cf05d   sign-off         0.0928     0          0.0419 --         0     1,004,630 um2 ``make-m6.rst``
+M7    5b1f40e   final            0.093      0          0.042  --         0     see record    ``make-m7.rst``
+M7    5b1f40e   sign-off         0.0928     0          0.0419 --         0     1,004,626 um2 ``make-m7.rst``
+M7    be7381e   ECO round 4      0.004      0          0.044  --         0     see record    ``make-m7.rst``
 ===== ========= ================ ========== ========== ====== ========== ===== ============= ======================
 
 Continuous integration on a clean clone (``bash .ci/run`` with an empty home

@@ -15,33 +15,40 @@ banks and two 256x32 line buffers.
 The base of the present flow passes sign-off at 115 MHz: run M6
 (`runs/make-m6.rst`) ends `SIGNOFF PASS chowan_dnr-base: 29 passed`, and
 its GDS passes the stricter antenna check (`make antenna-gds`), with no
-marker at an SRAM. The ECO stepping at 120 MHz of the present flow is not
-made yet (section Open items); the last ECO stepping that passed sign-off,
-run M2's, was laid out before the diode stage, and its GDS breaks the
-antenna rule at two SRAM inputs (239 and 236 against 200, a measurement of
-M2's GDS with the stricter deck, not repeated here since M2's build folder
-is gone). Each figure names its run and commit; the runs are listed in
+marker at an SRAM. Run M7 (`runs/make-m7.rst`) laid the same base out
+again from an empty build folder and gave every compared figure of M6
+again, sign-off included. The ECO stepping at 120 MHz of the present flow
+is not finished (section Open items): its rounds on M7's base had reached
++0.004 ns after round 4 of 7 when these figures were written. The last
+finished layout of each stepping: the base of run M7 (base flow of commit
+e7cf05d, laid out under commit 5b1f40e; M6 is the same layout), and the
+ECO stepping of run M2 (rounds of commit 3cd0a10), which passed sign-off
+but was laid out before the diode stage, and whose GDS breaks the antenna
+rule at two SRAM inputs (239 and 236 against 200, a measurement of M2's
+GDS with the stricter deck, not repeated here since M2's build folder is
+gone). Each figure names its run and commit; the runs are listed in
 `runs/index.rst`.
 
-| Target | Required | Base, 115 MHz, run M6 (present flow) | ECO, 120 MHz, run M2 (flow before the diodes) | Run |
+| Target | Required | Base, 115 MHz, runs M6 and M7 (present flow) | ECO, 120 MHz, run M2 (flow before the diodes) | Run |
 |---|---|---|---|---|
 | Throughput | 2 pixels per cycle | 2.0 (sign-off bench 16 of 16, gatesim 24 of 24) | 2.0 (bench 16 of 16, gatesim 24 of 24) | M6 sign-off (e7cf05d); M2 ECO sign-off (3cd0a10) |
 | Latency | 52 cycles | 52 | 52 | as above |
 | Coverage | 90% of lines and branches | 99.34% lines, 98.05% branches | same RTL | M6 sign-off |
 | Mutants | 85% all, 70% control | 100%, 95%; one survivor, listed below | same RTL | M6 sign-off |
 | Size | about 32,000 cells (estimate) | 45,365 logic cells at NSCALES 2, the smallest scale count; the estimate is corrected to about 45,000, not a miss | same netlist | M5 synthesis, which M6 keeps; S1 |
-| Core clock | 8.695 ns base, 8.333 ns ECO | met: +0.0928 ns at slow | met on M2: +0.0124 ns | M6 sign-off; M2 ECO sign-off |
+| Core clock | 8.695 ns base, 8.333 ns ECO | met: +0.0928 ns at slow (M6 and M7) | met on M2: +0.0124 ns; the rounds of the present flow on M7's base: +0.004 ns after round 4 of 7 on its extraction, not finished | M6 and M7 sign-off; M2 ECO sign-off; M7 round 4 (be7381e) |
 | Hold | 0 ns at every corner | met: +0.0419 ns at fast (shift mode +0.0635 ns) | met on M2: +0.0605 ns | as above |
-| Instances disturbed | at most 4% of the base's | -- | 620 of 63,882 (0.971%) on M2's base | M2 (3cd0a10) |
+| Instances disturbed | at most 4% of the base's | -- | 620 of 63,882 (0.971%) on M2's base; 1,008 of 68,236 (1.477%, the 480 diodes owed by the base among them) after round 4 on M7's base | M2 (3cd0a10); M7 round 4 (be7381e) |
 | Frozen clock tree, pins, outline, logic | kept by the rounds | -- | kept on M2: frozen 4 of 4, equivalence 6 of 6 | M2 ECO sign-off |
 | Clocks | port skew 0.5 ns (func), 1.2 ns (shift), clock slew 150 ps | port skew 0.410 ns (func) and 1.036 ns (shift) at slow, clock slew 117.53 ps at typical | 0.355 ns, 127.64 ps on M2 | M6 sign-off; M2 ECO sign-off |
 | Electrical | Liberty's limits | met: worst slew 2.344 ns against 2.507, capacitance 294.2 fF against 300 | met on M2 | M6 sign-off |
 | Antenna, router | check_antennas clean | 0 nets; sign-off's antenna check passes | clean on M2 | M6 sign-off |
-| Antenna, GDS | ratio at most 200 (220 may stand) | 0 over 220; one o21ai_1 input at 200.33; none at an SRAM (`make antenna-gds`) | **226 to 239 at two SRAM inputs** (a measurement of M2's GDS, not repeated here) | M6 (e7cf05d) |
+| Antenna, GDS | ratio at most 200 (220 may stand) | 0 over 220; one o21ai_1 input at 200.33; none at an SRAM (`make antenna-gds` on M6; not run on M7) | **226 to 239 at two SRAM inputs** (a measurement of M2's GDS, not repeated here) | M6 (e7cf05d) |
 | Outline | about 2:1, 53% start | 2,756.64 x 1,379.70 um core, 53.00% | kept | M5's floorplan, which M6 keeps |
 | Routing | no overflow, no DRC | 0 router violations; sign-off DRC 3 of 3, LVS 11 of 11, routing 6 of 6 | 0 router violations; DRC 3 of 3 on M2 | M6 sign-off |
 | Power, static IR drop | IR 5% (sign-off), 2.5% per rail (specification) | 81.68 mW; 0.311% (3.73 mV) | 84.81 mW; 0.355% (4.26 mV) on M2 | M6 sign-off |
-| Sign-off | SIGNOFF PASS | **PASS** (29 passed) | PASS on M2's layout, which breaks the GDS antenna rule | M6 sign-off; M2 |
+| Antenna diode on each net at an SRAM | in the ECO stepping's final layout | 480 nets (691 pins) without one on M7's final database (`make diode-check`), left to the ECO rounds | no ECO stepping of the present flow yet; round 1 on M7's base added the 480, and rounds 1 to 4 left none without one | M7 (5b1f40e); M7 rounds 1 to 4 (be7381e) |
+| Sign-off | SIGNOFF PASS | **PASS** (29 passed, M6 and M7) | PASS on M2's layout, which breaks the GDS antenna rule | M6 and M7 sign-off; M2 |
 
 ## Status
 
@@ -93,15 +100,28 @@ split loads, take out rebuffer chains and repair hold; rounds 6 and 7 move
 cells of the worst paths nearer their neighbours on the path before they
 buffer, size and repair hold. Each routes its changed nets and is timed on
 its extraction in both modes. They keep the base's clock tree, pins,
-outline and logic. On M2's base they reached +0.012 ns with 620 instances
-disturbed (0.971%), and sign-off passed that stepping. On M6's base they
-were started at 21:34 on 28 December and had not ended when these figures
-were written. `doc/closure.rst` gives the closure by class and the ECO
-rounds. `signoff/pending` is empty.
+outline and logic. A net into an SRAM input, or from an SRAM output into
+a cell input, that reaches a round without its antenna diode gets one
+before the moves, and so does each such net that a round's repairs make;
+a round stops on a net still without one before and after its route
+(`flow/sram_diodes.tcl`), and `make eco-rounds` ends with `make
+eco-diode-check`. The diodes that the base owes raise the round budgets,
+never past the 4% limit. On M2's base the rounds reached +0.012 ns with
+620 instances disturbed (0.971%), and sign-off passed that stepping. On
+M7's base (-0.269 ns at 8.333 ns) round 1 added the 480 diodes that the
+base owes, and rounds 1 to 4 read -0.285, -0.428, -0.065 and +0.004 ns
+on their extractions, with 1,008 instances disturbed (1.477%); the rounds
+were stopped in round 5, so the ECO stepping has no final database, GDS,
+views or sign-off run yet.
+`doc/closure.rst` gives the closure by class and the ECO rounds.
+`signoff/pending` is empty.
 
 The base's figures above come from run M6, made with the flow of commit
 e7cf05d (`make FLOW=build/flow6 final gds` on a copy of M5's build folder),
-and the ECO stepping's from run M2's rounds of commit 3cd0a10. CI passed on
+and from run M7, the same flow from an empty build folder under commit
+5b1f40e (`make final gds`), whose sign-off gave the same figures; the ECO
+stepping's from run M2's rounds of commit 3cd0a10, and the rounds on M7's
+base from commit be7381e. CI passed on
 a clean clone of 3753366 in 5 min 45 s (`bash .ci/run`, `ci: 7 passed, 0
 failed`).
 
@@ -139,13 +159,15 @@ kit in `$PDK_ROOT` with the OpenROAD flow platform files and utilities in
 | `make eco-rounds` | The timing ECO rounds at 8.333 ns on the final database, each timed on its extraction in both modes, with the count of disturbed instances |
 | `make antenna-gds`, `make eco-antenna-gds` | The antenna rules on each stepping's GDS with the SRAMs' layouts, the kit's deck changed so that a diode or driver counts only from the metal that joins it (`scripts/antenna_gds.py`, about 25 minutes); fails on a ratio over 220 and lists those from 200 to 220 |
 | `make antenna-cases` | That check on four small layouts: two must fail, two must pass |
+| `make diode-check`, `make eco-diode-check` | The antenna diode on each net into an SRAM input and into a cell input that an SRAM output drives, on each stepping's final database (`scripts/diode_check.tcl`); fails on a net without one and lists pins whose nearest diode lies beyond 100 um |
+| `make diode-check-cases` | That check on the ECO stepping's final database, which must pass, and on a copy without the diodes of one SRAM input's net, which must fail and name the net |
 | `make eco-disturbed` | Instances that the ECO rounds added, resized, moved or removed, against the 4% limit |
 | `make eco-disturbed-cases` | The count on two copies of the base: at the limit it must pass, one cell over it must fail |
 | `make clock-report` | Insertion delay and skew within each clock at slow and fast, trunk registers and the SRAM clock lead |
 | `make path-report` | The worst ten setup paths of the extracted route beside the same endpoints after the tree and after global routing |
 | `make wire-rc` | Wire RC fitted to the routed design's own extraction (`flow/wire_rc.tcl`, generated) |
 | `make views`, `make eco-views` | Hand-off views of each stepping: GDS, LEF, timing models and SPEF at slow and fast, netlist, SDC of each mode |
-| `make signoff` | Both steppings to GDS with their views, the target check, the gate-level simulations, the GDS antenna check, the disturbed-instance count and a full sign-off run of each variant |
+| `make signoff` | Both steppings to GDS with their views, the target check, the gate-level simulations, the GDS antenna check, the disturbed-instance count, the diode check and its cases, and a full sign-off run of each variant |
 | `make check-floorplan` | Floorplan and scan target check on the placed database |
 | `make power-sources` | Rewrite the supply feed points from the power grid |
 | `make split-sim` | The RTL with the core-reset flag and the fabric reset forced to resolve apart at an `hclk` edge |
@@ -158,10 +180,26 @@ script across a hierarchy is needed.
 
 ## Open items
 
-- The ECO stepping of the present flow is not signed off: the ECO rounds on
-  run M6's base had not ended when these figures were written. Its last
-  layout that passed sign-off, run M2's (rounds of 3cd0a10), breaks the
-  antenna rule in its GDS at two SRAM inputs (239 and 236 against 200).
+- The ECO stepping of the present flow is not finished and not signed
+  off: the rounds of commit be7381e on run M7's base had reached +0.004 ns
+  on the extraction of round 4 of 7 (no endpoint below 0) and were
+  stopped in round 5. Not run on it yet: rounds 5 to 7, the
+  final database and GDS, `make eco-diode-check`, `make eco-antenna-gds`,
+  `make eco-disturbed`, `make diode-check-cases`, `make eco-views`, `make
+  eco-gate-sims` and the ECO variant's sign-off. The last ECO layout that
+  passed sign-off, run M2's (rounds of 3cd0a10), breaks the antenna rule
+  in its GDS at two SRAM inputs (239 and 236 against 200), and the last
+  finished base is run M7's (base flow of e7cf05d).
+- The base's final database has 480 nets (691 pins: 683 SRAM inputs and 8
+  cell inputs that an SRAM drives) without an antenna diode: the base's
+  last passes put a buffer ahead of those pins, and the diode stays on the
+  net ahead of it (`make diode-check` on M7 fails). M6's GDS, the same
+  layout, passed the GDS antenna check with no marker at an SRAM; the base
+  is not laid out again, and the ECO rounds add the 480 diodes.
+- `make diode-check-cases` reads the ECO stepping's final database by
+  default, which does not exist yet. On M7's diode-stage database
+  (`DIODE_CASE_DB=build/flow/diodes.odb`) it passed the database and
+  failed the copy, naming the net (2 pins).
 - Antennas on the GDS are not judged by sign-off. Its antenna check runs
   `check_antennas`, which sees of an SRAM only what its LEF states, and its
   DRC runs the kit's antenna deck, which counts any diffusion on a net
@@ -186,8 +224,10 @@ script across a hierarchy is needed.
   netlist (4,842 of 4,842 on M6), would show a leaf moved past its gate.
 - Diode placement: 377 of the 3,528 diodes of M5's diode stage lie more
   than 50 um from the nearest other pin of their net (farthest 96 um),
-  where the rows below the banks were full; the GDS check passes them, but
-  a later route could join one only above the pin's layer.
+  where the rows below the banks were full; on M7's final database 33
+  pins have their nearest diode more than 100 um away (farthest 147.5 um,
+  `make diode-check`). The GDS check passed M6's; a later route could
+  join such a diode only above the pin's layer.
 - Macro clock lead: 12 of M2's 24 SRAM clock pins lie outside the 0.4 to
   0.6 ns lead that the design review asked for (0.422 to 0.859 ns at slow,
   `make clock-report`); not measured on M5 or M6.
