@@ -41,7 +41,7 @@ and ``ren`` move to an earlier tap; SRAM inputs whose net gained a load and
 registers with a slow clock edge get a buffer. M6's final database reads
 setup +0.093 ns and hold +0.042 ns, and run M7 laid the same base out
 again from an empty build folder with the same figures. The ECO rounds on
-M7's base (section 3, last part) had reached +0.004 ns after round 4 of
+M7's base (section 3, last part) had reached -0.029 ns after round 5 of
 7 and had not finished when this note was written. The sections below describe run M2's closure, whose earlier
 stages M5 to M7 repeat.
 
@@ -328,24 +328,24 @@ diode, where the base's last passes put a buffer ahead of the pin, and
 round 1 added those 480 diodes before its moves, with its budget raised by
 their number:
 
-=============================== =========== =========== =========== =========== ===========
-Figure, slow corner, 8.333 ns   M7 base     Round 1     Round 2     Round 3     Round 4
-=============================== =========== =========== =========== =========== ===========
-Setup WNS                       -0.269 ns   -0.285 ns   -0.428 ns   -0.065 ns   +0.004 ns
-Setup TNS, endpoints            -6.94       -3.75, 27   -1.35, 9    -0.09, 2    0, 0
-Estimate before the route       --          -0.269 ns   +0.109 ns   +0.158 ns   +0.147 ns
-Hold WNS, slow / fast           .077/.042   .058/.035   .085/.045   .083/.044   .081/.044
-Shift hold WNS, fast            --          +0.080      +0.080      +0.070      +0.080
-Disturbed, running total        0           687         862         970         1,008
-                                            (1.007%)    (1.263%)    (1.422%)    (1.477%)
-=============================== =========== =========== =========== =========== ===========
+=============================== =========== =========== =========== =========== =========== ===========
+Figure, slow corner, 8.333 ns   M7 base     Round 1     Round 2     Round 3     Round 4     Round 5
+=============================== =========== =========== =========== =========== =========== ===========
+Setup WNS                       -0.269 ns   -0.285 ns   -0.428 ns   -0.065 ns   +0.004 ns   -0.029 ns
+Setup TNS, endpoints            -6.94       -3.75, 27   -1.35, 9    -0.09, 2    0, 0        -0.04, 2
+Estimate before the route       --          -0.269 ns   +0.109 ns   +0.158 ns   +0.147 ns   +0.098 ns
+Hold WNS, slow / fast           .077/.042   .058/.035   .085/.045   .083/.044   .081/.044   .084/.044
+Shift hold WNS, fast            --          +0.080      +0.080      +0.070      +0.080      +0.080
+Disturbed, running total        0           687         862         970         1,008       1,030
+                                            (1.007%)    (1.263%)    (1.422%)    (1.477%)    (1.509%)
+=============================== =========== =========== =========== =========== =========== ===========
 
 Round 1 left the base's worst path, from ``line_dout_b[1]`` (an
 ``sdfrbpq_2`` driving 0.44 pF), where it was; round 2's buffering took it
 off, and its route took back 0.537 ns of the estimate on a logarithm
 lookup of lane 1, where an ``sg13g2_nand3_1`` drives 0.08 pF; round 3's
 weak-stage buffers and sizing brought the extraction to -0.065 ns, and
-round 4 to +0.004 ns with no endpoint below 0. Rounds 5 to 7, the final
-database and the ECO variant's sign-off were not run when this note was
-written.
+round 4 to +0.004 ns with no endpoint below 0; round 5 read -0.029 ns on
+2 endpoints. The relocation rounds 6 and 7, the final database and the
+ECO variant's sign-off were not run when this note was written.
 

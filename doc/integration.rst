@@ -229,7 +229,7 @@ from run M2's full sign-off run (``runs/signoff-m2.rst``), on the same RTL:
 five sizing rounds of commit 580cae8 and two relocation rounds of commit
 3cd0a10 on M2's base, made before the diode stage, whose GDS breaks the
 antenna rule at two SRAM inputs. The ECO stepping of the present flow is
-not finished (its rounds on M7's base had reached round 4 of 7), so only
+not finished (its rounds on M7's base had reached round 5 of 7), so only
 the base is ready for hand-off. ``make views`` builds the base's views
 from the base's final database.
 

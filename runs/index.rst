@@ -133,7 +133,7 @@ M6    e7cf05d   GDS antenna      --         --         --     --         --    8
 M6    e7cf05d   sign-off         0.0928     0          0.0419 --         0     1,004,630 um2 ``make-m6.rst``
 M7    5b1f40e   final            0.093      0          0.042  --         0     see record    ``make-m7.rst``
 M7    5b1f40e   sign-off         0.0928     0          0.0419 --         0     1,004,626 um2 ``make-m7.rst``
-M7    be7381e   ECO round 4      0.004      0          0.044  --         0     see record    ``make-m7.rst``
+M7    be7381e   ECO round 5      -0.029     -0.042     0.044  --         0     see record    ``make-m7.rst``
 ===== ========= ================ ========== ========== ====== ========== ===== ============= ======================
 
 Continuous integration on a clean clone (``bash .ci/run`` with an empty home
@@ -158,4 +158,5 @@ simulation: 8 min 36 s on 4c306e0 beside run M2's placement and tree,
 6 min 22 s on 79c7f20 beside the release runs, each ``ci: 6 passed, 0
 failed``. From commit 1cb4363 CI also runs the GDS antenna check on four
 small layouts: about 6 minutes on 1cb4363 beside run M5's clock tree
-stage, and 5 min 45 s on 3753366, each ``ci: 7 passed, 0 failed``.
+stage, 5 min 45 s on 3753366, and 7 min 14 s on 30189c4 beside run M7's ECO
+rounds, each ``ci: 7 passed, 0 failed``.

@@ -35,10 +35,11 @@ When (30 December 2026)      What
                              all of round 1's setup budget (section 3)
 05:18                        ``make eco-rounds`` again with the budget
                              change
-05:37 to 06:29               rounds 1 to 4 end (section 5); the base's
+05:37 to 06:39               rounds 1 to 5 end (section 5); the base's
                              sign-off ends 06:07 (section 4)
-06:30                        round 5 starts; the rounds are stopped in it
-                             for this record (section 7)
+06:40                        round 6, the first relocation round, starts;
+                             the rounds are stopped in it at 06:43 for
+                             this record (section 7)
 ============================ ================================================
 
 2. The base again
@@ -105,23 +106,23 @@ Each figure is at the slow corner on the round's extraction
 ``roundN_summary.txt``); the counts are running totals against the base's
 68,236 instances:
 
-=============================== ========== ========== ========== ========== ==========
-Figure, 8.333 ns                M7 base    Round 1    Round 2    Round 3    Round 4
-=============================== ========== ========== ========== ========== ==========
-Setup WNS                       -0.269 ns  -0.285 ns  -0.428 ns  -0.065 ns  +0.004 ns
-Setup TNS, endpoints            -6.943     -3.747, 27 -1.345, 9  -0.092, 2  0, 0
-Estimate before the route       --         -0.269 ns  +0.109 ns  +0.158 ns  +0.147 ns
-Hold WNS, func, slow / fast     .077/.042  .058/.035  .085/.045  .083/.044  .081/.044
-Hold WNS, shift, fast           --         +0.080 ns  +0.080 ns  +0.070 ns  +0.080 ns
-Chain cells taken out           --         0          27         6          2
-Resized                         --         141        197        274        288
-Buffers added                   --         66         184        213        233
-Antenna diodes and other cells  --         480        481        483        487
-Router violations               --         0          0          0          0
-Disturbed                       --         687        862        970        1,008
-                                           (1.007%)   (1.263%)   (1.422%)   (1.477%)
-Round ended                     --         05:37      05:59      06:18      06:29
-=============================== ========== ========== ========== ========== ==========
+=============================== ========== ========== ========== ========== ========== ==========
+Figure, 8.333 ns                M7 base    Round 1    Round 2    Round 3    Round 4    Round 5
+=============================== ========== ========== ========== ========== ========== ==========
+Setup WNS                       -0.269 ns  -0.285 ns  -0.428 ns  -0.065 ns  +0.004 ns  -0.029 ns
+Setup TNS, endpoints            -6.943     -3.747, 27 -1.345, 9  -0.092, 2  0, 0       -0.042, 2
+Estimate before the route       --         -0.269 ns  +0.109 ns  +0.158 ns  +0.147 ns  +0.098 ns
+Hold WNS, func, slow / fast     .077/.042  .058/.035  .085/.045  .083/.044  .081/.044  .084/.044
+Hold WNS, shift, fast           --         +0.080 ns  +0.080 ns  +0.070 ns  +0.080 ns  +0.080 ns
+Chain cells taken out           --         0          27         6          2          5
+Resized                         --         141        197        274        288        296
+Buffers added                   --         66         184        213        233        247
+Antenna diodes and other cells  --         480        481        483        487        487
+Router violations               --         0          0          0          0          0
+Disturbed                       --         687        862        970        1,008      1,030
+                                           (1.007%)   (1.263%)   (1.422%)   (1.477%)   (1.509%)
+Round ended                     --         05:37      05:59      06:18      06:29      06:39
+=============================== ========== ========== ========== ========== ========== ==========
 
 Round 1 added the 480 diodes before its moves and none after its repairs
 or its placement. Its weak-stage buffers and one sizing chunk left the
@@ -138,9 +139,12 @@ lane 0, scale 0 (``hits_fraction[0]`` to ``ln_hits[12]``,
 ``runs/m7-round3-worst-path.txt``). Round 4's sizing and buffering
 (estimate +0.147 ns) brought the extraction to +0.004 ns with no endpoint
 below 0, a margin of 4 ps against the rounds' own timing, which is not
-sign-off's. The diode check inside each round found no net at an SRAM
+sign-off's. Round 5 works on the endpoints below its 0.25 ns margin; its
+sizing gained 0.133 ns of WNS on its estimate and its buffering chunk lost
+0.039 ns (5 chain cells taken out), and its route gave -0.029 ns on 2
+endpoints. The diode check inside each round found no net at an SRAM
 without its diode after its placement and after its route in rounds 1
-to 4.
+to 5.
 
 6. Diode check cases
 ====================
@@ -155,14 +159,14 @@ net were destroyed, naming that net, ``u_nbr.line_addr[0]`` (line buffer
 7. State at this record
 =======================
 
-The rounds were stopped in round 5, with round 4's database, extraction
+The rounds were stopped in round 6, with round 5's database, extraction
 and reports complete, so that this record lands before the end of the
 session that ran them. The ECO stepping of the present flow therefore has
-no final database yet. Not run on it: rounds 5 to 7, the final database
+no final database yet. Not run on it: rounds 6 and 7, the final database
 and GDS, ``make eco-diode-check``, ``make diode-check-cases`` on it,
 ``make eco-antenna-gds``, ``make eco-disturbed``, ``make eco-views``,
-``make eco-gate-sims`` and the ECO variant's sign-off run. Round 4's
-+0.004 ns is the rounds' own timing on their extraction, not sign-off's.
+``make eco-gate-sims`` and the ECO variant's sign-off run. The rounds'
+figures are their own timing on their extraction, not sign-off's.
 The last finished layout of each stepping: the base of this run (base
 flow of e7cf05d), and the ECO stepping of run M2 (rounds of 3cd0a10),
 whose GDS breaks the antenna rule at two SRAM inputs.

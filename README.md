@@ -18,8 +18,9 @@ its GDS passes the stricter antenna check (`make antenna-gds`), with no
 marker at an SRAM. Run M7 (`runs/make-m7.rst`) laid the same base out
 again from an empty build folder and gave every compared figure of M6
 again, sign-off included. The ECO stepping at 120 MHz of the present flow
-is not finished (section Open items): its rounds on M7's base had reached
-+0.004 ns after round 4 of 7 when these figures were written. The last
+is not finished (section Open items): its rounds on M7's base read
++0.004 ns after round 4 and -0.029 ns after round 5 of 7 when these
+figures were written. The last
 finished layout of each stepping: the base of run M7 (base flow of commit
 e7cf05d, laid out under commit 5b1f40e; M6 is the same layout), and the
 ECO stepping of run M2 (rounds of commit 3cd0a10), which passed sign-off
@@ -36,9 +37,9 @@ gone). Each figure names its run and commit; the runs are listed in
 | Coverage | 90% of lines and branches | 99.34% lines, 98.05% branches | same RTL | M6 sign-off |
 | Mutants | 85% all, 70% control | 100%, 95%; one survivor, listed below | same RTL | M6 sign-off |
 | Size | about 32,000 cells (estimate) | 45,365 logic cells at NSCALES 2, the smallest scale count; the estimate is corrected to about 45,000, not a miss | same netlist | M5 synthesis, which M6 keeps; S1 |
-| Core clock | 8.695 ns base, 8.333 ns ECO | met: +0.0928 ns at slow (M6 and M7) | met on M2: +0.0124 ns; the rounds of the present flow on M7's base: +0.004 ns after round 4 of 7 on its extraction, not finished | M6 and M7 sign-off; M2 ECO sign-off; M7 round 4 (be7381e) |
+| Core clock | 8.695 ns base, 8.333 ns ECO | met: +0.0928 ns at slow (M6 and M7) | met on M2: +0.0124 ns; the rounds of the present flow on M7's base: -0.029 ns after round 5 of 7 on its extraction (+0.004 ns after round 4), not finished | M6 and M7 sign-off; M2 ECO sign-off; M7 rounds 4 and 5 (be7381e) |
 | Hold | 0 ns at every corner | met: +0.0419 ns at fast (shift mode +0.0635 ns) | met on M2: +0.0605 ns | as above |
-| Instances disturbed | at most 4% of the base's | -- | 620 of 63,882 (0.971%) on M2's base; 1,008 of 68,236 (1.477%, the 480 diodes owed by the base among them) after round 4 on M7's base | M2 (3cd0a10); M7 round 4 (be7381e) |
+| Instances disturbed | at most 4% of the base's | -- | 620 of 63,882 (0.971%) on M2's base; 1,030 of 68,236 (1.509%, the 480 diodes owed by the base among them) after round 5 on M7's base | M2 (3cd0a10); M7 round 5 (be7381e) |
 | Frozen clock tree, pins, outline, logic | kept by the rounds | -- | kept on M2: frozen 4 of 4, equivalence 6 of 6 | M2 ECO sign-off |
 | Clocks | port skew 0.5 ns (func), 1.2 ns (shift), clock slew 150 ps | port skew 0.410 ns (func) and 1.036 ns (shift) at slow, clock slew 117.53 ps at typical | 0.355 ns, 127.64 ps on M2 | M6 sign-off; M2 ECO sign-off |
 | Electrical | Liberty's limits | met: worst slew 2.344 ns against 2.507, capacitance 294.2 fF against 300 | met on M2 | M6 sign-off |
@@ -47,7 +48,7 @@ gone). Each figure names its run and commit; the runs are listed in
 | Outline | about 2:1, 53% start | 2,756.64 x 1,379.70 um core, 53.00% | kept | M5's floorplan, which M6 keeps |
 | Routing | no overflow, no DRC | 0 router violations; sign-off DRC 3 of 3, LVS 11 of 11, routing 6 of 6 | 0 router violations; DRC 3 of 3 on M2 | M6 sign-off |
 | Power, static IR drop | IR 5% (sign-off), 2.5% per rail (specification) | 81.68 mW; 0.311% (3.73 mV) | 84.81 mW; 0.355% (4.26 mV) on M2 | M6 sign-off |
-| Antenna diode on each net at an SRAM | in the ECO stepping's final layout | 480 nets (691 pins) without one on M7's final database (`make diode-check`), left to the ECO rounds | no ECO stepping of the present flow yet; round 1 on M7's base added the 480, and rounds 1 to 4 left none without one | M7 (5b1f40e); M7 rounds 1 to 4 (be7381e) |
+| Antenna diode on each net at an SRAM | in the ECO stepping's final layout | 480 nets (691 pins) without one on M7's final database (`make diode-check`), left to the ECO rounds | no ECO stepping of the present flow yet; round 1 on M7's base added the 480, and rounds 1 to 5 left none without one | M7 (5b1f40e); M7 rounds 1 to 5 (be7381e) |
 | Sign-off | SIGNOFF PASS | **PASS** (29 passed, M6 and M7) | PASS on M2's layout, which breaks the GDS antenna rule | M6 and M7 sign-off; M2 |
 
 ## Status
@@ -109,10 +110,10 @@ eco-diode-check`. The diodes that the base owes raise the round budgets,
 never past the 4% limit. On M2's base the rounds reached +0.012 ns with
 620 instances disturbed (0.971%), and sign-off passed that stepping. On
 M7's base (-0.269 ns at 8.333 ns) round 1 added the 480 diodes that the
-base owes, and rounds 1 to 4 read -0.285, -0.428, -0.065 and +0.004 ns
-on their extractions, with 1,008 instances disturbed (1.477%); the rounds
-were stopped in round 5, so the ECO stepping has no final database, GDS,
-views or sign-off run yet.
+base owes, and rounds 1 to 5 read -0.285, -0.428, -0.065, +0.004 and
+-0.029 ns on their extractions, with 1,030 instances disturbed (1.509%);
+the rounds were stopped in round 6, so the ECO stepping has no final
+database, GDS, views or sign-off run yet.
 `doc/closure.rst` gives the closure by class and the ECO rounds.
 `signoff/pending` is empty.
 
@@ -122,8 +123,8 @@ and from run M7, the same flow from an empty build folder under commit
 5b1f40e (`make final gds`), whose sign-off gave the same figures; the ECO
 stepping's from run M2's rounds of commit 3cd0a10, and the rounds on M7's
 base from commit be7381e. CI passed on
-a clean clone of 3753366 in 5 min 45 s (`bash .ci/run`, `ci: 7 passed, 0
-failed`).
+a clean clone of 30189c4 in 7 min 14 s beside the ECO rounds (`bash
+.ci/run`, `ci: 7 passed, 0 failed`).
 
 ## Layout of the repository
 
@@ -181,9 +182,10 @@ script across a hierarchy is needed.
 ## Open items
 
 - The ECO stepping of the present flow is not finished and not signed
-  off: the rounds of commit be7381e on run M7's base had reached +0.004 ns
-  on the extraction of round 4 of 7 (no endpoint below 0) and were
-  stopped in round 5. Not run on it yet: rounds 5 to 7, the
+  off: the rounds of commit be7381e on run M7's base read +0.004 ns on
+  the extraction of round 4 (no endpoint below 0) and -0.029 ns on round
+  5's (2 endpoints), and were stopped in round 6 of 7. Not run on it yet:
+  rounds 6 and 7, the
   final database and GDS, `make eco-diode-check`, `make eco-antenna-gds`,
   `make eco-disturbed`, `make diode-check-cases`, `make eco-views`, `make
   eco-gate-sims` and the ECO variant's sign-off. The last ECO layout that
