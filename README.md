@@ -22,7 +22,7 @@ is not finished (section Open items): its rounds on M7's base read
 +0.004 ns after round 4 and -0.029 ns after round 5 of 7 when these
 figures were written. The last
 finished layout of each stepping: the base of run M7 (base flow of commit
-e7cf05d, laid out under commit 5b1f40e; M6 is the same layout), and the
+e7cf05d, laid out under commit 5b1f40e, with M6's figures), and the
 ECO stepping of run M2 (rounds of commit 3cd0a10), which passed sign-off
 but was laid out before the diode stage, and whose GDS breaks the antenna
 rule at two SRAM inputs (239 and 236 against 200, a measurement of M2's
@@ -195,8 +195,9 @@ script across a hierarchy is needed.
 - The base's final database has 480 nets (691 pins: 683 SRAM inputs and 8
   cell inputs that an SRAM drives) without an antenna diode: the base's
   last passes put a buffer ahead of those pins, and the diode stays on the
-  net ahead of it (`make diode-check` on M7 fails). M6's GDS, the same
-  layout, passed the GDS antenna check with no marker at an SRAM; the base
+  net ahead of it (`make diode-check` on M7 fails). M6's GDS, whose every
+  compared figure M7 repeats, passed the GDS antenna check with no marker
+  at an SRAM (not run on M7's GDS); the base
   is not laid out again, and the ECO rounds add the 480 diodes.
 - `make diode-check-cases` reads the ECO stepping's final database by
   default, which does not exist yet. On M7's diode-stage database
